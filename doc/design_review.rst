@@ -1,9 +1,9 @@
 Hagfish-RQC Design Review
 =========================
 
-The plan was reviewed before design work by reviewers who had no part in it
-and worked from the requirements and the plan alone. Findings DR1 to DR11
-come from that review. A second reading of the plan against the requirements
+The plan was reviewed once, before design work, against the requirements
+alone, from three sides: ordinary operation, limits and mode changes, and
+the budgets. Findings DR1 to DR11 come from that review. A second reading of the plan against the requirements
 found five more cases, entered as DR12 to DR16. DR17 and DR18 were entered
 for two later changes to the architecture, the write index in the descriptor
 table and 8 queues per slice, and DR19 and DR20 for faults that the

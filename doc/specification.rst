@@ -487,7 +487,17 @@ held stable by the request and acknowledge protocol.
 ``core_clk`` enters on the south edge below the west strip. The top's tree
 drives the top's flops and the four slices' clock pins, which sit at the middle
 of each slice's west edge, and it is balanced against the insertion delay
-that each slice's Liberty view reports.
+that each slice's Liberty view reports. The tree builder makes the register
+tree with the slices' clock pins left out. Each slice pin then gets a branch of
+its own from a buffer beside the clock port: clock buffers at most 60 um apart
+up the east edge of the west strip, and delay buffers at the branch's root
+until the pin is clocked the slice's insertion delay before the mean clock
+arrival at the top's registers, at the slow corner. The routed slice's views
+come with that insertion delay, the mean arrival at the slice's own
+registers, and the same figure stands in its Liberty view as the clock pin's
+``max_clock_tree_path``. The staging and write-data macros are clocked from the
+free-running net ahead of the clock gate of the flops that write them, so that
+they see their clock before those flops.
 
 Resets
 ------
@@ -685,6 +695,13 @@ All ports, shift      4.0 ns       6.0 ns        10 ns shift clocks
 The inside figure is the period less the external delay, before the 30 ps
 uncertainty and the derates. All ports are driven by ``BUFx4_ASAP7_75t_L``
 and loaded with 10 fF.
+
+At both levels each port that switches meets only a buffer or a flop: an
+input whose net reaches any other cell gets a ``BUFx4_ASAP7_75t_L`` beside its
+pin, and so does an output driven by any other cell. The buffers are inserted
+before global placement, so that the placer spreads them, and the clock tree
+and global routing stages put back any that timing repair took away. The
+clock ports and tied outputs have none.
 
 Each slice port is registered on both sides, and each side takes at most 40%
 of the period (377 ps), including clock-to-output or setup. The slice's SDC

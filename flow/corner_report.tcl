@@ -31,6 +31,9 @@ foreach inst [$block getInsts] {
   if {[string match clkbuf* [$inst getName]]} { incr clock_buffers }
   if {[string match hold* [$inst getName]]} { incr hold_buffers }
 }
+# pins over the slew limit on this stage's wires, the worst as a multiple of the limit
+puts $summary "slew_violations [sta::max_slew_violation_count]"
+puts $summary [format "slew_worst_over_limit %.3f" [expr {1.0 - [sta::max_slew_check_slack_limit]}]]
 puts $summary "clock_buffers $clock_buffers"
 puts $summary "hold_buffers $hold_buffers"
 close $summary

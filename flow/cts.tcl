@@ -28,10 +28,22 @@ foreach iterm $macro_clocks {
 }
 utl::report "Left [llength $macro_clocks] macro clock pins out of the tree"
 
+# The slices' clock pins get branches of their own after the tree (flow/slice_clock.tcl).
+set slice_clocks {}
+foreach iterm [$clock_net getITerms] {
+  if {[lsearch -exact $::env(SLICE_CLOCK_MASTERS) [[[$iterm getInst] getMaster] getName]] >= 0} {
+    lappend slice_clocks $iterm
+  }
+}
+foreach iterm $slice_clocks {
+  $iterm disconnect
+}
+utl::report "Left [llength $slice_clocks] slice clock pins out of the tree"
+
 # With two corners loaded the tree builder finds no master for any dummy load it picks (CTS-0118), so it
 # balances without them.
 clock_tree_synthesis -buf_list $::env(CLOCK_BUFFERS) -root_buf $::env(CLOCK_ROOT_BUFFER) \
-  -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
+  -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load {*}$::env(CTS_OPTIONS)
 
 # Each macro gets a buffer of its own beside its clock pins, driven from the free-running net into the clock
 # gate of the flops that write it. The macro is then clocked ahead of those flops by the gate and its tree
@@ -114,14 +126,33 @@ global_connect
 # port budgets are measured from the built tree
 set ::clock_tree_built 1
 source flow/constraints.tcl
+
+if {$::env(CLOCK_BALANCE_TOLERANCE) ne ""} {
+  source flow/clock_balance.tcl
+  clock_balance core_clk $::env(CLOCK_BALANCE_PERCENTILE) $::env(CLOCK_BALANCE_TOLERANCE) \
+    $::env(CLOCK_BALANCE_STEP) $::env(CLOCK_BALANCE_BUFFER) $::env(CLOCK_BALANCE_PASSES)
+  global_connect
+}
+
+if {[llength $slice_clocks]} {
+  source flow/slice_clock.tcl
+  slice_clock_branches [[$block findBTerm core_clk] getNet] $slice_clocks
+  global_connect
+}
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 
 # scan_en is a constant until here, so its net is buffered only now
+source flow/port_buffers.tcl
+buffer_ports_reaching_logic
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(REPAIR_TNS_PCT)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PCT)
+# timing repair resizes and loads nets after the slew repair, so slew is repaired once more
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+buffer_ports_reaching_logic
+check_port_buffers
 
 detailed_placement
 optimize_mirroring

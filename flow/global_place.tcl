@@ -11,6 +11,10 @@ set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_ROUTING_LA
 set block [ord::get_db_block]
 source flow/hold_space.tcl
 
+# each port that meets logic gets its buffer now, so that the placer spreads the buffers beside their ports
+source flow/port_buffers.tcl
+buffer_ports_reaching_logic 0
+
 # The top's strips never reach the routability target, and the inflation that follows spread the ingress and
 # distributor loop over the whole strip height, so the top places for timing alone.
 set modes -timing_driven

@@ -42,12 +42,12 @@ SDC_FILES = $(SDC_FUNC) $(SDC_SHIFT)
 SYNTH_FILES = $(RTL_FILES) flow/synth.tcl
 FLOORPLAN_FILES = flow/floorplan.tcl flow/scan_swap.tcl flow/libraries.tcl flow/$(LEVEL)/floorplan.tcl $(SDC_FILES)
 PDN_FILES = flow/pdn.tcl flow/libraries.tcl flow/$(LEVEL)/pdn.tcl
-GLOBAL_PLACE_FILES = flow/global_place.tcl flow/libraries.tcl flow/hold_space.tcl flow/scan_stitch.tcl $(SDC_FILES)
-RESIZE_FILES = flow/resize.tcl flow/libraries.tcl $(SDC_FILES)
+GLOBAL_PLACE_FILES = flow/global_place.tcl flow/port_buffers.tcl flow/libraries.tcl flow/hold_space.tcl flow/scan_stitch.tcl $(SDC_FILES)
+RESIZE_FILES = flow/resize.tcl flow/port_buffers.tcl flow/libraries.tcl $(SDC_FILES)
 DETAIL_PLACE_FILES = flow/detail_place.tcl flow/libraries.tcl flow/hold_space.tcl flow/report.tcl $(SDC_FILES)
 POST_PLACE_FILES = flow/corners.tcl flow/constraints.tcl flow/report.tcl flow/corner_report.tcl $(SDC_FILES)
-CTS_FILES = flow/cts.tcl $(POST_PLACE_FILES)
-GLOBAL_ROUTE_FILES = flow/global_route.tcl $(POST_PLACE_FILES)
+CTS_FILES = flow/cts.tcl flow/port_buffers.tcl flow/clock_balance.tcl flow/slice_clock.tcl $(POST_PLACE_FILES)
+GLOBAL_ROUTE_FILES = flow/global_route.tcl flow/port_buffers.tcl $(POST_PLACE_FILES)
 DETAIL_ROUTE_FILES = flow/detail_route.tcl
 FINISH_FILES = flow/finish.tcl $(POST_PLACE_FILES)
 ABSTRACT_FILES = flow/abstract.tcl flow/libraries.tcl $(SDC_FILES)
@@ -92,7 +92,7 @@ $(BUILD_DIR)/placed_views/$(LEVEL).lef: $(BUILD_DIR)/placed.odb $(call inputs,AB
 	  ABSTRACT_SOURCE=placed VIEW_DIR=$(@D) CORNER=$$corner $(OPENROAD) -log $(LOGS)/placed_abstract_$$corner.log flow/abstract.tcl; \
 	done
 
-$(BUILD_DIR)/cts.odb: $(BUILD_DIR)/placed.odb $(call inputs,CTS,cts)
+$(BUILD_DIR)/cts.odb: $(BUILD_DIR)/placed.odb $(call inputs,CTS,cts) $(CTS_VIEWS)
 	$(OPENROAD) -log $(LOGS)/cts.log flow/cts.tcl
 	cat $(BUILD_DIR)/cts_summary.txt
 

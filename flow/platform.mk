@@ -24,6 +24,7 @@ export LCU_MAP = $(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 export TIE_HIGH = TIEHIx1_ASAP7_75t_L H
 export TIE_LOW = TIELOx1_ASAP7_75t_L L
 export FEEDTHROUGH_BUFFER = BUFx2_ASAP7_75t_L A Y
+export PORT_BUFFER_CELL = BUFx4_ASAP7_75t_L
 
 # DFFHQx4 has no scan twin, and the fractional sizes crowd the pins
 export DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN*

@@ -48,7 +48,7 @@ export GRID_M7_PITCH = 8.64
 export PLACE_DENSITY = 0.60
 export PLACE_ROUTABILITY = 0
 export HOLD_SPACE_SITES = 4
-export SLEW_MARGIN = 10
+export SLEW_MARGIN = 35
 export CAP_MARGIN = 10
 export SETUP_MARGIN = 10
 export REPAIR_TNS_PCT = 100
@@ -63,6 +63,23 @@ export EARLY_CLOCK_MASTERS = fakeregfile_64x64
 export MACRO_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
 export MACRO_WRITE_PIN = wdata_in[0]
 export CLOCK_WIRE_LAYER = M5
+# The slices' clock pins get branches of their own, balanced against the insertion delay in the routed
+# slice's slow Liberty view (flow/slice_clock.tcl).
+export CTS_OPTIONS =
+# The gated and free-running registers are then balanced by delay buffers ahead of the earliest subtrees
+# (flow/clock_balance.tcl).
+export CLOCK_BALANCE_PERCENTILE = 0.99
+export CLOCK_BALANCE_TOLERANCE = 10
+export CLOCK_BALANCE_STEP = 28
+export CLOCK_BALANCE_BUFFER = BUFx4_ASAP7_75t_L
+export CLOCK_BALANCE_PASSES = 5
+export SLICE_CLOCK_MASTERS = rqc_slice
+export SLICE_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
+export SLICE_CLOCK_DELAY_BUFFER = BUFx4_ASAP7_75t_L
+export SLICE_CLOCK_SPACING = 60
+export SLICE_CLOCK_TOLERANCE = 8
+export SLICE_INSERTION_VIEW = $(SLICE_DIR)/rqc_slice_slow.lib
+CTS_VIEWS = $(SLICE_INSERTION_VIEW)
 export HOLD_MARGIN = 10
 export HOLD_BUFFER_PCT = 20
 

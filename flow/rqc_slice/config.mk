@@ -41,7 +41,7 @@ export GRID_M6_PITCH = 4.32
 export PLACE_DENSITY = 0.62
 export PLACE_ROUTABILITY = 1
 export HOLD_SPACE_SITES = 4
-export SLEW_MARGIN = 10
+export SLEW_MARGIN = 35
 export CAP_MARGIN = 10
 export SETUP_MARGIN = 10
 export REPAIR_TNS_PCT = 100
@@ -56,7 +56,10 @@ export EARLY_CLOCK_MASTERS = fakeregfile_128x64
 export MACRO_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
 export MACRO_WRITE_PIN = wdata_in[0]
 export CLOCK_WIRE_LAYER = M5
-export HOLD_MARGIN = 10
+export CTS_OPTIONS =
+export SLICE_CLOCK_MASTERS =
+export CLOCK_BALANCE_TOLERANCE =
+export HOLD_MARGIN = 15
 export HOLD_BUFFER_PCT = 20
 
 # global route
