@@ -10,7 +10,9 @@ table and 8 queues per slice, and DR19 and DR20 for faults that the
 four-state check and the top's placement found. Each finding was fixed in the plan or in
 *Hagfish-RQC Specification* except where the table says otherwise. The
 testbench runs named in the last column are described in *Hagfish-RQC
-Specification*, section Verification.
+Specification*, section Verification; each of them passed in the bench check
+of sign-off run S6. The flow runs (R6, S6, P12) are recorded in the project's
+runs table.
 
 .. list-table::
    :header-rows: 1
@@ -29,7 +31,8 @@ Specification*, section Verification.
      - The eight macros stand in one row along the north edge as four
        facing pairs, and a full-width band below them carries the data
        west to east.
-     - slice global route, floorplan check
+     - slice global and detailed route of run R6 (no overflow, 0 router
+       violations) and its sign-off run S6; floorplan check
    * - DR2
      - With 16 credits and a credit loop of nine to ten cycles, a port
        carries 1.6 to 1.8 records per cycle and both ports 3.2 to 3.56,
@@ -105,7 +108,8 @@ Specification*, section Verification.
      - medium
      - The slice outline is set from the first placed area at 56%, and the
        top is sized from the slices and channels.
-     - floorplan check
+     - floorplan check on run R6 (routed utilization 64.1%); top
+       floorplan of run P12
    * - DR11
      - The top's compaction (about 7,500 cells), arbiter, skid buffers, line
        bus registers (about 2,100 flops) and AXI registers exceed the
@@ -116,7 +120,7 @@ Specification*, section Verification.
        slice gives about 45,000 cells, with the write index in the
        descriptor table (DR17), within the synthesized ceiling of 48,000
        (one and a half times the planned 32,000).
-     - first synthesis cell count
+     - first synthesis cell count; size check of sign-off run S6 (slice)
    * - DR12
      - AXI stalls near the end of a pass while slice 0 has no free line set,
        and 30 accepted records wait in the skid buffers and the slice's
@@ -221,7 +225,7 @@ Specification*, section Verification.
        and selected last. The port that goes second takes records only
        when every valid candidate of the first is taken. Top timing is
        still open.
-     - burst, workload, single_tag; top placement
+     - burst, workload, single_tag; top placement, run P12 (-20.4 ps)
 
 The review also counted about 5,800 flops in a slice, which needs about nine
 scan chains of at most 700. Each level's chain count is taken from its

@@ -492,10 +492,9 @@ tree with the slices' clock pins left out. Each slice pin then gets a branch of
 its own from a buffer beside the clock port: clock buffers at most 60 um apart
 up the east edge of the west strip, and delay buffers at the branch's root
 until the pin is clocked the slice's insertion delay before the mean clock
-arrival at the top's registers, at the slow corner. The routed slice's views
-come with that insertion delay, the mean arrival at the slice's own
-registers, and the same figure stands in its Liberty view as the clock pin's
-``max_clock_tree_path``. The staging and write-data macros are clocked from the
+arrival at the top's registers, at the slow corner. The insertion delay is the
+``max_clock_tree_path`` of the slice's clock pin in the routed slice's slow
+Liberty view, which ``write_timing_model`` takes from the slice's tree. The staging and write-data macros are clocked from the
 free-running net ahead of the clock gate of the flops that write them, so that
 they see their clock before those flops.
 
@@ -538,8 +537,8 @@ level is the synthesized flop count with about 10% margin divided by 700,
 rounded up. At 16 queues per slice the slice's 8,523 flops gave 14 chains
 (``SLICE_SCAN_CHAINS``) and the top's 17,110 flops gave 27
 (``TOP_SCAN_CHAINS``), so the scan ports are 83 chains wide. The counts are
-kept at 8 queues, where both levels have fewer flops, and are provisional
-until the flop counts settle at RTL freeze. Each slice brings its chains to
+kept at 8 queues, where both levels have fewer flops, and stay fixed at RTL
+freeze (section RTL freeze). Each slice brings its chains to
 its ``scan_in`` and ``scan_out`` pins, and the top passes them to top ports
 next to the top's chains. Shift runs at 100 MHz.
 
@@ -763,3 +762,15 @@ commit              A queue is committed to a new ring of a different size, once
 random              Uniform tags over all 64 values, random lane patterns, AXI stalls and B
                     delays, and a flush at a random time in mid-traffic, with seeds 1 and 7.
 ==================  ===========================================================================
+
+RTL freeze
+----------
+
+The RTL is frozen at the state of commit 6ada1f2, the last commit that
+changed ``rtl/``. The slice built from it is signed off (run S6), and the
+top's runs since then changed only scripts and constraints. A later change to
+``rtl/`` needs a reason from a report, a review finding or a failing test,
+and its commit states that reason. The scan chain counts (section Scan), the
+synthesized cell counts (section Sizes and margins) and the pipeline
+(section Pipeline) are those of the frozen RTL. Coverage of lines and
+branches, at least 90% at each level, runs in CI from this point on.

@@ -63,23 +63,7 @@ proc clock_balance_percentile {values fraction} {
 
 # delay buffers in front of a node's clock input
 proc clock_balance_insert {iterm count master} {
-  set block [ord::get_db_block]
-  set inst [$iterm getInst]
-  lassign [$inst getLocation] x y
-  set parent [$iterm getNet]
-  for {set i 0} {$i < $count} {incr i} {
-    set name clkbuf_balance_[incr ::clock_balance_serial]
-    set buffer [odb::dbInst_create $block $master $name]
-    set net [odb::dbNet_create $block ${name}_clk]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $parent
-    [$buffer findITerm Y] connect $net
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    set parent $net
-  }
-  $iterm disconnect
-  $iterm connect $parent
+  clock_balance_insert_group [$iterm getNet] [list $iterm] $count $master
 }
 
 # delay buffers ahead of a group of register clock pins of one net, which then hang on the chain's end

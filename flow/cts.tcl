@@ -139,6 +139,14 @@ if {[llength $slice_clocks]} {
   slice_clock_branches [[$block findBTerm core_clk] getNet] $slice_clocks
   global_connect
 }
+
+# The port budgets count from the mean clock arrival, which the balancing and the slice branches moved, so
+# the constraints are read again on the finished tree.
+if {$::env(CLOCK_BALANCE_TOLERANCE) ne "" || [llength $slice_clocks]} {
+  source flow/constraints.tcl
+  source flow/slice_clock.tcl
+  slice_clock_report_units core_clk
+}
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min

@@ -24,24 +24,15 @@ proc port_buffer_master {} {
   return $master
 }
 
-proc port_loads {net} {
-  set loads {}
+# the instance pins of a net that are inputs (loads) or outputs (drivers)
+proc port_pins {net direction} {
+  set pins {}
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads $iterm
+    if {$direction eq "input" ? [$iterm isInputSignal] : [$iterm isOutputSignal]} {
+      lappend pins $iterm
     }
   }
-  return $loads
-}
-
-proc port_drivers {net} {
-  set drivers {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      lappend drivers $iterm
-    }
-  }
-  return $drivers
+  return $pins
 }
 
 # the ports that need a buffer: {direction port net} for each
@@ -61,7 +52,7 @@ proc ports_without_buffer {} {
     }
     set direction [$bterm getIoType]
     if {$direction eq "INPUT"} {
-      set loads [port_loads $net]
+      set loads [port_pins $net input]
       if {[llength $loads] == 0} {
         continue
       }
@@ -70,7 +61,7 @@ proc ports_without_buffer {} {
         lappend missing [list INPUT [$bterm getName] $net]
       }
     } elseif {$direction eq "OUTPUT"} {
-      set drivers [port_drivers $net]
+      set drivers [port_pins $net output]
       if {[llength $drivers] == 0} {
         continue
       }
@@ -107,7 +98,7 @@ proc buffer_ports_reaching_logic {{place 1}} {
     set inner [odb::dbNet_create $block port_net_${base}_$::port_buffer_serial]
     if {$direction eq "INPUT"} {
       # the port's net keeps the port and feeds the buffer; the logic moves to the buffer's output
-      foreach iterm [port_loads $net] {
+      foreach iterm [port_pins $net input] {
         $iterm disconnect
         $iterm connect $inner
       }

@@ -68,7 +68,11 @@ proc slice_clock_report_units {clock_name} {
   foreach pin [all_registers -clock [get_clocks $clock_name] -edge_triggered -clock_pins] {
     set inst [sta::sta_to_db_inst [$pin instance]]
     if {[[$inst getMaster] isBlock]} continue
+    # a unit's flops are named after its instance; the rest stand in the top module itself
     set unit [lindex [split [$inst getName] ./] 0]
+    if {![string match u_* $unit] || $unit eq [$inst getName]} {
+      set unit "(top module)"
+    }
     dict lappend arrivals $unit [get_property $pin arrival_max_rise]
   }
   foreach unit [lsort [dict keys $arrivals]] {

@@ -239,3 +239,91 @@ for runs past the clock tree, which use propagated clocks, and sign-off runs, wh
      - not run
      - skew 453 ps, 11,536 hold buffers, 84,100 instances
      - `Top clock tree <top-clock-tree.rst>`_
+   * - R3
+     - uncommitted scripts, superseded by 0cbcaa7
+     - slice
+     - global routing, stopped
+     - +11.1 at the tree
+     - 0
+     - +28.8 slow, +11.3 fast at the tree
+     - not converging after 27 extra iterations
+     - not run
+     - 64.7% at the tree, 9,984 hold buffers
+     - `Slice rebuild with port buffers <slice-rebuild.rst>`_
+   * - R4
+     - uncommitted scripts, superseded by 0cbcaa7
+     - slice
+     - GDS and views; sign-off S4: output-port nets misnamed
+     - +13.2
+     - 0
+     - +30.7 slow, +6.3 fast
+     - 0
+     - 0 router violations
+     - 62.8% at global routing, 6,486 hold buffers
+     - `Slice rebuild with port buffers <slice-rebuild.rst>`_
+   * - R5
+     - uncommitted scripts, superseded by 0cbcaa7
+     - slice
+     - GDS, no sign-off run
+     - +7.7
+     - 0
+     - +28.9 slow, +7.2 fast
+     - 0
+     - 2 router violations; 18 pins over the slew limit
+     - 7,332 hold buffers
+     - `Slice rebuild with port buffers <slice-rebuild.rst>`_
+   * - R6
+     - 0cbcaa7
+     - slice
+     - GDS and views
+     - +15.3
+     - 0
+     - +22.2 slow, +5.6 fast
+     - 0
+     - 0 router violations, 0 pins over the slew limit
+     - 64.1% after global routing, 43,028 cells, 7,275 hold buffers
+     - `Slice rebuild with port buffers <slice-rebuild.rst>`_
+   * - S6
+     - the commit that lands this row, on the R6 database
+     - slice
+     - sign-off run, SIGNOFF PASS: 27 checks pass
+     - +22.4
+     - 0
+     - +22.2 slow, +5.6 fast
+     - 0
+     - DRC and LVS pass
+     - cell area 6,402 um2, 65.1 mW
+     - `Slice rebuild with port buffers <slice-rebuild.rst>`_
+   * - P12
+     - 0cbcaa7
+     - top
+     - detailed placement
+     - -20.4
+     - -0.09
+     - not run
+     - not run
+     - not run
+     - 71.5%, 70,060 instances, 745 port buffers
+     - `Top clock tree <top-clock-tree.rst>`_
+   * - C4
+     - 0cbcaa7 on P12, slice views of R4
+     - top
+     - clock tree
+     - -65.7
+     - -6.0
+     - -64.0 slow, -65.4 fast
+     - not run
+     - not run
+     - registers 620 to 676 ps, 11,617 hold buffers, 362 pins over the slew limit
+     - `Top clock tree <top-clock-tree.rst>`_
+   * - C6
+     - the commit that lands this row, on P12, slice views of R6
+     - top
+     - clock tree
+     - -54.4
+     - -4.3
+     - -65.8 slow, -65.8 fast
+     - not run
+     - not run
+     - registers 620 to 676 ps, slice pins 319 to 342 ps against 331, 11,664 hold buffers, 73.6%
+     - `Top clock tree <top-clock-tree.rst>`_

@@ -7,43 +7,49 @@ A four-phase register port on its own clock gives each queue its ring and report
 built on ASAP7 for 1.06 GHz at the slow corner (SS, 0.63 V, 100 C) as a top level `rqc` that holds four hardened
 copies of the slice `rqc_slice`, with 41 SRAM macros in all.
 
-![placed slice](runs/images/rqc_slice_placed.png)
+![routed slice](runs/images/rqc_slice_routed.png)
 
-The placed slice (run P3, commit 0c582f7): the eight staging macros stand in a row along the north edge as four facing pairs, and
-the data flows from the record pins on the west edge to the line pins on the east edge.
+The routed, signed-off slice (run R6, commit 0cbcaa7; fillers not drawn): the eight staging macros stand in a row
+along the north edge as four facing pairs, and the data flows from the record pins on the west edge to the line
+pins on the east edge.
 
 ## Status
 
-Revision A0 is not signed off. The slice is built to GDS (run R2) and its full sign-off run passes 25 checks,
-among them equivalence, DRC, LVS, IR drop, clocks, gate simulation, coverage and mutants, and fails two:
-hold by 4.3 ps at the fast corner on five input-port paths, and slew on 32 pins by up to 11.7 ps with 62
-input ports that reach logic without a buffer (run S2). The top places within its target with a 60 um west
-strip (run P11), but its first clock tree has 453 ps of skew (run C3), so the top is not routed and has no
-sign-off run. RTL freeze is not declared. Each miss stands in `signoff/pending` with its figure. Figures come
-from the commits named in the table; the records are in `runs/`.
+Revision A0 is not signed off. The slice is: its sign-off run S6 on the routed slice of run R6 gives
+SIGNOFF PASS with 27 checks passed, and the project's own checks pass on it (floorplan, clock report, SLVT
+share, scan shift through all 14 chains of the final netlist). The top places at -20.4 ps (run P12), and
+its clock tree is now balanced (registers 620 to 676 ps, each slice pin within 12 ps of the slice's
+insertion delay before the mean, run C6), but the tree is about 650 ps long, so with the 5% derates the
+input ports miss hold by up to 74 ps after repair, setup is -54.4 ps, and the top's scan ports have up to
+631 ps of slew. The top is therefore not routed in detail and has no GDS and no sign-off run, flat timing
+has not run, and `make signoff` has not run at every level. The RTL is frozen (specification, section
+RTL freeze). Each miss stands in `signoff/pending` with its figure. Figures come from the runs named in
+the table; the records are in `runs/`, and the figures in this section come from commit 0cbcaa7's scripts
+(runs R6, P12) and the commit that lands them (runs S6, C6).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| records per cycle, workload | at least 4.0 | 4.000 | testbench workload, commit df394b2 |
-| lines per cycle, workload | at least 1.0 | 1.000 | testbench workload, commit df394b2 |
-| records per cycle, one queue from both ports | 4.0 | 4.000 | testbench single_tag, commit df394b2 |
+| records per cycle, workload | at least 4.0 | 4.000 | testbench workload, S6 |
+| lines per cycle, workload | at least 1.0 | 1.000 | testbench workload, S6 |
+| records per cycle, one queue from both ports | 4.0 | 4.000 | testbench single_tag, S6 |
 | mutants caught, all and control, top | 85% and 70% | 93% and 95% | CI function check, commit e1078d4 |
-| mutants caught, all and control, slice | 85% and 70% | 93% and 85% | CI function check, commit e1078d4 |
-| scan shift through every slice chain | pass | 14 chains pass | CI scan check, commit e1078d4 |
-| no unknown control output after reset | pass | pass | CI four-state check, commit e1078d4 |
-| slice cells at synthesis | planned 26,000, at most 78,000 | 30,526 (27,870 logic) | S2 |
+| mutants caught, all and control, slice | 85% and 70% | 93% and 90% | S6 |
+| scan shift through every slice chain | pass | 14 chains pass, final netlist | R6 |
+| no unknown control output after reset | pass | pass | CI four-state check |
+| slice cells at synthesis | planned 26,000, at most 78,000 | 30,526 | S6 |
 | top logic cells at synthesis | planned 32,000, at most 48,000 | about 47,900 | P11 synthesis, flow's count |
-| slice utilization at placement, after routing | 56% | 55.7%, 61.9% | P3, R2 |
-| slice setup and hold, sign-off | 0 ps or better | +28.5 ps; hold -1.1 ps slow, -4.3 ps fast | S2, commit c4726ec on R2 |
-| slice transition | at most 120 ps | 131.7 ps on 32 pins | S2 |
-| slice clock skew, port registers, clock slew | sign-off limits | 39 ps, 20 ps, 55 ps (limit 60) | S2 |
-| slice IR drop | at most 1.5% | 0.56% | S2 |
-| slice DRC, LVS | pass | pass | S2 |
-| slice insertion delay and skew, own report | at most 400 ps and 90 ps | 302 to 342 ps, 39.9 ps | clock report on R2 |
-| scan shift, slice final netlist | pass | 14 chains pass | R2 |
-| top setup WNS at placement, slow corner, ideal clocks | at least -47 ps | -7.9 ps | P11, commit 808b6cf |
-| top clock tree | skew within sign-off's windows | 453 ps | C3 |
-| SLVT share, slice and top | at most 35% | 0.4% and 0.8% | S2 and P11 |
+| slice utilization at placement, after routing | 56% | 55.7%, 64.1% | P3, R6 |
+| slice setup and hold, sign-off | 0 ps or better | +22.4 ps, +5.6 ps | S6 |
+| slice transition, capacitance, port buffers | sign-off limits | pass | S6 |
+| slice clock skew, port registers, clock slew | sign-off limits | pass | S6 |
+| slice coverage, lines and branches | at least 90% | 100% and 100% | S6 |
+| slice IR drop, power | at most 1.5% | 0.57%, 65.1 mW | S6 |
+| slice DRC, LVS | pass | pass | S6 |
+| slice insertion delay and skew, own report | at most 400 ps and 90 ps | 306.9 to 363.8 ps, 56.9 ps | clock report on R6 |
+| top setup WNS at placement, slow corner, ideal clocks | at least -47 ps | -20.4 ps | P12 |
+| top clock tree, registers | skew within sign-off's windows | 620 to 676 ps, 650 ps long | C6 |
+| top setup and hold after the tree | 0 ps or better | -54.4 ps, -65.8 ps | C6 |
+| SLVT share, slice and top | at most 35% | 0.4% and 1.4% | R6 and C6 |
 | top routing, GDS, sign-off, flat timing | sign-off limits | not run | |
 
 The run names refer to `runs/runs.rst`, which gives each run's commit and record.
@@ -79,7 +85,7 @@ settings. Because they are compared when make runs, `make -n` lists every stage 
 | `constraints/` | SDC for each level and mode |
 | `flow/` | Yosys and OpenROAD stage scripts and the settings of each level |
 | `signoff/` | sign-off configurations, the specification's limits and the pending list |
-| `scripts/` | the floorplan and scan check |
+| `scripts/` | the floorplan, scan, clock, flat-timing and four-state checks, and the report excerpt generator |
 | `doc/` | specification, interface, design review and integration notes |
 | `runs/` | the table of runs, their records, report excerpts and layout pictures |
 
@@ -97,9 +103,15 @@ settings. Because they are compared when make runs, `make -n` lists every stage 
 - The SRAM wrappers rely on the macros holding their read data between reads, which the macros' abstract views
   do not state. Timing at every macro rests on a typical-only Liberty view and is an estimate.
 - With 8 queues a slice, half of each staging macro and of the descriptor table is unused.
-- The top's logic cells at synthesis are 51 below the ceiling of 48,000 (run P8), by the flow's own count; the
+- The top's logic cells at synthesis are about 100 below the ceiling of 48,000, by the flow's own count; the
   sign-off size check has not been run on this netlist.
-- The slice's record inputs are its worst setup and fast-corner hold endpoints, and about 6,000 hold buffers,
-  mostly on scan-in paths, came with the clock tree.
+- The top's clock tree is about 650 ps long (run C6): with the 5% derates each input port's hold then needs
+  about 65 ps of buffers, and its scan ports have no place for a buffer between the slices' scan pins and
+  the south edge (see `signoff/pending`).
+- The top's floorplan and placement databases of runs C4 and C6 were made on the views of run R4's slice,
+  whose LEF differs from the signed-off slice's only in the top edge of its obstructions (84.479 against
+  84.524 um). A build from a clean checkout places the top on the signed-off slice's views.
+- The slice carries 7,275 hold buffers, about 17% of its instances (run R6), most of them on scan-in paths
+  and on input ports.
 - The layout pictures are drawn by `flow/layout_image.py` from the database, because the GUI image writer does not
   run headless here.
