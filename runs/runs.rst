@@ -327,3 +327,14 @@ for runs past the clock tree, which use propagated clocks, and sign-off runs, wh
      - not run
      - registers 620 to 676 ps, slice pins 319 to 342 ps against 331, 11,664 hold buffers, 73.6%
      - `Top clock tree <top-clock-tree.rst>`_
+   * - R7
+     - the commit that lands this row, on the C6 database
+     - top
+     - global routing, stopped after 50 extra iterations
+     - not read
+     - not read
+     - not read
+     - not converging; no figure written
+     - not run
+     - 73.6% at the tree
+     - `Top clock tree <top-clock-tree.rst>`_

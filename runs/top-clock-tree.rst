@@ -116,3 +116,16 @@ builder's own delay buffers; the balancing then adds the rest of the gated subtr
 placed by hand at the west strip's south end, with the register tree built from there, and hold repair of
 the input ports with room for about three buffers each, are the next run's changes, together with the
 scan-pin floorplan change above.
+
+Run R7: global routing of the C6 database, stopped
+--------------------------------------------------
+
+``make -f flow/level.mk LEVEL=rqc global_route`` (8 threads) on the database of run C6, to read the
+congestion before any change to the tree, did not converge: after the first pass the router ran all 50
+extra iterations to remove overflow (85 minutes), then began to drop the clock nets' non-default rules
+(GRT-0273, on ``u_arbiter``'s boundary clock nets), and it was stopped there, so no congestion report,
+overflow figure or routed timing was written. Resources before routing: M2 997,792, M3 1,464,451, M4
+1,236,998, M5 1,208,790, M6 885,145, M7 906,106 tracks after the adjustments. The top stands at 73.6%
+utilization after the tree, against 71.1% at the placement of run P11; the next run reads the congestion
+map of the first pass (``-congestion_iterations`` lowered, so that the report is written) before it
+changes the tree or the strips.

@@ -21,7 +21,7 @@ share, scan shift through all 14 chains of the final netlist). The top places at
 its clock tree is now balanced (registers 620 to 676 ps, each slice pin within 12 ps of the slice's
 insertion delay before the mean, run C6), but the tree is about 650 ps long, so with the 5% derates the
 input ports miss hold by up to 74 ps after repair, setup is -54.4 ps, and the top's scan ports have up to
-631 ps of slew. The top is therefore not routed in detail and has no GDS and no sign-off run, flat timing
+631 ps of slew, and its global routing did not converge in 50 extra iterations (run R7). The top is therefore not routed and has no GDS and no sign-off run, flat timing
 has not run, and `make signoff` has not run at every level. The RTL is frozen (specification, section
 RTL freeze). Each miss stands in `signoff/pending` with its figure. Figures come from the runs named in
 the table; the records are in `runs/`, and the figures in this section come from commit 0cbcaa7's scripts
@@ -50,7 +50,8 @@ the table; the records are in `runs/`, and the figures in this section come from
 | top clock tree, registers | skew within sign-off's windows | 620 to 676 ps, 650 ps long | C6 |
 | top setup and hold after the tree | 0 ps or better | -54.4 ps, -65.8 ps | C6 |
 | SLVT share, slice and top | at most 35% | 0.4% and 1.4% | R6 and C6 |
-| top routing, GDS, sign-off, flat timing | sign-off limits | not run | |
+| top global routing | no overflow | not converging after 50 extra iterations | R7 |
+| top detailed routing, GDS, sign-off, flat timing | sign-off limits | not run | |
 
 The run names refer to `runs/runs.rst`, which gives each run's commit and record.
 
