@@ -582,7 +582,8 @@ The register port front end is at the south end of the east strip. Each
 slice's record pins face the distributor registers that feed it, at the same
 height, and its line pins face the arbiter. Ingress pins are placed on the
 west edge, AXI pins on the east edge, and the register port, scan and clock
-pins on the south edge.
+pins on the south edge (scan, clock and reset below the west strip, the
+register port below the east strip).
 
 Power grid
 ~~~~~~~~~~
@@ -675,8 +676,24 @@ west strip is wider than its area alone would need. It is 60 um wide, because
 the take counts close a one-cycle loop through both ports' skid buffers and
 the distributor. In a strip of 48 um the cells of that loop spread over about
 200 um of its height and missed setup by 69 ps after placement. At 60 um they
-missed it by 7.9 ps, within the 47 ps allowed at placement. The die is then
-about 263 by 381 um.
+missed it by 7.9 ps, within the 47 ps allowed at placement.
+
+The east strip is 60 um wide. Each slice's 512-bit line bus leaves the slice's
+east edge, and the arbiter brings all four to the write-data macros, so about
+1,500 wires run north and south in the strip wherever its multiplexers sit.
+Over the slices only M7 runs north and south. At 34 um, of which 12.6 um lay
+between the slices and the macro column, global routing did not converge, and
+its congestion map showed an overflow of up to 4,373 a 20 um tile there (run
+R8). At 60 um the placed top routes globally without overflow (run R9). The
+die is then about 289 by 381 um.
+
+Each write-data macro holds 64 bits of every line, so the W data and strobe
+pins of those bits stand on the east edge level with their macro, and the read
+data crosses the strip to them without running along it. The AW and B channel
+pins stand below the macro column. The scan pins stand on the south edge below
+the west strip, beside the clock and reset pins, because the channels between
+and below the slices hold no rows, and a scan net from a slice's south edge can
+only be buffered once it reaches a strip.
 
 Port budgets
 ~~~~~~~~~~~~

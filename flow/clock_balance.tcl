@@ -148,3 +148,21 @@ proc clock_balance {clock_port percentile tolerance step master_name passes} {
     if {$placed == 0} break
   }
 }
+
+# A finished tree's nets and buffers are marked dont_touch, since the repairs that follow would resize and
+# rebuffer it: after one such repair the free-running registers arrived up to 155 ps ahead of the gated ones.
+# The clock gates stay free, because their enable nets must still be buffered.
+proc clock_balance_freeze {net} {
+  $net setDoNotTouch 1
+  set count 0
+  foreach child [clock_balance_children $net] {
+    lassign $child iterm out
+    set inst [$iterm getInst]
+    if {[regexp {^BUF} [[$inst getMaster] getName]]} {
+      $inst setDoNotTouch 1
+      incr count
+    }
+    incr count [clock_balance_freeze $out]
+  }
+  return $count
+}

@@ -40,10 +40,34 @@ foreach iterm $slice_clocks {
 }
 utl::report "Left [llength $slice_clocks] slice clock pins out of the tree"
 
+# At the top the tree builder works below a trunk of our own (flow/clock_trunk.tcl), on the strips' roots
+# and the clock gates' nets.
+set tree_nets {}
+if {$::env(CLOCK_TRUNK_BUFFER) ne ""} {
+  source flow/slice_clock.tcl
+  source flow/clock_trunk.tcl
+  set split [clock_trunk $clock_net $::env(SLICES)]
+  set tree_nets [list [[[$block findInst clkbuf_trunk_west] findITerm Y] getNet] \
+    [[[$block findInst clkbuf_trunk_east] findITerm Y] getNet]]
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend tree_nets [[$inst findITerm GCLK] getNet]
+    }
+  }
+  # the other clocks keep their stock trees
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getName] ne "core_clk" && [llength [get_clocks -quiet [$bterm getName]]]} {
+      lappend tree_nets [$bterm getNet]
+    }
+  }
+  # the names go in as one string, since they hold escaped brackets
+  set tree_nets [list -clk_nets [join [lmap net $tree_nets {$net getName}] " "]]
+}
+
 # With two corners loaded the tree builder finds no master for any dummy load it picks (CTS-0118), so it
 # balances without them.
 clock_tree_synthesis -buf_list $::env(CLOCK_BUFFERS) -root_buf $::env(CLOCK_ROOT_BUFFER) \
-  -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load {*}$::env(CTS_OPTIONS)
+  -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load {*}$::env(CTS_OPTIONS) {*}$tree_nets
 
 # Each macro gets a buffer of its own beside its clock pins, driven from the free-running net into the clock
 # gate of the flops that write it. The macro is then clocked ahead of those flops by the gate and its tree
@@ -136,7 +160,11 @@ if {$::env(CLOCK_BALANCE_TOLERANCE) ne ""} {
 
 if {[llength $slice_clocks]} {
   source flow/slice_clock.tcl
-  slice_clock_branches [[$block findBTerm core_clk] getNet] $slice_clocks
+  if {$::env(CLOCK_TRUNK_BUFFER) ne ""} {
+    slice_clock_branches core_clk [[$split findITerm Y] getNet] $slice_clocks
+  } else {
+    slice_clock_branches core_clk [[$block findBTerm core_clk] getNet] $slice_clocks
+  }
   global_connect
 }
 
@@ -146,6 +174,9 @@ if {$::env(CLOCK_BALANCE_TOLERANCE) ne "" || [llength $slice_clocks]} {
   source flow/constraints.tcl
   source flow/slice_clock.tcl
   slice_clock_report_units core_clk
+}
+if {$::env(CLOCK_BALANCE_TOLERANCE) ne ""} {
+  utl::report "[clock_balance_freeze [[$block findBTerm core_clk] getNet]] clock buffers fixed"
 }
 estimate_parasitics -placement
 report_worst_slack -max
@@ -167,6 +198,9 @@ optimize_mirroring
 check_placement -verbose
 
 estimate_parasitics -placement
+if {$::env(CLOCK_BALANCE_TOLERANCE) ne "" || [llength $slice_clocks]} {
+  slice_clock_report_units core_clk
+}
 write_db $out/cts.odb
 source flow/report.tcl
 source flow/corner_report.tcl

@@ -21,31 +21,35 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 
-# repair on routed wires, then the moved cells' nets again
-global_route -start_incremental
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(REPAIR_TNS_PCT)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PCT)
-# timing repair resizes and loads nets after the slew repair, so slew is repaired once more
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-source flow/port_buffers.tcl
-buffer_ports_reaching_logic
-check_port_buffers
-detailed_placement
-check_placement -verbose
-global_route -end_incremental -congestion_report_file $reports/global_route_repair_congestion.rpt
-
-# Nets that the repairs made were estimated from placement until now: on their routed wires a few drivers
-# can still be over the slew limit, so slew is repaired on the routed wires until none is, three rounds at most.
-for {set round 1} {$round <= 3} {incr round} {
-  estimate_parasitics -global_routing
-  set violations [sta::max_slew_violation_count]
-  utl::report "slew repair round $round: $violations pins over the slew limit on routed wires"
-  if {$violations == 0} break
+# Repair on routed wires, then the moved cells' nets again. At the top this repair had not finished its first
+# slew pass after 40 minutes (run R12), so GLOBAL_ROUTE_REPAIR leaves the top as the clock stage left it, and
+# what it misses is for the routed database's ECO.
+if {$::env(GLOBAL_ROUTE_REPAIR)} {
   global_route -start_incremental
   repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(REPAIR_TNS_PCT)
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PCT)
+  # timing repair resizes and loads nets after the slew repair, so slew is repaired once more
+  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+  source flow/port_buffers.tcl
+  buffer_ports_reaching_logic
+  check_port_buffers
   detailed_placement
-  global_route -end_incremental
+  check_placement -verbose
+  global_route -end_incremental -congestion_report_file $reports/global_route_repair_congestion.rpt
+
+  # Nets that the repairs made were estimated from placement until now: on their routed wires a few drivers
+  # can still be over the slew limit, so slew is repaired on the routed wires until none is, three rounds at most.
+  for {set round 1} {$round <= 3} {incr round} {
+    estimate_parasitics -global_routing
+    set violations [sta::max_slew_violation_count]
+    utl::report "slew repair round $round: $violations pins over the slew limit on routed wires"
+    if {$violations == 0} break
+    global_route -start_incremental
+    repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+    detailed_placement
+    global_route -end_incremental
+  }
 }
 
 # The kit has no antenna rules, so the check finds nothing here, but it is kept for the nets into the macros.

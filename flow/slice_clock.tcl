@@ -1,15 +1,15 @@
 # The slices' clock branches at the top. Sourced by the clock tree stage after the register tree is built
 # and balanced, with the slices' clock pins left out of that tree.
 #
-# Each slice has about 280 ps of its own tree behind its clock pin, so its pin is clocked that much before
+# Each slice has about 320 ps of its own tree behind its clock pin, so its pin is clocked that much before
 # the top's registers: target = mean register arrival - slice insertion, at the slow corner. Each pin gets a
-# branch of its own from a buffer beside the clock port: a chain of clock buffers up the west strip's east
-# edge, one at most every SLICE_CLOCK_SPACING um, then delay buffers at the branch's root while each brings
-# the pin closer to the target. If even the shortest branch arrives later than SLICE_CLOCK_TOLERANCE after
-# the target, the register tree is delayed at its root instead.
+# branch of its own from the source net (the clock trunk's split, or the port): a chain of clock buffers up
+# the west strip's east edge, one at most every SLICE_CLOCK_SPACING um, then delay buffers at the branch's
+# root while each brings the pin closer to the target. If even the shortest branch arrives later than
+# SLICE_CLOCK_TOLERANCE after the target, the register tree is delayed at its roots instead.
 #
-# Inputs: the clock net, the slices' clock pins (taken off the clock net before the tree was built) and the
-# slice's slow Liberty view (SLICE_INSERTION_VIEW).
+# Inputs: the clock's name, the source net, the slices' clock pins (taken off the clock net before the tree
+# was built) and the slice's slow Liberty view (SLICE_INSERTION_VIEW).
 
 # The slice's insertion delay: the max_clock_tree_path of its clock pin in the slow Liberty view, which
 # write_timing_model gives from the routed slice's tree.
@@ -126,7 +126,7 @@ proc slice_clock_undo {inst} {
   odb::dbNet_destroy $out
 }
 
-proc slice_clock_branches {clock_net slice_pins} {
+proc slice_clock_branches {clock_name clock_net slice_pins} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set branch_master [[ord::get_db] findMaster $::env(SLICE_CLOCK_BUFFER)]
@@ -135,12 +135,16 @@ proc slice_clock_branches {clock_net slice_pins} {
   set tolerance $::env(SLICE_CLOCK_TOLERANCE)
   set insertion [slice_clock_read_insertion $::env(SLICE_INSERTION_VIEW) [[[lindex $slice_pins 0] getMTerm] getName]]
 
-  # the clock port, and the register tree's roots that it drives
-  set port [lindex [$clock_net getBTerms] 0]
-  set box [$port getBBox]
-  set port_x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set port_y [expr {[$box yMax] + 2 * $dbu}]
-  set tree_roots [$clock_net getITerms]
+  # the branches' source, the clock port or a trunk buffer, and the register tree's roots that it drives
+  set driver [$clock_net getFirstOutput]
+  if {$driver ne "NULL"} {
+    lassign [[$driver getInst] getLocation] port_x port_y
+  } else {
+    set box [[lindex [$clock_net getBTerms] 0] getBBox]
+    set port_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set port_y [expr {[$box yMax] + 2 * $dbu}]
+  }
+  set tree_roots [lmap iterm [$clock_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
 
   # one branch a slice: the pin is reached from the west, along the strip's east edge
   set branches {}
@@ -173,8 +177,8 @@ proc slice_clock_branches {clock_net slice_pins} {
   }
 
   estimate_parasitics -placement
-  slice_clock_report_units [$port getName]
-  set mean [slice_clock_register_mean [$port getName]]
+  slice_clock_report_units $clock_name
+  set mean [slice_clock_register_mean $clock_name]
   set target [expr {$mean - $insertion}]
   set latest 0.0
   dict for {slice branch} $branches {
@@ -194,7 +198,7 @@ proc slice_clock_branches {clock_net slice_pins} {
     set delay [slice_clock_delay clkbuf_register_delay_$serial $branch_master $clock_net $tree_roots $port_x $port_y]
     set tree_roots [list [$delay findITerm A]]
     estimate_parasitics -placement
-    set mean [slice_clock_register_mean [$port getName]]
+    set mean [slice_clock_register_mean $clock_name]
     set target [expr {$mean - $insertion}]
     utl::report [format "register tree delayed: mean %.1f ps, target %.1f ps" $mean $target]
   }

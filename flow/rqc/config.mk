@@ -20,8 +20,9 @@ export MACRO_LIBS = $(SRAM_64_LIB) $(SLICE_DIR)/rqc_slice_CORNER.lib
 export CORE_MARGIN = 1.08
 export WEST_STRIP = 60
 export INGRESS_PIN_SPAN = 200
-export EAST_STRIP = 34
-export EAST_EDGE_GAP = 12
+export EAST_STRIP = 60
+export EAST_EDGE_GAP = 14
+export SCAN_PIN_SPAN = 40
 # place_macro's track snap can widen a channel by up to 0.1 um, and the channels must stay within 10 um
 export SLICE_CHANNEL = 9.9
 export SOUTH_CHANNEL = 10
@@ -66,6 +67,9 @@ export CLOCK_WIRE_LAYER = M5
 # The slices' clock pins get branches of their own, balanced against the insertion delay in the routed
 # slice's slow Liberty view (flow/slice_clock.tcl).
 export CTS_OPTIONS =
+# the top's own trunk up the west strip to the middle channel (flow/clock_trunk.tcl)
+export CLOCK_TRUNK_BUFFER = BUFx12_ASAP7_75t_L
+export CLOCK_TRUNK_SPACING = 60
 # The gated and free-running registers are then balanced by delay buffers ahead of the earliest subtrees
 # (flow/clock_balance.tcl).
 export CLOCK_BALANCE_PERCENTILE = 0.99
@@ -84,7 +88,10 @@ export HOLD_MARGIN = 10
 export HOLD_BUFFER_PCT = 20
 
 # global route
-export ROUTING_ADJUSTMENTS = M2 0.30 M3 0.20 M4 0.10 M5 0.10 M6 0.10 M7 0.10
+export GLOBAL_ROUTE_REPAIR = 0
+# The ingress pins gather in the middle 200 um of the west edge, where 10% held back on M4 and M6 left global
+# routing 44 tracks short at the edge (run R10).
+export ROUTING_ADJUSTMENTS = M2 0.20 M3 0.15 M4 0.05 M5 0.05 M6 0.05 M7 0.05
 export ANTENNA_ITERATIONS = 5
 
 # detailed route

@@ -50,10 +50,13 @@ foreach slice $slices {
 # descriptor table below it. The AXI registers sit between the column and the east edge.
 set column_x [expr {$margin + $width - $::env(EAST_EDGE_GAP)}]
 set top $core_top
+set macro_spans {}
 for {set macro 0} {$macro < 8} {incr macro} {
   set inst [find_instance [format $::env(WRITE_BUFFER_MACROS) $macro]]
   lassign [size_um $inst] macro_width macro_height
-  set top [expr {[place_below $inst [expr {$column_x - $macro_width}] $top R0] - $::env(MACRO_HALO)}]
+  set bottom [place_below $inst [expr {$column_x - $macro_width}] $top R0]
+  lappend macro_spans [list $bottom [expr {$bottom + $macro_height}]]
+  set top [expr {$bottom - $::env(MACRO_HALO)}]
 }
 set inst [find_instance $::env(DESCRIPTOR_MACRO)]
 lassign [size_um $inst] macro_width macro_height
@@ -91,8 +94,9 @@ foreach span $channels {
   }
 }
 
-# Pins: ingress on the west edge, AXI on the east edge, and on the south edge core_clk and core_rst_n below the
-# west strip, scan below the slice column and the register port below the east strip.
+# Pins: ingress on the west edge, AXI on the east edge, and on the south edge core_clk, core_rst_n and scan below
+# the west strip and the register port below the east strip. Scan nets then reach the slices' scan pins through
+# the west strip, where they can be buffered, since the channels hold no rows.
 set die_width [expr {$width + 2 * $margin}]
 proc ports {patterns} {
   set names {}
@@ -109,11 +113,28 @@ set die_height [expr {$height + 2 * $margin}]
 set ingress_half [expr {$::env(INGRESS_PIN_SPAN) / 2.0}]
 set_io_pin_constraint -pin_names [ports {ingress*}] \
   -region [format "left:%.3f-%.3f" [expr {$die_height / 2 - $ingress_half}] [expr {$die_height / 2 + $ingress_half}]]
-set_io_pin_constraint -pin_names [ports {axi_*}] -region right:*
+# Each write-data macro holds 64 bits of the line, so its W data and strobe pins stand level with it and the
+# read data crosses the strip without running along it. The AW and B channels go below the column.
+set line_pins {}
+for {set macro 0} {$macro < 8} {incr macro} {
+  set names {}
+  for {set bit [expr {64 * $macro}]} {$bit < 64 * ($macro + 1)} {incr bit} {
+    lappend names "axi_wdata\[$bit\]"
+  }
+  for {set byte [expr {8 * $macro}]} {$byte < 8 * ($macro + 1)} {incr byte} {
+    lappend names "axi_wstrb\[$byte\]"
+  }
+  lassign [lindex $macro_spans $macro] y0 y1
+  set_io_pin_constraint -pin_names [ports $names] -region [format "right:%.3f-%.3f" $y0 $y1]
+  lappend line_pins {*}$names
+}
+set other_axi [lmap name [ports {axi_*}] {expr {$name in $line_pins ? [continue] : $name}}]
+lassign [lindex $macro_spans end] column_bottom
+set_io_pin_constraint -pin_names $other_axi -region [format "right:%.3f-%.3f" $margin [expr {$column_bottom - 1}]]
+set scan_end [expr {$margin + $::env(SCAN_PIN_SPAN)}]
+set_io_pin_constraint -pin_names [ports {scan_*}] -region [format "bottom:%.3f-%.3f" $margin $scan_end]
 set_io_pin_constraint -pin_names [ports {core_clk core_rst_n}] \
-  -region [format "bottom:%.3f-%.3f" $margin [expr {$margin + $::env(WEST_STRIP)}]]
-set_io_pin_constraint -pin_names [ports {scan_*}] \
-  -region [format "bottom:%.3f-%.3f" $slice_x [expr {$slice_x + $slice_width}]]
+  -region [format "bottom:%.3f-%.3f" [expr {$scan_end + 2}] [expr {$margin + $::env(WEST_STRIP)}]]
 set_io_pin_constraint -pin_names [ports {reg_*}] \
   -region [format "bottom:%.3f-%.3f" [expr {$slice_x + $slice_width}] [expr {$die_width - $margin}]]
 place_pins -hor_layers $::env(PIN_LAYERS_HORIZONTAL) -ver_layers $::env(PIN_LAYERS_VERTICAL) \

@@ -1,0 +1,97 @@
+Top floorplan, clock trunk and routing
+=====================================
+
+Run R8: congestion of the C6 database
+-------------------------------------
+
+Run R7 had stopped without a congestion report, so run R8 routed the C6 database again with two extra
+iterations and ``-allow_congestion``, only to write the map (4 threads, 3 minutes)::
+
+    Layer   Resource   Demand   Usage (%)   Max H / Max V / Total Overflow
+    M2        997792   293565     29.42%       6 /  1 / 18171
+    M3       1464451   661472     45.17%       1 / 13 / 18492
+    M5       1208790   481610     39.84%       1 /  8 / 7701
+    Total    6699282  2209587     32.98%      21 / 28 / 66910
+
+Summed over 20 um tiles, two kinds of overflow stand out. North-south overflow of up to 4,373 a tile lies in
+the east strip and over the slices' east edge (x = 200 to 260 um, y = 140 to 240 um), carried by 7,426 nets:
+the arbiter's multiplexers and boundary registers, and the ``axi_wdata`` ports, which were spread over the
+whole east edge while their registers sat level with the macro column. Over the slices only M7 runs north
+and south, and the strip between the slices and the macro column was 12.6 um wide. East-west overflow over
+the slices comes from 83 two-pin nets whose wire buffers stand on both sides of the slice column; the router
+has to take them through a channel, which the first iterations do not.
+
+The fix is in the floorplan: the east strip goes from 34 to 60 um (``EAST_STRIP``, ``EAST_EDGE_GAP`` 12 to
+14 um), each write-data macro's 64 ``axi_wdata`` pins and eight ``axi_wstrb`` pins stand level with it and
+the AW and B pins below the column, and the scan pins move from below the slice column to below the west
+strip (the channels hold no rows, so a scan net can only be buffered in a strip).
+
+Run P13: the new floorplan, placed
+----------------------------------
+
+The die is 288.8 by 381.2 um. The placed top has 69,727 instances at 65.0% utilization, and setup after
+placement is -37.6 ps (P12: -20.4 ps at 71.5%). Global routing of this placement (run R9, 4 threads,
+``-allow_congestion`` and 30 extra iterations) converged after six iterations with no overflow on any layer.
+
+Runs C7 and C8: the tree frozen, then built below a trunk
+---------------------------------------------------------
+
+Reading C6's database back showed why its hold was so poor: a register of ``u_b_tracking`` that the balancing
+had left at 641.5 ps was clocked at 532.8 ps in the written database, and scan paths from such registers into
+gated ones missed hold by 62 ps. The repairs after the balancing (slew repair inserting ``load_slew`` buffers
+and resizing on clock nets) had rebuilt parts of the tree. The clock stage now marks every net and buffer of
+the finished tree dont_touch (``clock_balance_freeze`` in ``flow/clock_balance.tcl``). Marking the clock gates
+too stopped slew repair on their enable nets (RSZ-3006 on ``buffer_write``), so they stay free.
+
+Run C7 built the stock tree on P13. The builder's tree over both strips was longer than C6's (registers at
+656.4 to 840.3 ps before balancing, mean 820.4 ps after), because a tree rooted at the die's centre has to
+cross the slice column, and with the 5% derates every port and slice-boundary path then loses about 82 ps.
+Before repair setup was -165.8 ps and hold -135.2 ps. The run was stopped during setup repair.
+
+Run C8 builds its own trunk first (``flow/clock_trunk.tcl``): four BUFx12 from the port up the west strip's
+east edge to a split buffer at the middle channel (58.1, 195.7 um), one root for the west strip's 3,566 sinks,
+and one wire through the middle channel to a root for the east strip's 1,054 sinks. The tree builder then
+works only on the two strip roots and the clock gates' nets (``-clk_nets``), the balancing follows, and the
+slices' branches start at the split. The trunk, about 165 ps, is common to every register and slice pin, so
+its derates cancel.
+
+==============================  ===================  ===================
+Figure, slow corner             C7 (stock tree)      C8 (trunk)
+==============================  ===================  ===================
+Registers before balancing      656.4 to 840.3 ps    456.8 to 732.8 ps
+Register mean after balancing   820.4 ps             724.5 ps
+Slice pins against target       -11.5 to +11.2 ps    -10.4 to +8.8 ps
+Setup / hold before repair      -165.8 / -135.2 ps   -154.8 / -103.7 ps
+Setup / hold after the stage    stopped              -63.3 / -85.2 ps
+Hold buffers                                         10,632
+Utilization                                          66.7%
+==============================  ===================  ===================
+
+C8 ran on 6 threads, beside C7. After C8's hold repair only input ports missed hold: 955 endpoints at the
+slow corner, all from ``ingress*`` inputs and two from ``axi_bresp``, because each input counts from a
+register at the mean arrival and the 5% derates put a register near the mean about 72 ps later.
+``repair_timing`` stopped there (RSZ-0064). The tree is still long: the balancing target is the 99th
+percentile of the arrivals, set by the gated registers below the west strip's six-level tree.
+
+Runs R10 to R13: global routing of C8
+-------------------------------------
+
+Run R10 (8 threads) routed C8 in nine minutes and ended with 44 tracks of overflow after 50 extra iterations,
+all of it in the gcells along the west edge at y = 185 to 204 um, where the ingress pins stand on every track
+(``[WARNING GRT-0704] Try reduce the layer adjustment from 10% to 0%``), so the stage stopped (GRT-0116).
+
+Run R11 put delay cells (HB4xp67, one for each 38 ps short) behind the buffers of the 1,003 input ports that
+missed hold, before global routing, and held back less capacity (20% on M2, 15% on M3, 5% above). The 1,539
+cells went in front of every load of the port's buffer. With placement estimates, setup fell from -63.3 to
+-164.4 ps, because some of those loads lead on into logic: ``axi_wready`` reaches the enable of the W skid
+buffer's clock gate, which is clocked about 270 ps ahead of the registers, and the delay cell made that path
+-128.5 ps even when the cells went only in front of the first pin of each failing path. The cells also sit
+where the ingress registers are densest, and global routing ended with 987 tracks of overflow there, all
+within 20 um of the west edge at y = 160 to 220 um, and setup of -478.1 ps on routed wires. The run was
+stopped, and the delay cells are not in the flow. The input ports' hold stays for the routed database's ECO.
+
+Run R12 routed C8 with the lower adjustments alone and converged after 11 extra iterations with no overflow
+on any layer (M2 21.7%, M3 35.3%, M5 27.9% used). On routed wires setup was -192.6 ps and hold -65.2 ps. The
+repair that follows on routed wires (``repair_design`` inside ``global_route -start_incremental``) then ran
+single-threaded for 40 minutes without finishing its first pass, and the run was stopped. The top now skips
+that repair (``GLOBAL_ROUTE_REPAIR = 0``) and goes to detailed routing as the clock stage left it (run R13).
