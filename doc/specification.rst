@@ -487,14 +487,24 @@ held stable by the request and acknowledge protocol.
 ``core_clk`` enters on the south edge below the west strip. The top's tree
 drives the top's flops and the four slices' clock pins, which sit at the middle
 of each slice's west edge, and it is balanced against the insertion delay
-that each slice's Liberty view reports. The tree builder makes the register
-tree with the slices' clock pins left out. Each slice pin then gets a branch of
-its own from a buffer beside the clock port: clock buffers at most 60 um apart
-up the east edge of the west strip, and delay buffers at the branch's root
-until the pin is clocked the slice's insertion delay before the mean clock
-arrival at the top's registers, at the slow corner. The insertion delay is the
+that each slice's Liberty view reports. A trunk of clock buffers, at most 60 um
+apart, climbs the east edge of the west strip from the clock port to a split
+buffer at the middle channel. From the split, one root feeds the west strip's
+registers and clock gates, and one wire through the middle channel feeds a
+root for the east strip's. The tree builder works only below those two roots
+and the clock gates, because a tree over the whole die would cross the slice
+column, where no clock wire can run east and west, and its paths to registers
+on both sides would share only the clock port. The trunk is common to every
+register and slice pin, so its derates cancel on every path between them.
+Delay buffers then balance the gated and free-running registers. Each slice
+pin gets a branch of its own from the split: clock buffers up or down the east
+edge of the west strip, and delay buffers at the branch's root until the pin
+is clocked the slice's insertion delay before the mean clock arrival at the
+top's registers, at the slow corner. The insertion delay is the
 ``max_clock_tree_path`` of the slice's clock pin in the routed slice's slow
-Liberty view, which ``write_timing_model`` takes from the slice's tree. The staging and write-data macros are clocked from the
+Liberty view, which ``write_timing_model`` takes from the slice's tree. The
+finished tree is marked dont_touch, so that later repairs keep its balance.
+The staging and write-data macros are clocked from the
 free-running net ahead of the clock gate of the flops that write them, so that
 they see their clock before those flops.
 

@@ -338,3 +338,102 @@ for runs past the clock tree, which use propagated clocks, and sign-off runs, wh
      - not run
      - 73.6% at the tree
      - `Top clock tree <top-clock-tree.rst>`_
+   * - R8
+     - 9764fdd's parent, on the C6 database
+     - top
+     - global routing, two extra iterations, congestion read
+     - not read
+     - not read
+     - not read
+     - 66,910 in all, up to 4,373 a 20 um tile in the east strip
+     - not run
+     - 73.6% at the tree
+     - `Top floorplan, clock trunk and routing <top-route.rst>`_
+   * - P13
+     - 9764fdd
+     - top
+     - detailed placement, east strip of 60 um
+     - -37.6
+     - -0.19
+     - not run
+     - not run
+     - not run
+     - 65.0%, 69,727 instances, die 288.8 x 381.2 um
+     - `Top floorplan, clock trunk and routing <top-route.rst>`_
+   * - R9
+     - 9764fdd, on the P13 database
+     - top
+     - global routing of the placement, 4 threads
+     - not read
+     - not read
+     - not read
+     - 0 after six extra iterations
+     - not run
+     - 65.0%
+     - `Top floorplan, clock trunk and routing <top-route.rst>`_
+   * - C7
+     - 9764fdd's parent with the tree fixed after balancing, on P13
+     - top
+     - clock tree, stock builder, stopped in setup repair
+     - -165.8 before repair
+     - not read
+     - -135.2 before repair
+     - not run
+     - not run
+     - registers 656 to 840 ps before balancing, mean 820 ps after
+     - `Top floorplan, clock trunk and routing <top-route.rst>`_
+   * - C8
+     - 9764fdd, on P13, 6 threads
+     - top
+     - clock tree below the trunk
+     - -63.3
+     - -2.0
+     - -85.2 slow, -75.3 fast
+     - not run
+     - not run
+     - registers 457 to 733 ps before balancing, mean 724 ps after, 10,632 hold buffers, 66.7%
+     - `Top floorplan, clock trunk and routing <top-route.rst>`_
+   * - R10
+     - 9764fdd's parent, on C8
+     - top
+     - global routing, stopped at GRT-0116
+     - not read
+     - not read
+     - not read
+     - 44 after 50 extra iterations, all at the ingress pins
+     - not run
+     - 66.7%
+     - `Top floorplan, clock trunk and routing <top-route.rst>`_
+   * - R11
+     - 9764fdd's parent with input delay cells, on C8
+     - top
+     - global routing, stopped in repair
+     - -478.1
+     - not read
+     - not read
+     - 987, at the ingress pins
+     - not run
+     - 1,539 delay cells added
+     - `Top floorplan, clock trunk and routing <top-route.rst>`_
+   * - R12
+     - 9764fdd's parent, on C8
+     - top
+     - global routing, stopped in repair on routed wires
+     - -192.6
+     - not read
+     - -65.2
+     - 0 after 11 extra iterations
+     - not run
+     - 66.7%
+     - `Top floorplan, clock trunk and routing <top-route.rst>`_
+   * - R13
+     - 9764fdd, on C8, 14 threads
+     - top
+     - global routing without repair, then detailed routing
+     - -192.6 at global routing
+     - -7.46
+     - -65.2 slow, -56.0 fast
+     - 0 after 11 extra iterations
+     - 68,526 after the first iteration of detailed routing
+     - 66.7%, 475 pins over the slew limit
+     - `Top floorplan, clock trunk and routing <top-route.rst>`_

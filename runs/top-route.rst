@@ -1,5 +1,5 @@
 Top floorplan, clock trunk and routing
-=====================================
+======================================
 
 Run R8: congestion of the C6 database
 -------------------------------------
@@ -95,3 +95,28 @@ on any layer (M2 21.7%, M3 35.3%, M5 27.9% used). On routed wires setup was -192
 repair that follows on routed wires (``repair_design`` inside ``global_route -start_incremental``) then ran
 single-threaded for 40 minutes without finishing its first pass, and the run was stopped. The top now skips
 that repair (``GLOBAL_ROUTE_REPAIR = 0``) and goes to detailed routing as the clock stage left it (run R13).
+
+Run R13: detailed routing of C8
+-------------------------------
+
+Run R13 (14 threads) repeated R12's global routing, without overflow, and went on to detailed routing::
+
+    setup_wns_slow_ps -192.6      setup_tns_slow_ps -7464.6
+    hold_wns_slow_ps -65.2        hold_wns_fast_ps -56.0
+    clock_latency_slow_ps 414.1 848.1
+    slew_violations 475           slew_worst_over_limit 5.361
+
+On global-route wires the worst slew is on ``scan_out[69]`` (643 ps) and ``scan_out[0]`` (624 ps), then on
+the far buffers of two-pin nets that cross the slice column (``wire50882/A``, 583 ps): those nets were buffered
+at both sides of the column when it was taken straight, and the router takes them through a channel. The
+clock stage's slew repair saw them as straight wires.
+
+The first iteration of detailed routing took 23 minutes and left 68,526 violations, spread over M2 to M5
+(16,491 end-of-line keep-out on M2, 6,024 metal spacing on M3, 5,201 shorts on M2), not gathered at one place.
+The slice's global routing holds back 30% of M2, and the top's 20%, which was lowered for R10's overflow at the
+ingress pins. A denser M2 is a likely cause of the slow first iterations.
+
+That overflow has a cause in the floorplan. The 1,088 ingress pins may stand anywhere in the middle 200 um of
+the west edge, but ``place_pins`` with a minimum distance of one track put them all between y = 175.4 and
+206.6 um, next to their registers, on M4 and M6 at the same heights (P13's database). At four tracks, as in
+the slice, they would spread over at least 100 um, and the capacity held back could return to the slice's.

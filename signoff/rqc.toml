@@ -1,5 +1,7 @@
 include = "signoff/rqc.limits.toml"
 design = "design.json"
+# the top carries the four slices' layout, so its decks and flat checks take several times a slice's time
+patience = 3
 
 # the routed slice's hand-off views; the early run takes those of the placed slice
 [vars]

@@ -17,15 +17,15 @@ pins on the east edge.
 
 Revision A0 is not signed off. The slice is: its sign-off run S6 on the routed slice of run R6 gives
 SIGNOFF PASS with 27 checks passed, and the project's own checks pass on it (floorplan, clock report, SLVT
-share, scan shift through all 14 chains of the final netlist). The top places at -20.4 ps (run P12), and
-its clock tree is now balanced (registers 620 to 676 ps, each slice pin within 12 ps of the slice's
-insertion delay before the mean, run C6), but the tree is about 650 ps long, so with the 5% derates the
-input ports miss hold by up to 74 ps after repair, setup is -54.4 ps, and the top's scan ports have up to
-631 ps of slew, and its global routing did not converge in 50 extra iterations (run R7). The top is therefore not routed and has no GDS and no sign-off run, flat timing
-has not run, and `make signoff` has not run at every level. The RTL is frozen (specification, section
-RTL freeze). Each miss stands in `signoff/pending` with its figure. Figures come from the runs named in
-the table; the records are in `runs/`, and the figures in this section come from commit 0cbcaa7's scripts
-(runs R6, P12) and the commit that lands them (runs S6, C6).
+share, scan shift through all 14 chains of the final netlist). The top now routes globally without
+overflow (run R13), after its east strip was widened to 60 um (run P13) and its clock tree was built below
+a trunk of its own (run C8). Its tree is still about 724 ps long, so with the 5% derates its input ports
+miss hold by up to 85 ps, setup is -192.6 ps on global-route wires, and 475 pins are over the slew limit,
+and its detailed routing had not finished when this was written. The top therefore has no GDS, no sign-off
+run and no flat timing, and `make signoff` has not run at every level. The RTL is frozen (specification,
+section RTL freeze). Each miss stands in `signoff/pending` with its figure. Figures come from the runs named
+in the table; the records are in `runs/`, and the figures in this section come from commit 0cbcaa7's scripts
+(run R6), commit dc7e89b (run S6) and commit 9764fdd (runs P13, C8, R13).
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -46,12 +46,14 @@ the table; the records are in `runs/`, and the figures in this section come from
 | slice IR drop, power | at most 1.5% | 0.57%, 65.1 mW | S6 |
 | slice DRC, LVS | pass | pass | S6 |
 | slice insertion delay and skew, own report | at most 400 ps and 90 ps | 306.9 to 363.8 ps, 56.9 ps | clock report on R6 |
-| top setup WNS at placement, slow corner, ideal clocks | at least -47 ps | -20.4 ps | P12 |
-| top clock tree, registers | skew within sign-off's windows | 620 to 676 ps, 650 ps long | C6 |
-| top setup and hold after the tree | 0 ps or better | -54.4 ps, -65.8 ps | C6 |
-| SLVT share, slice and top | at most 35% | 0.4% and 1.4% | R6 and C6 |
-| top global routing | no overflow | not converging after 50 extra iterations | R7 |
-| top detailed routing, GDS, sign-off, flat timing | sign-off limits | not run | |
+| top setup WNS at placement, slow corner, ideal clocks | at least -47 ps | -37.6 ps | P13 |
+| top clock tree, registers | skew within sign-off's windows | 696 to 734 ps, 724 ps long | C8 |
+| top setup and hold after the tree | 0 ps or better | -63.3 ps, -85.2 ps | C8 |
+| SLVT share, slice and top | at most 35% | 0.4% and 1.3% | R6 and C8 |
+| top global routing | no overflow | 0 | R13 |
+| top setup and hold on global-route wires | 0 ps or better | -192.6 ps, -65.2 ps | R13 |
+| top transition | at most 120 ps | 475 pins over, up to 643 ps | R13 |
+| top detailed routing, GDS, sign-off, flat timing | sign-off limits | not finished | R13 |
 
 The run names refer to `runs/runs.rst`, which gives each run's commit and record.
 
@@ -86,7 +88,7 @@ settings. Because they are compared when make runs, `make -n` lists every stage 
 | `constraints/` | SDC for each level and mode |
 | `flow/` | Yosys and OpenROAD stage scripts and the settings of each level |
 | `signoff/` | sign-off configurations, the specification's limits and the pending list |
-| `scripts/` | the floorplan, scan, clock, flat-timing and four-state checks, and the report excerpt generator |
+| `scripts/` | the floorplan, scan, clock, flat-timing and four-state checks, and the report excerpt and congestion tile generators |
 | `doc/` | specification, interface, design review and integration notes |
 | `runs/` | the table of runs, their records, report excerpts and layout pictures |
 
@@ -106,12 +108,19 @@ settings. Because they are compared when make runs, `make -n` lists every stage 
 - With 8 queues a slice, half of each staging macro and of the descriptor table is unused.
 - The top's logic cells at synthesis are about 100 below the ceiling of 48,000, by the flow's own count; the
   sign-off size check has not been run on this netlist.
-- The top's clock tree is about 650 ps long (run C6): with the 5% derates each input port's hold then needs
-  about 65 ps of buffers, and its scan ports have no place for a buffer between the slices' scan pins and
-  the south edge (see `signoff/pending`).
-- The top's floorplan and placement databases of runs C4 and C6 were made on the views of run R4's slice,
-  whose LEF differs from the signed-off slice's only in the top edge of its obstructions (84.479 against
-  84.524 um). A build from a clean checkout places the top on the signed-off slice's views.
+- The top's clock tree is about 724 ps long (run C8), although a trunk now carries the clock to the middle
+  channel: the balancing delays every register to the 99th percentile of the arrivals, which the gated
+  registers below the west strip's six-level tree set. With the 5% derates each input port's hold then needs
+  about 70 ps of delay, and the delay cells tried in run R11 also delayed a path from `axi_wready` into a
+  clock gate's enable, which is clocked about 270 ps before the registers.
+- Two-pin nets that cross the slice column are buffered only at its two sides, because the channels hold no
+  rows, and on routed wires their far ends reach 580 ps of slew (run R13). The top's repair on routed wires
+  is skipped, because it ran 40 minutes without finishing a pass (run R12).
+- The top's 1,088 ingress pins stand within 31 um of the west edge's middle (y = 175 to 207 um, run P13),
+  although their region is 200 um long, because the pins are placed one track apart. Global routing overflowed
+  there (run R10) until less capacity was held back, which leaves M2 denser for detailed routing.
+- The top's clock stage of run C8 ran on 6 threads, and its global and detailed routing (run R13) on 14,
+  while `make` uses 8, so a rebuild from a clean checkout does not repeat those databases exactly.
 - The slice carries 7,275 hold buffers, about 17% of its instances (run R6), most of them on scan-in paths
   and on input ports.
 - The layout pictures are drawn by `flow/layout_image.py` from the database, because the GUI image writer does not
