@@ -434,6 +434,6 @@ for runs past the clock tree, which use propagated clocks, and sign-off runs, wh
      - -7.46
      - -65.2 slow, -56.0 fast
      - 0 after 11 extra iterations
-     - 68,526, 26,881 and 26,196 after the first three iterations of detailed routing, not finished
+     - 68,526, 26,881, 26,196 and 7,059 after the first four iterations of detailed routing, stopped in the fifth
      - 66.7%, 475 pins over the slew limit
      - `Top floorplan, clock trunk and routing <top-route.rst>`_

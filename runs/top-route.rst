@@ -113,11 +113,11 @@ clock stage's slew repair saw them as straight wires.
 
 The first iteration of detailed routing took 23 minutes and left 68,526 violations, spread over M2 to M5
 (16,491 end-of-line keep-out on M2, 6,024 metal spacing on M3, 5,201 shorts on M2). The second took 34 minutes
-and left 26,881, and the third 30 minutes and left 26,196 (``runs/excerpts/R13_top_detail_route_violations.txt``),
-so the router had nearly stopped gaining. The slice's first iterations fell much faster on the same cells.
-The router writes its violation report only at the end, so where the remaining violations stand was not read.
-The run was still in its fourth iteration when this record was written, and it ends with the session that
-started it, so the top has no routed database yet.
+and left 26,881, the third 30 minutes and 26,196, and the fourth 29 minutes and 7,059
+(``runs/excerpts/R13_top_detail_route_violations.txt``), so the router was converging, slowly. The router
+writes its violation report only at the end, so where the violations stand was not read. The run was in its
+fifth iteration when the session that started it ended, which stops it, so the top has no routed database yet.
+
 The slice's global routing holds back 30% of M2, and the top's 20%, which was lowered for R10's overflow at the
 ingress pins. A denser M2 is a likely cause of the slow first iterations.
 

@@ -21,7 +21,7 @@ share, scan shift through all 14 chains of the final netlist). The top now route
 overflow (run R13), after its east strip was widened to 60 um (run P13) and its clock tree was built below
 a trunk of its own (run C8). Its tree is still about 724 ps long, so with the 5% derates its input ports
 miss hold by up to 85 ps, setup is -192.6 ps on global-route wires, and 475 pins are over the slew limit,
-and its detailed routing had not converged (26,196 violations after three iterations, run R13). The top
+and its detailed routing was stopped unfinished (7,059 violations after four iterations, run R13). The top
 therefore has no GDS, no sign-off run and no flat timing, and `make signoff` has not run at every level. The
 RTL is frozen (specification, section RTL freeze). Each miss stands in `signoff/pending` with its figure. Figures come from the runs named
 in the table; the records are in `runs/`, and the figures in this section come from commit 0cbcaa7's scripts
@@ -53,7 +53,7 @@ in the table; the records are in `runs/`, and the figures in this section come f
 | top global routing | no overflow | 0 | R13 |
 | top setup and hold on global-route wires | 0 ps or better | -192.6 ps, -65.2 ps | R13 |
 | top transition | at most 120 ps | 475 pins over, up to 643 ps | R13 |
-| top detailed routing | no violations | 26,196 after three iterations, not finished | R13 |
+| top detailed routing | no violations | 7,059 after four iterations, stopped | R13 |
 | top GDS, sign-off, flat timing | sign-off limits | not run | |
 
 The run names refer to `runs/runs.rst`, which gives each run's commit and record.
