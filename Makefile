@@ -41,6 +41,8 @@ endef
 package_size = $(shell sed -n 's/.*localparam int $(1) *= *\([0-9]*\);.*/\1/p' rtl/rqc_pkg.sv)
 TOP_CHAINS = $(call package_size,TOP_SCAN_CHAINS)
 SLICE_CHAINS = $(call package_size,SLICE_SCAN_CHAINS)
+# the top's chain 0 shifts on reg_clk (SCAN_CLOCK_CHAINS), so the shift simulation clocks both
+TOP_SCAN_CLOCKS = core_clk reg_clk
 step = ( $(2) ) > build/signoff/$(1).log 2>&1; echo "$(1) $$([ $$? -eq 0 ] && echo PASS || echo FAIL)" >> $(SUMMARY)
 
 signoff:
@@ -63,7 +65,7 @@ signoff:
 	  --chains build/rqc_slice/scan_chains.txt --out build/signoff/scan)
 	$(call step,scan_rqc,python3 scripts/scan_check.py rqc build/rqc/final.odb --chains build/rqc/scan_chains.txt \
 	  $(foreach slice,0 1 2 3,--chains build/rqc_slice/scan_chains.txt@$(shell expr $(TOP_CHAINS) + $(SLICE_CHAINS) \* $(slice))) \
-	  --verilog build/rqc_slice/final.v --out build/signoff/scan)
+	  --verilog build/rqc_slice/final.v --clocks $(TOP_SCAN_CLOCKS) --out build/signoff/scan)
 	$(call step,xcheck,python3 scripts/xcheck.py)
 	cat $(SUMMARY)
 	! grep -q FAIL $(SUMMARY)

@@ -503,3 +503,25 @@ for runs past the clock tree, which use propagated clocks, and sign-off runs, wh
      - 18,360 after its iteration 0 (R16's wires kept)
      - 66.8%
      - `Top floorplan, clock trunk and routing <top-route.rst>`_
+   * - R18
+     - a8dedf8 with 6 iterations, on R16, 14 threads
+     - top
+     - detailed routing, second stage, stopped in its iteration 2
+     - -184.8 at global routing
+     - -4.50 at global routing
+     - -42.2 slow, -61.7 fast at global routing
+     - 0
+     - 18,360 after iterations 0 and 1 and at 90% of iteration 2: no progress
+     - 66.8%
+     - `Top floorplan, clock trunk and routing <top-route.rst>`_
+   * - S8
+     - a8dedf8, its sign-off configuration's files pointed at R16's database
+     - top
+     - sign-off trial on R16's first-stage wires (fillers and extraction added), without drc, lvs and the function checks
+     - -314.7 SS (scan port); -113.2 away from scan, flat
+     - not read
+     - -59.4 SS, -51.6 FF
+     - 0
+     - 17,140 router violations read by the routing check
+     - 66.8%, 338 mW, IR drop 1.93%
+     - `Top floorplan, clock trunk and routing <top-route.rst>`_

@@ -229,3 +229,70 @@ iteration 0. The table per layer equals R16's last but for metal spacing on M1 (
 against 335), which the new pin access adds. So a restart costs one iteration and about 600 violations
 on M1 and M2. The run was stopped in its next iteration at the end of the session, so it wrote no database, and
 the next run starts again from R16's.
+
+Run R18: the second stage makes no progress
+-------------------------------------------
+
+Run R18 (14 threads, commit a8dedf8 with ``ROUTE_END_ITERATION`` = 6, on R16's database) repeated R17's
+start and went on. Its iteration 0 ended again at 18,360 violations
+after 19.5 minutes, with the same table per layer. Its iteration 1 then took 20.2 minutes and ended at
+18,360, with every one of its ten progress lines at 18,360 and the same wire length (1,190,252 um) and via
+count (1,137,779) as iteration 0, and iteration 2 was still at 18,360 at 90% after 14.5 minutes, when the run
+was stopped. In R16 the same iterations, counted from global routing, had taken the count from 57,300 to
+17,740. So a router started on a routed database reroutes nothing that it reads, and R17's conclusion that
+the second stage goes on from the first stage's wires was wrong: it only recounts them.
+
+The top's detailed routing is therefore one run from global routing again (``ROUTE_START_END_ITERATION`` is
+unset at the top, so ``detail_route`` reads ``global_route.odb``), and it stops after its iterations 0 to 4,
+so that the routed top reaches its GDS and sign-off within a session; the violations that it leaves stand as
+a miss of sign-off's DRC. ``flow/detail_route_start.tcl`` stays in the flow but no level uses it.
+
+Trial S8: sign-off and the project's checks on R16's wires
+----------------------------------------------------------
+
+So that the top's sign-off and the project's own checks had run once on a real top before its routing ends,
+R16's first-stage database got the finish stage's fillers and extraction (a script outside the flow, 1
+thread), a GDS streamed as ``make`` streams it, and the sign-off command ran on that (S8: commit a8dedf8's
+configuration with its files pointed there, 3 cores beside run R19, 93 minutes). It left out drc, lvs and the
+function checks, which CI runs on the RTL. These figures come from wires with 17,140 open router violations,
+and so only show what the routed top is likely to meet (``runs/excerpts/S8_top_signoff_trial.txt`` and
+``S8_top_signoff_trial_paths.txt``):
+
+* passed: size, equiv, rtl, gatesim (the bench on the synthesized and the final netlist), placement, macros,
+  grid, parasitics, corners, power (337.7 mW, 319.9 mW of it in the slices and macros), levels; antenna is
+  not applicable on the kit.
+* structure: 30 constant outputs and 4 unread inputs, which the interface fixes (``axi_awaddr[5:0]``, the
+  constant AW fields, ``axi_bid``). They are now listed under ``[[allow]]`` with the interface's reasons.
+* crossings: the register domain's entries named ``u_reg_front.request`` and the like, but the flat netlist
+  names those registers by the nets they drive (``request``, ``done``, ``held_addr``, ``core_rdata``), so
+  none matched and 77 crossings stood unlisted; and the shift-mode reset entry matched nothing, since
+  sign-off does not search the shift mode. The entries now use the netlist's names, and the shift entry is gone.
+* electrical: 1,674 pins over the slew limit at SS (up to 909 ps on ``wire49449/A``), and ``core_rst_n`` and
+  ``reg_rst_n`` meet their synchronizers' first flops without a buffer. The flow's port buffer rule
+  (``flow/port_buffers.tcl``) lets a flop meet a port, which sign-off does not accept; the rule is shared with
+  the signed-off slice and changes with the top's next placement.
+* slack: setup -314.7 ps at SS, on ``u_slice0/scan_out[8]`` to ``scan_out[35]``, and every setup miss that
+  the report shows is a scan path between the top's scan ports and a slice's scan pins, whose nets run
+  along the rowless channels from the middle of each slice's south edge (wire slews up to 803 ps). Flat
+  timing (below) puts the worst setup path away from scan at -113.2 ps
+  (``u_distributor/rec_valid[11]`` to ``flush_req``), with 326 such endpoints failing. Hold misses by -59.4 ps at
+  SS (an ingress input) and -51.6 ps at FF (a scan input inside the arbiter).
+* clocks: 392 of the 1,775 port registers lie beyond sign-off's window (64.4 ps from the mean against
+  47.2), and 14 clock pins are over 60 ps of slew at TT (78.4 ps).
+* ir: 1.72% on VDD and 1.93% on VSS against the top's 1.0%, worst inside ``u_slice3``, with the supplies on
+  the top's 33 M7 pin shapes a net.
+* routing: the router's open violations, per rule and layer.
+
+The project's checks on the same database, by hand with the commands that ``make signoff`` gives:
+
+* clock report, slow corner: insertion 722.2 to 850.3 ps, skew 128.1 ps against the project's 90 ps (FAIL),
+  port registers within 108.7 ps, SLVT 1.1% of the top's cells and 0.6% flat (PASS).
+* flat timing, slow corner, with sign-off's extracted slice: every cell has Liberty and every loaded net
+  parasitics; setup -314.1 ps and hold -36.2 ps in the functional mode, hold -48.2 ps in shift (FAIL).
+* scan shift simulation through all 83 chains (27 of the top and 14 in each slice copy): it failed on
+  chain 0, which shifts on ``reg_clk``, because ``make signoff`` clocked ``core_clk`` alone; with both clocks
+  (now in the Makefile) all 83 chains pass.
+
+Two of the project's scripts were wrong on the top and are mended: ``make signoff`` now passes both clocks
+to the scan shift simulation, and ``scripts/timing_excerpt.py`` took the first path of each report, which at
+the top is the crossings' path delay group (721.3 ps of slack), and now takes the path with the least slack.

@@ -5,7 +5,7 @@ Usage: timing_excerpt.py SIGNOFF_DIR OUT_FILE [TITLE]
        timing_excerpt.py --worst REPORT... (the worst path of each of the flow's own reports, to stdout)
 
 Reads SIGNOFF_DIR/timing/MODE/CORNER/{setup,hold}.rpt as the sign-off command wrote them and writes, for
-each, the startpoint, endpoint and slack of the first path, then the full first setup and hold path of the
+each, the startpoint, endpoint and slack of the path with the least slack, then the full first setup and hold path of the
 functional mode at the slow and fast corners. A missing or unparsed report is an error.
 """
 import pathlib
@@ -13,11 +13,13 @@ import re
 import sys
 
 
-def first_path(text):
-    match = re.search(r"(Startpoint:.*?slack \((?:MET|VIOLATED)\))", text, re.S)
-    if not match:
+def worst_path(text):
+    # A report lists its path groups one after another (at the top, the path delay group of the crossings
+    # comes first), so the worst path is the one with the least slack, wherever it stands.
+    paths = re.findall(r"(Startpoint:.*?slack \((?:MET|VIOLATED)\))", text, re.S)
+    if not paths:
         raise SystemExit("no path with a slack line")
-    return match.group(1)
+    return min(paths, key=lambda path: summary(path)[2])
 
 
 def summary(path_text):
@@ -56,7 +58,7 @@ def main():
                 report = root / mode / corner / f"{check}.rpt"
                 if not report.is_file():
                     raise SystemExit(f"missing report {report}")
-                path_text = first_path(report.read_text())
+                path_text = worst_path(report.read_text())
                 start, end, slack, verdict = summary(path_text)
                 lines.append(f"{mode:5} {corner} {check:5} {slack:8.1f} ps {verdict:8} {start} -> {end}")
                 if mode == "func" and corner in ("SS", "FF"):

@@ -48,22 +48,30 @@ from = ["core_rst_n", "reg_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, each sampled by a two-flop synchronizer of its own clock and then used as a synchronous reset"
 
-# in shift the synchronizer flops are chain stages, so their first stage also feeds the next SI
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "reg_rst_n"]
-modes = ["shift"]
-reason = "the reset synchronizers are scan chain stages in shift, and the chains are tested by the scan shift simulation"
-
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_reg_front.request", "u_reg_core.done"]
+# The flat netlist names a register of a flattened module by the top-level net that it drives, so the register
+# front end's request and the register core's done and read data go by the names of the nets between them.
+from = ["request", "done"]
 reason = "four-phase register handshake, request into core_clk and done back into reg_clk"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_reg_front.held_write", "u_reg_front.held_addr", "u_reg_front.held_wdata", "u_reg_core.rdata"]
+from = ["held_write", "held_addr", "held_wdata", "core_rdata"]
 reason = "held stable from request to done and sampled only after the synchronized request or done"
+
+# the interface's constant AXI fields (interface, AXI4 write master) and the line address's six low bits, zero
+# for 64-byte lines
+[[allow]]
+what = "constant_output"
+names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_awaddr[2]", "axi_awaddr[3]", "axi_awaddr[4]", "axi_awaddr[5]",
+         "axi_awlen", "axi_awsize", "axi_awburst", "axi_awid", "axi_awcache", "axi_awprot"]
+reason = "AXI fields that the interface fixes: length 0, size 64 bytes, INCR, ID 0, cache 4'b0011, prot 0, and a 64-byte aligned address"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_bid"]
+reason = "every write uses ID 0, so the interface ignores the response ID"
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -94,10 +94,11 @@ export GLOBAL_ROUTE_REPAIR = 0
 export ROUTING_ADJUSTMENTS = M2 0.30 M3 0.20 M4 0.05 M5 0.05 M6 0.05 M7 0.05
 export ANTENNA_ITERATIONS = 5
 
-# detailed route: iterations 0 to 2 (the router's -droute_end_iter counts from 0) are a stage of their own,
-# since the whole takes longer than the rest of the flow (run R14: about 25 minutes an iteration on 14 threads)
-export ROUTE_START_END_ITERATION = 2
-export ROUTE_END_ITERATION = 64
+# Detailed routing in one run: started again on a database of its first three iterations, the router kept the
+# same 18,360 violations through its next two iterations (run R18), so it goes on from global routing. It stops
+# after its iterations 0 to 4 (counted from 0), since from the sixth iteration on run R14's violations fell by
+# only about 150 an iteration with a few threads busy. What it leaves stands as a miss of sign-off's DRC.
+export ROUTE_END_ITERATION = 4
 
 # finish, with the routed slice's layout merged in
 export FILL_CELLS = $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
