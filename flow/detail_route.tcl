@@ -1,8 +1,8 @@
 set stage detail_route
 set out $::env(BUILD_DIR)
 
-# the globally routed database, or at the top the database of the first iterations (flow/detail_route_start.tcl),
-# whose wires the router keeps and repairs
+# the globally routed database, or with ROUTE_START_END_ITERATION set the database of the first iterations
+# (flow/detail_route_start.tcl), whose wires the router keeps but did not repair (run R18)
 read_db $out/$::env(DETAIL_ROUTE_INPUT).odb
 
 set reports $out/reports

@@ -1,6 +1,6 @@
-# The first iterations of detailed routing, as a stage of their own. At the top detailed routing takes longer
-# than the rest of the flow, so its first iterations are saved in a database, with their violation report, and
-# flow/detail_route.tcl goes on from their wires.
+# The first iterations of detailed routing, as a stage of their own, saved in a database with their violation
+# report. flow/detail_route.tcl can read that database, but a router started on it kept every violation through
+# two more iterations (run R18), so no level sets ROUTE_START_END_ITERATION now.
 set out $::env(BUILD_DIR)
 
 read_db $out/global_route.odb

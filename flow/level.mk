@@ -102,7 +102,8 @@ $(BUILD_DIR)/global_route.odb: $(BUILD_DIR)/cts.odb $(call inputs,GLOBAL_ROUTE,g
 	cat $(BUILD_DIR)/global_route_summary.txt
 
 # A level that sets ROUTE_START_END_ITERATION routes in two stages, the iterations up to it and then the rest, each
-# with its database, so that a run that is stopped goes on from the first stage's wires.
+# with its database. The second stage keeps the first stage's wires but did not repair them (run R18), so no
+# level sets it now.
 ifneq ($(ROUTE_START_END_ITERATION),)
 export DETAIL_ROUTE_INPUT = detail_route_start
 else

@@ -6,6 +6,10 @@
 # route stages, after their repairs and before legalization.
 
 set ::port_buffer_cell $::env(PORT_BUFFER_CELL)
+# With PORT_BUFFER_INPUTS = 1 an input port may reach buffers alone: sign-off's electrical check fails an input
+# that meets a flop, such as a reset pin at its synchronizer's first stage (sign-off trial S8 of the top). The
+# slice's flow leaves it unset, since its repairs already buffer every input (sign-off run S6).
+set ::port_buffer_inputs [expr {[info exists ::env(PORT_BUFFER_INPUTS)] && $::env(PORT_BUFFER_INPUTS) eq "1"}]
 
 proc port_is_buffer {iterm} {
   return [regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]
@@ -56,7 +60,9 @@ proc ports_without_buffer {} {
       if {[llength $loads] == 0} {
         continue
       }
-      set logic [lmap iterm $loads {expr {[port_may_meet $iterm] ? [continue] : $iterm}}]
+      set logic [lmap iterm $loads {
+        expr {($::port_buffer_inputs ? [port_is_buffer $iterm] : [port_may_meet $iterm]) ? [continue] : $iterm}
+      }]
       if {[llength $logic] > 0 || [llength [$net getBTerms]] > 1} {
         lappend missing [list INPUT [$bterm getName] $net]
       }

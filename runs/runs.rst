@@ -525,3 +525,36 @@ for runs past the clock tree, which use propagated clocks, and sign-off runs, wh
      - 17,140 router violations read by the routing check
      - 66.8%, 338 mW, IR drop 1.93%
      - `Top floorplan, clock trunk and routing <top-route.rst>`_
+   * - R19
+     - fced51d, on R15, 14 threads
+     - top
+     - detailed routing from global routing, killed for memory at the end of iteration 2
+     - -184.8 at global routing
+     - -4.50 at global routing
+     - -42.2 slow, -61.7 fast at global routing
+     - 0
+     - 57,300 and 19,598 (as R16), then out of memory beside S8
+     - 66.8%
+     - `Top floorplan, clock trunk and routing <top-route.rst>`_
+   * - P15
+     - this record's commit (PORT_BUFFER_INPUTS), 14 threads
+     - top
+     - placement, clock tree and global routing
+     - -29.6 placed, -96.4 after the tree, -204.1 at global routing
+     - -8.23 at global routing
+     - -30.1 slow, -41.7 fast at global routing
+     - 0
+     - not run
+     - 66.8%, 401 pins over the slew limit
+     - `Top floorplan, clock trunk and routing <top-route.rst>`_
+   * - P16
+     - as P15 with PLACE_DENSITY 0.40, 8 threads
+     - top
+     - placement, clock tree and global routing (rejected)
+     - -88.6 placed, -93.6 after the tree, -289.6 at global routing
+     - -41.9 at global routing
+     - -26.5 slow, -41.4 fast at global routing
+     - 0
+     - not run
+     - 67.6%, 388 pins over the slew limit
+     - `Top floorplan, clock trunk and routing <top-route.rst>`_

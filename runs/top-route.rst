@@ -296,3 +296,34 @@ The project's checks on the same database, by hand with the commands that ``make
 Two of the project's scripts were wrong on the top and are mended: ``make signoff`` now passes both clocks
 to the scan shift simulation, and ``scripts/timing_excerpt.py`` took the first path of each report, which at
 the top is the crossings' path delay group (721.3 ps of slack), and now takes the path with the least slack.
+
+Run R19: detailed routing from global routing, stopped by memory
+----------------------------------------------------------------
+
+Run R19 (14 threads, commit fced51d's flow: one run from R15's global routing, iterations 0 to 4) repeated
+R16 exactly for its first two iterations (57,300 violations after 18.4 minutes and 19,598 after another
+26.7), and was at the end of its iteration 2 (19,109 before the last recheck) when the kernel's
+out-of-memory killer stopped it: the router held 27.7 GB, and trial S8 (above) and a flat timing session
+were running beside it on the 47 GB machine. It wrote no database. A top route needs the machine to itself
+apart from small jobs; the router's peak was 29.3 GB in its iteration 1.
+
+Runs P15 and P16: the top placed again, with buffered reset pins and at a lower density
+---------------------------------------------------------------------------------------
+
+The picture of R16's database (``runs/images/rqc_route_start_R16.png``, drawn by ``flow/layout_image.py``, cells
+only) shows why the strips route badly: the placer packed each strip's cells from edge to edge between y = 85
+and 310 um, round the ingress pins and the slices' pin edges, and left the strips' north and south quarters
+nearly empty. The strips' cells fill only 27% of the free area at global placement (GPL-1004), but the
+placement density of 0.60 lets them cluster, and the router's violations lie in the cluster.
+
+Run P15 (14 threads, this record's commit) placed the top with ``PORT_BUFFER_INPUTS = 1`` and went on to global
+routing: 70,319 instances and setup -29.6 ps after placement; setup -96.4 ps and hold -37.7 ps (slow) and
+-53.1 ps (fast) after the tree; on global-route wires no overflow (24.0% used), setup -204.1 ps (TNS -8.23 ns),
+hold -30.1 ps slow and -41.7 ps fast, 401 pins over the slew limit, 11,277 hold buffers in 86,328 instances.
+Its database is the flow's current one; it has not been routed in detail.
+
+Run P16 (8 threads, in a build folder of its own) repeated P15 with a placement density of 0.40, to spread
+the clusters: 75,896 instances and setup -88.6 ps after placement, -93.6 ps after the tree, and on global-route
+wires setup -289.6 ps (TNS -41.9 ns), hold -26.5 ps and -41.4 ps, 388 slew violations and 28.2% of the
+routing resources used. Setup is 85 ps worse at global routing and the wire longer, so the lower density is
+not taken into the flow; whether it routes in detail with fewer violations was not run.

@@ -46,6 +46,8 @@ export GRID_M6_PITCH = 4.32
 export GRID_M7_PITCH = 8.64
 
 # placement
+# every input port reaches a buffer, even one that meets a flop, as sign-off asks of the reset pins (trial S8)
+export PORT_BUFFER_INPUTS = 1
 export PLACE_DENSITY = 0.60
 export PLACE_ROUTABILITY = 0
 export HOLD_SPACE_SITES = 4

@@ -18,21 +18,22 @@ pins on the east edge.
 Revision A0 is not signed off. The slice is: its sign-off run S6 on the routed slice of run R6 gives
 SIGNOFF PASS with 27 checks passed, and the project's own checks pass on it (floorplan, clock report, SLVT
 share, scan shift through all 14 chains of the final netlist). The top is not routed. Its detailed routing
-on the P13 floorplan (run R14, a repeat of R13) fell to 3,031 violations after eight iterations and then by
-only about 150 an iteration, and was stopped. With the ingress pins four tracks apart and the slice's M2 and
-M3 adjustments (runs P14 and R15) the top routes globally without overflow in fewer iterations, and its
-detailed routing now runs in two stages, so that a stopped run goes on from the first three iterations:
-those left 17,740 violations (run R16, R14: 26,196), all in the two strips and densest next to the slices' pin
-edges. The second stage keeps those wires: its first iteration ended at 18,360 (run R17, stopped at the
-session's end). The top's tree is still about 724 ps long, so with the 5% derates its input ports miss hold (-42.2 ps
-on global-route wires in R15), setup is -184.8 ps on global-route wires, and 373 pins are over the slew
-limit. The top therefore has no GDS, no sign-off run and no flat timing, and `make signoff` has not run at
-every level. The top's synthesized netlist passes sign-off's size check (run S7). The RTL is frozen
-(specification, section RTL freeze). Each miss stands in `signoff/pending` with its figure. Figures come
-from the runs named in the table; the records are in `runs/`, and the figures in this section come from
-commit 0cbcaa7's scripts (run R6), commit dc7e89b (run S6), commit 9764fdd (runs P13, C8, R13), commit
-7dadec2 (runs S7 and R14, and P14 and R15 with the floorplan and routing settings of commit 7eed6b8) and
-commit 7eed6b8 (run R16) and commit 31136fc (run R17).
+does not converge within a session (run R14: 3,031 violations after eight iterations, then about 150 fewer
+an iteration), a router started again on the database of its first iterations reroutes nothing (run R18, so
+the top's route is one run again), and run R19, one route from global routing, was killed for memory in its
+third iteration while a sign-off trial ran beside it. That trial, S8, ran the sign-off command and the
+project's own checks on the wires of the first three iterations (run R16, 17,140 router violations): size,
+equivalence, RTL match, gate-level simulation, placement, macros, grid, parasitics, corners and power (337.7
+mW) pass, and so do structure and crossings with their entries mended; setup misses by 314.7 ps on the
+paths between the top's scan ports and the slices' scan pins (-113.2 ps flat away from scan), input hold by
+59.4 ps, slew, clock window, IR drop (1.93% against 1.0%) and routing fail, and the scan shift simulation
+passes through all 83 chains. Placement run P15 has the reset pins' port buffers that S8 asked for, and reaches global routing without overflow
+(setup -204.1 ps, hold -30.1 ps slow and -41.7 ps fast); a lower placement density (P16) made setup worse. So the top
+has no GDS and no sign-off run of its own flow, and `make signoff` has not run at every level. The RTL is
+frozen (specification, section RTL freeze). Each miss stands in `signoff/pending` with its figure. Figures
+come from the runs named in the table; the records are in `runs/`, whose table gives each run's commit (the
+slice's R6 on 0cbcaa7 and S6 on dc7e89b; the top's P14 and R15 on 7eed6b8's floorplan and routing settings,
+R16 on 7eed6b8, R18 on a8dedf8, R19 on fced51d, and trial S8 on a8dedf8's configuration).
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -58,10 +59,13 @@ commit 7eed6b8 (run R16) and commit 31136fc (run R17).
 | top setup and hold after the tree | 0 ps or better | -83.8 ps, -23.6 ps (fast -37.6 ps) | R15 |
 | SLVT share, slice and top | at most 35% | 0.4% and 1.3% | R6 and C8 |
 | top global routing | no overflow | 0 | R15 |
-| top setup and hold on global-route wires | 0 ps or better | -184.8 ps, -42.2 ps (fast -61.7 ps) | R15 |
+| top setup and hold on global-route wires | 0 ps or better | -204.1 ps, -30.1 ps (fast -41.7 ps) | P15 |
 | top transition | at most 120 ps | 373 pins over (R13: 475, up to 643 ps) | R15 |
-| top detailed routing | no violations | 17,740 after three iterations (R14: 26,196 after three, 3,031 after eight, stopped) | R16 |
-| top GDS, sign-off, flat timing | sign-off limits | not run | |
+| top detailed routing | no violations | 17,740 after three iterations (R14: 26,196 after three, 3,031 after eight, stopped); R19 killed for memory | R16, R19 |
+| top sign-off on the first routing stage's wires | sign-off limits | fails setup (-314.7 ps), hold (-59.4 ps), slew, clocks, IR (1.93%), routing; 14 checks pass | trial S8 |
+| top flat timing, slow corner | 0 ps or better | -314.1 ps setup, -36.2 ps hold (first routing stage's wires) | trial S8 |
+| scan shift through every top and slice chain | pass | 83 chains pass (first routing stage's netlist) | trial S8 |
+| top GDS and sign-off of the routed top | sign-off limits | not run | |
 
 The run names refer to `runs/runs.rst`, which gives each run's commit and record.
 
@@ -77,7 +81,7 @@ is read in place from `$FLOW_HOME/platforms/asap7`.
 | `make ci` | function checks (lock, design, bench, mutants) of both levels, the slice to placement with its stage, floorplan and scan checks, the four-state check, and the early sign-off runs of both levels |
 | `make` | both levels to GDS: the slice first, then the top on the routed slice's views |
 | `make signoff` | `make`, then `signoff run` in full on the slice (beside the top's last stages) and on the top, then the project's own checks (floorplan, clocks and SLVT share, flat timing at both corners, scan shift through every chain of both levels, the four-state check); `build/signoff/summary.txt` lists each with its verdict |
-| `make slice-STAGE`, `make top-STAGE` | one level up to a stage: `synth`, `floorplan`, `pdn`, `global-place`, `resize`, `place`, `cts`, `global-route`, `detail-route-start` (the top's first three iterations of detailed routing), `detail-route`, `final` (database and GDS) or `abstract` (LEF and one Liberty view a corner) |
+| `make slice-STAGE`, `make top-STAGE` | one level up to a stage: `synth`, `floorplan`, `pdn`, `global-place`, `resize`, `place`, `cts`, `global-route`, `detail-route-start` (the first iterations of detailed routing as a stage of their own, which no level uses now), `detail-route`, `final` (database and GDS) or `abstract` (LEF and one Liberty view a corner) |
 | `make scan-check-slice` | the scan shift simulation through every chain of the placed slice |
 | `make xcheck` | the four-state simulation: no control output unknown after both resets |
 | `make -f flow/level.mk LEVEL=rqc paths STAGE=global_place` | worst setup paths of one stage's database |
@@ -132,5 +136,13 @@ settings. Because they are compared when make runs, `make -n` lists every stage 
   threads).
 - The slice carries 7,275 hold buffers, about 17% of its instances (run R6), most of them on scan-in paths
   and on input ports.
+- A router started on a routed database kept its violations unchanged through two iterations (run R18), so a
+  top route cannot be split over sessions, and it needs about 30 GB: beside a sign-off run on the 47 GB
+  machine it was killed for memory (run R19).
+- Trial S8 reads the IR drop at the four slices' centres, each slice counting as one instance of 65.05 mW,
+  so where the drop arises between the top's M7 straps and the slices' M6 pins has not been analysed.
+- The scan ports' paths to the slices' scan pins run along the rowless channels from the middle of each
+  slice's south edge (trial S8: -314.7 ps); the slices' scan pins would need another place, or the channels
+  buffer sites, and neither is built.
 - The layout pictures are drawn by `flow/layout_image.py` from the database, because the GUI image writer does not
   run headless here.
