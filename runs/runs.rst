@@ -537,7 +537,7 @@ for runs past the clock tree, which use propagated clocks, and sign-off runs, wh
      - 66.8%
      - `Top floorplan, clock trunk and routing <top-route.rst>`_
    * - P15
-     - this record's commit (PORT_BUFFER_INPUTS), 14 threads
+     - 7c2abde's flow (PORT_BUFFER_INPUTS), 14 threads
      - top
      - placement, clock tree and global routing
      - -29.6 placed, -96.4 after the tree, -204.1 at global routing

@@ -316,7 +316,7 @@ and 310 um, round the ingress pins and the slices' pin edges, and left the strip
 nearly empty. The strips' cells fill only 27% of the free area at global placement (GPL-1004), but the
 placement density of 0.60 lets them cluster, and the router's violations lie in the cluster.
 
-Run P15 (14 threads, this record's commit) placed the top with ``PORT_BUFFER_INPUTS = 1`` and went on to global
+Run P15 (14 threads, the flow of commit 7c2abde) placed the top with ``PORT_BUFFER_INPUTS = 1`` and went on to global
 routing: 70,319 instances and setup -29.6 ps after placement; setup -96.4 ps and hold -37.7 ps (slow) and
 -53.1 ps (fast) after the tree; on global-route wires no overflow (24.0% used), setup -204.1 ps (TNS -8.23 ns),
 hold -30.1 ps slow and -41.7 ps fast, 401 pins over the slew limit, 11,277 hold buffers in 86,328 instances.
