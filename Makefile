@@ -9,7 +9,7 @@ STAGES = synth floorplan pdn global_place resize place cts global_route detail_r
 SLICE_TARGETS = $(addprefix slice-,$(subst _,-,$(STAGES)))
 TOP_TARGETS = $(addprefix top-,$(subst _,-,$(STAGES)))
 
-.PHONY: all signoff $(SLICE_TARGETS) $(TOP_TARGETS) ci ci-function ci-slice-function ci-scan ci-flow ci-early ci-early-slice ci-early-top floorplan-check clean
+.PHONY: all signoff signoff-own-checks $(SLICE_TARGETS) $(TOP_TARGETS) ci ci-function ci-slice-function ci-scan ci-flow ci-early ci-early-slice ci-early-top floorplan-check clean
 
 all: top-final
 
@@ -51,24 +51,29 @@ signoff:
 	rm -f $(SUMMARY)
 	{ $(call step,signoff_rqc_slice,signoff run signoff/rqc_slice.toml -j $(SIGNOFF_JOBS) --record); } & slice=$$!; \
 	  $(MAKE) --no-print-directory top-final top-abstract; status=$$?; wait $$slice; exit $$status
-	$(call step,signoff_rqc,signoff run signoff/rqc.toml -j $(SIGNOFF_JOBS) --record)
+	{ $(call step,signoff_rqc,signoff run signoff/rqc.toml -j $(SIGNOFF_JOBS) --record); } & top=$$!; \
+	  $(MAKE) --no-print-directory signoff-own-checks; status=$$?; wait $$top; exit $$status
+	$(foreach corner,slow fast,$(call step,flat_timing_$(corner),CORNER=$(corner) \
+	  TOP_SPEF=build/signoff/rqc/parasitics/$(SIGNOFF_CORNER_$(corner)).spef \
+	  SLICE_SPEF=build/signoff/rqc_slice/parasitics/$(SIGNOFF_CORNER_$(corner)).spef $(FLAT_TIMING))$(newline))
+	cat $(SUMMARY)
+	! grep -q FAIL $(SUMMARY)
+
+# The project's checks that read only the routed databases, run beside the top's sign-off run; the flat timing
+# reads the sign-off run's extracted parasitics and waits for it.
+signoff-own-checks:
 	$(call step,floorplan_rqc_slice,openroad -python -exit scripts/check_floorplan.py rqc_slice build/rqc_slice/final.odb)
 	$(call step,floorplan_rqc,openroad -python -exit scripts/check_floorplan.py rqc build/rqc/final.odb)
 	$(foreach corner,slow fast,$(call step,clocks_rqc_slice_$(corner),$(CLOCK_REPORT) LEVEL=rqc_slice CORNER=$(corner) \
 	  DATABASE=build/rqc_slice/final.odb SPEF=build/rqc_slice/final.spef)$(newline))
 	$(foreach corner,slow fast,$(call step,clocks_rqc_$(corner),$(CLOCK_REPORT) LEVEL=rqc CORNER=$(corner) \
 	  DATABASE=build/rqc/final.odb SPEF=build/rqc/final.spef SLICE_DATABASE=build/rqc_slice/final.odb)$(newline))
-	$(foreach corner,slow fast,$(call step,flat_timing_$(corner),CORNER=$(corner) \
-	  TOP_SPEF=build/signoff/rqc/parasitics/$(SIGNOFF_CORNER_$(corner)).spef \
-	  SLICE_SPEF=build/signoff/rqc_slice/parasitics/$(SIGNOFF_CORNER_$(corner)).spef $(FLAT_TIMING))$(newline))
 	$(call step,scan_rqc_slice,python3 scripts/scan_check.py rqc_slice build/rqc_slice/final.odb \
 	  --chains build/rqc_slice/scan_chains.txt --out build/signoff/scan)
 	$(call step,scan_rqc,python3 scripts/scan_check.py rqc build/rqc/final.odb --chains build/rqc/scan_chains.txt \
 	  $(foreach slice,0 1 2 3,--chains build/rqc_slice/scan_chains.txt@$(shell expr $(TOP_CHAINS) + $(SLICE_CHAINS) \* $(slice))) \
 	  --verilog build/rqc_slice/final.v --clocks $(TOP_SCAN_CLOCKS) --out build/signoff/scan)
 	$(call step,xcheck,python3 scripts/xcheck.py)
-	cat $(SUMMARY)
-	! grep -q FAIL $(SUMMARY)
 
 # CI: the function checks of both levels beside the flow; run with make -j4 ci
 ci: ci-function ci-slice-function ci-early ci-scan xcheck

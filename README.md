@@ -80,7 +80,7 @@ is read in place from `$FLOW_HOME/platforms/asap7`.
 | `.ci/run` | the test command: `make -j4 ci` after a tool check |
 | `make ci` | function checks (lock, design, bench, mutants) of both levels, the slice to placement with its stage, floorplan and scan checks, the four-state check, and the early sign-off runs of both levels |
 | `make` | both levels to GDS: the slice first, then the top on the routed slice's views |
-| `make signoff` | `make`, then `signoff run` in full on the slice (beside the top's last stages) and on the top, then the project's own checks (floorplan, clocks and SLVT share, flat timing at both corners, scan shift through every chain of both levels, the four-state check); `build/signoff/summary.txt` lists each with its verdict |
+| `make signoff` | `make`, then `signoff run` in full on the slice (beside the top's last stages) and on the top (beside the project's own checks of the routed databases: floorplan, clocks and SLVT share, scan shift through every chain of both levels, the four-state check), then flat timing at both corners on the sign-off run's parasitics; `build/signoff/summary.txt` lists each with its verdict |
 | `make slice-STAGE`, `make top-STAGE` | one level up to a stage: `synth`, `floorplan`, `pdn`, `global-place`, `resize`, `place`, `cts`, `global-route`, `detail-route-start` (the first iterations of detailed routing as a stage of their own, which no level uses now), `detail-route`, `final` (database and GDS) or `abstract` (LEF and one Liberty view a corner) |
 | `make scan-check-slice` | the scan shift simulation through every chain of the placed slice |
 | `make xcheck` | the four-state simulation: no control output unknown after both resets |
