@@ -11,7 +11,8 @@ four-state check and the top's placement found. Each finding was fixed in the pl
 *Hagfish-RQC Specification* except where the table says otherwise. The
 testbench runs named in the last column are described in *Hagfish-RQC
 Specification*, section Verification; each of them passed in the bench check
-of sign-off run S6. The flow runs (R6, S6, P12) are recorded in the project's
+of sign-off run S6 and again in both levels' sign-off of run S9 (``make
+signoff``). The flow runs (R6, S6, P12, R20, S9) are recorded in the project's
 runs table.
 
 .. list-table::
@@ -32,7 +33,7 @@ runs table.
        facing pairs, and a full-width band below them carries the data
        west to east.
      - slice global and detailed route of run R6 (no overflow, 0 router
-       violations) and its sign-off run S6; floorplan check
+       violations) and its sign-off runs S6 and S9; floorplan check
    * - DR2
      - With 16 credits and a credit loop of nine to ten cycles, a port
        carries 1.6 to 1.8 records per cycle and both ports 3.2 to 3.56,
@@ -109,7 +110,8 @@ runs table.
      - The slice outline is set from the first placed area at 56%, and the
        top is sized from the slices and channels.
      - floorplan check on run R6 (routed utilization 64.1%); top
-       floorplan of runs P13 and P14
+       floorplan of runs P13 and P14, floorplan check on the routed top of
+       run R20 (66.8%)
    * - DR11
      - The top's compaction (about 7,500 cells), arbiter, skid buffers, line
        bus registers (about 2,100 flops) and AXI registers exceed the
@@ -225,7 +227,10 @@ runs table.
        and selected last. The port that goes second takes records only
        when every valid candidate of the first is taken. Top timing is
        still open.
-     - burst, workload, single_tag; top placement, run P12 (-20.4 ps)
+     - burst, workload, single_tag; top placement, run P12 (-20.4 ps);
+       sign-off run S9 of the routed top, where the worst path between
+       registers is ``u_distributor/rec_valid[14]`` to ``flush_req``
+       (-149.7 ps), so the finding's timing stays open
 
 The review also counted about 5,800 flops in a slice, which needs about nine
 scan chains of at most 700. Each level's chain count is taken from its

@@ -796,7 +796,7 @@ RTL freeze
 ----------
 
 The RTL is frozen at the state of commit 6ada1f2, the last commit that
-changed ``rtl/``. The slice built from it is signed off (run S6), and the
+changed ``rtl/``. The slice built from it is signed off (runs S6 and S9), and the
 top's runs since then changed only scripts and constraints. A later change to
 ``rtl/`` needs a reason from a report, a review finding or a failing test,
 and its commit states that reason. The scan chain counts (section Scan), the

@@ -558,3 +558,36 @@ for runs past the clock tree, which use propagated clocks, and sign-off runs, wh
      - not run
      - 67.6%, 388 pins over the slew limit
      - `Top floorplan, clock trunk and routing <top-route.rst>`_
+   * - R20
+     - 12725bc (7c2abde's flow), on P15's global routing, 14 threads
+     - top
+     - detailed routing, iterations 0 to 4, then fillers, extraction and GDS
+     - -214.6 on extracted wires (finish stage)
+     - -15.8
+     - -75.3 slow, -53.4 fast
+     - 0
+     - 906 router violations after five iterations
+     - 66.8%, 1,591 pins over the slew limit
+     - `First full sign-off pass <first-signoff.rst>`_
+   * - S9
+     - e8db3f4, make signoff, on R6's database
+     - slice
+     - sign-off run, SIGNOFF PASS: 27 checks pass
+     - +22.4
+     - 0
+     - +22.2 slow, +5.6 fast
+     - 0
+     - DRC and LVS pass
+     - 65.1 mW, IR drop 0.57%
+     - `First full sign-off pass <first-signoff.rst>`_
+   * - S9
+     - e8db3f4, make signoff, on R20's database
+     - top
+     - sign-off run, SIGNOFF FAIL: 22 checks pass; routing, lvs, drc, slack, electrical, clocks and ir fail
+     - -186.0 SS (scan port); -149.7 between registers
+     - -15.16 (277 endpoints)
+     - -54.1 SS, -44.1 FF
+     - 0
+     - 876 router markers, 79 shorts, 32 DRC markers in 227 windows
+     - 66.8%, 337.5 mW, IR drop 1.93%
+     - `First full sign-off pass <first-signoff.rst>`_

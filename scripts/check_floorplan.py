@@ -150,11 +150,13 @@ if settings["GRID_TOP_LAYER"][0] != top_supply_layer:
     failures.append(f"grid ends on {settings['GRID_TOP_LAYER'][0]}, limit is {top_supply_layer}")
 
 # scan: every flop a scan flop on exactly one chain of one clock, at most 700 flops a chain
+# The top's tree reaches its flops through up to 23 cells (trunk, clock gates and branches), so the trace
+# stops only at a depth no tree here comes near; a flop whose source it does not find counts as clock None.
 def clock_source(net, depth=0):
     for bterm in net.getBTerms():
         return bterm.getName()
     for iterm in net.getITerms():
-        if iterm.isOutputSignal() and depth < 20:
+        if iterm.isOutputSignal() and depth < 64:
             source = iterm.getInst().findITerm("CLK") or iterm.getInst().findITerm("A")
             if source and source.getNet():
                 return clock_source(source.getNet(), depth + 1)

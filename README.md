@@ -15,57 +15,65 @@ pins on the east edge.
 
 ## Status
 
-Revision A0 is not signed off. The slice is: its sign-off run S6 on the routed slice of run R6 gives
-SIGNOFF PASS with 27 checks passed, and the project's own checks pass on it (floorplan, clock report, SLVT
-share, scan shift through all 14 chains of the final netlist). The top is not routed. Its detailed routing
-does not converge within a session (run R14: 3,031 violations after eight iterations, then about 150 fewer
-an iteration), a router started again on the database of its first iterations reroutes nothing (run R18, so
-the top's route is one run again), and run R19, one route from global routing, was killed for memory in its
-third iteration while a sign-off trial ran beside it. That trial, S8, ran the sign-off command and the
-project's own checks on the wires of the first three iterations (run R16, 17,140 router violations): size,
-equivalence, RTL match, gate-level simulation, placement, macros, grid, parasitics, corners and power (337.7
-mW) pass, and so do structure and crossings with their entries mended; setup misses by 314.7 ps on the
-paths between the top's scan ports and the slices' scan pins (-113.2 ps flat away from scan), input hold by
-59.4 ps, slew, clock window, IR drop (1.93% against 1.0%) and routing fail, and the scan shift simulation
-passes through all 83 chains. Placement run P15 has the reset pins' port buffers that S8 asked for, and reaches global routing without overflow
-(setup -204.1 ps, hold -30.1 ps slow and -41.7 ps fast); a lower placement density (P16) made setup worse. So the top
-has no GDS and no sign-off run of its own flow, and `make signoff` has not run at every level. The RTL is
-frozen (specification, section RTL freeze). Each miss stands in `signoff/pending` with its figure. Figures
-come from the runs named in the table; the records are in `runs/`, whose table gives each run's commit (the
-slice's R6 on 0cbcaa7 and S6 on dc7e89b; the top's P14 and R15 on 7eed6b8's floorplan and routing settings,
-R16 on 7eed6b8, R18 on a8dedf8, R19 on fced51d, and trial S8 on a8dedf8's configuration).
+Revision A0 is not signed off. `make signoff` has run at every level (run S9, commit e8db3f4): the slice gives
+SIGNOFF PASS (27 checks) and passes the project's own checks, and the top is routed and streamed to GDS (run
+R20) but fails sign-off. The top's routing stops after five iterations with 906 router violations beside the
+slices' pin edges, which the routing, LVS (79 shorts) and DRC (32 markers in the sampled windows) checks
+then report. On its extracted wires setup misses by 186.0 ps at SS on a scan-port path (-149.7 ps between
+registers), hold by 54.1 ps at SS and 44.1 ps at FF on the ingress inputs, slew at 1,591 pins, the clock
+window at 47 of 1,772 port registers, and IR drop is 1.93% against the top's 1.0%; 22 checks pass, among
+them the bench, equivalence, gate-level simulation, crossings, coverage, mutants, power (337.5 mW) and the
+constraint checks. Of the project's own checks the scan shift through all 83 chains, the four-state check,
+the slice's floorplan and clock checks and the top's fast-corner clock report pass; the top's slow-corner
+clock skew (103.0 ps against 90 ps) and flat timing (setup -199.9 ps, hold -39.1 ps at the slow corner) fail,
+and the top's floorplan check, which failed in S9 on a trace depth in its script, passes on the same database
+since that script was mended. The RTL is frozen (specification, section RTL freeze). Each miss stands in
+`signoff/pending` with its figure. Figures come from the runs named in the table; the records are in `runs/`,
+whose table gives each run's commit (the slice's R6 on 0cbcaa7, S6 on dc7e89b and S9 on e8db3f4; the top's P15
+on 7c2abde's flow, R20 on 12725bc and S9 on e8db3f4).
+
+![routed top](runs/images/rqc_routed_R20.png)
+
+The routed top (run R20, drawn from its database; fillers not drawn): the four slices stand in a column
+between the west strip on the ingress side and the east strip on the AXI side, beside the column of nine
+write-data macros.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| records per cycle, workload | at least 4.0 | 4.000 | testbench workload, S6 |
-| lines per cycle, workload | at least 1.0 | 1.000 | testbench workload, S6 |
-| records per cycle, one queue from both ports | 4.0 | 4.000 | testbench single_tag, S6 |
-| mutants caught, all and control, top | 85% and 70% | 93% and 95% | CI function check, commit e1078d4 |
-| mutants caught, all and control, slice | 85% and 70% | 93% and 90% | S6 |
-| scan shift through every slice chain | pass | 14 chains pass, final netlist | R6 |
-| no unknown control output after reset | pass | pass | CI four-state check |
+| records per cycle, workload | at least 4.0 | 4.000 | testbench workload, S9 |
+| lines per cycle, workload | at least 1.0 | 1.000 | testbench workload, S9 |
+| records per cycle, one queue from both ports | 4.0 | 4.000 | testbench single_tag, S9 |
+| mutants caught, all and control, top | 85% and 70% | 96.7% and 95.0% | S9 |
+| mutants caught, all and control, slice | 85% and 70% | 93% and 90% | S9 |
+| scan shift through every slice chain | pass | 14 chains pass, final netlist | S9 |
+| no unknown control output after reset | pass | pass | S9, CI four-state check |
 | slice cells at synthesis | planned 26,000, at most 78,000 | 30,526 | S6 |
 | top logic cells at synthesis | planned 32,000, at most 48,000 | 47,848 | S7 |
 | slice utilization at placement, after routing | 56% | 55.7%, 64.1% | P3, R6 |
-| slice setup and hold, sign-off | 0 ps or better | +22.4 ps, +5.6 ps | S6 |
-| slice transition, capacitance, port buffers | sign-off limits | pass | S6 |
-| slice clock skew, port registers, clock slew | sign-off limits | pass | S6 |
-| slice coverage, lines and branches | at least 90% | 100% and 100% | S6 |
-| slice IR drop, power | at most 1.5% | 0.57%, 65.1 mW | S6 |
-| slice DRC, LVS | pass | pass | S6 |
-| slice insertion delay and skew, own report | at most 400 ps and 90 ps | 306.9 to 363.8 ps, 56.9 ps | clock report on R6 |
+| slice setup and hold, sign-off | 0 ps or better | +22.4 ps, +5.6 ps | S9 (as S6) |
+| slice transition, capacitance, port buffers | sign-off limits | pass | S9 |
+| slice clock skew, port registers, clock slew | sign-off limits | pass | S9 |
+| slice coverage, lines and branches | at least 90% | 100% and 100% | S9 |
+| top coverage, lines and branches | at least 90% | 99.5% and 98.8% | S9 |
+| slice IR drop, power | at most 1.5% | 0.57%, 65.1 mW | S9 |
+| slice DRC, LVS | pass | pass | S9 |
+| slice insertion delay and skew, own report | at most 400 ps and 90 ps | 306.9 to 363.8 ps, 56.9 ps | S9 (clock report on R6) |
 | top setup WNS at placement, slow corner, ideal clocks | at least -47 ps | -33.8 ps | P14 |
 | top clock tree, registers | skew within sign-off's windows | 696 to 734 ps, 724 ps long | C8 |
 | top setup and hold after the tree | 0 ps or better | -83.8 ps, -23.6 ps (fast -37.6 ps) | R15 |
-| SLVT share, slice and top | at most 35% | 0.4% and 1.3% | R6 and C8 |
+| SLVT share, slice, top and flat | at most 35% | 0.4%, 1.2% and 0.7% | R6, S9 |
 | top global routing | no overflow | 0 | R15 |
 | top setup and hold on global-route wires | 0 ps or better | -204.1 ps, -30.1 ps (fast -41.7 ps) | P15 |
-| top transition | at most 120 ps | 373 pins over (R13: 475, up to 643 ps) | R15 |
-| top detailed routing | no violations | 17,740 after three iterations (R14: 26,196 after three, 3,031 after eight, stopped); R19 killed for memory | R16, R19 |
-| top sign-off on the first routing stage's wires | sign-off limits | fails setup (-314.7 ps), hold (-59.4 ps), slew, clocks, IR (1.93%), routing; 14 checks pass | trial S8 |
-| top flat timing, slow corner | 0 ps or better | -314.1 ps setup, -36.2 ps hold (first routing stage's wires) | trial S8 |
-| scan shift through every top and slice chain | pass | 83 chains pass (first routing stage's netlist) | trial S8 |
-| top GDS and sign-off of the routed top | sign-off limits | not run | |
+| top transition | at most 120 ps | 1,591 pins over at SS, up to 1.074 ns | S9 |
+| top detailed routing | no violations | 906 after five iterations | R20 |
+| top sign-off of the routed top | sign-off limits | SIGNOFF FAIL: 22 checks pass; routing, lvs (79 shorts), drc (32 markers), slack, electrical, clocks, ir fail | S9 |
+| top setup and hold, sign-off | 0 ps or better | -186.0 ps (scan port; -149.7 ps between registers), -54.1 ps SS, -44.1 ps FF | S9 |
+| top clock window and clock slew, sign-off | sign-off limits | 47 of 1,772 port registers beyond (51.8 ps against 47.2 ps), 11 clock pins over 60 ps (77.4 ps) | S9 |
+| top IR drop, power | at most 1.0% | 1.72% VDD, 1.93% VSS; 337.5 mW | S9 |
+| top insertion delay and skew, own report | skew at most 90 ps | 702.7 to 805.8 ps, 103.0 ps (fast corner 52.5 ps) | S9 |
+| top flat timing, slow and fast corner | 0 ps or better | setup -199.9 ps slow, +144.8 ps fast; hold -39.1 ps slow, -32.8 ps fast (shift -66.0 ps, -41.8 ps) | S9 |
+| scan shift through every top and slice chain | pass | 83 chains pass, final netlist | S9 |
+| floorplan check, slice and top | pass | pass (the top's after its script was mended) | S9, by hand on R20 |
 
 The run names refer to `runs/runs.rst`, which gives each run's commit and record.
 
@@ -118,6 +126,8 @@ settings. Because they are compared when make runs, `make -n` lists every stage 
 - The SRAM wrappers rely on the macros holding their read data between reads, which the macros' abstract views
   do not state. Timing at every macro rests on a typical-only Liberty view and is an estimate.
 - With 8 queues a slice, half of each staging macro and of the descriptor table is unused.
+- The top's clock paths run through up to 23 cells from `core_clk` to a flop (run R20), and the project's
+  floorplan check traced only 20 until it was mended after run S9.
 - The top's logic cells at synthesis are 152 below the ceiling of 48,000 (sign-off's size check, run S7), so
   any RTL change that adds logic to the top needs room made elsewhere first.
 - The top's clock tree is about 724 ps long (run C8), although a trunk now carries the clock to the middle
@@ -125,24 +135,26 @@ settings. Because they are compared when make runs, `make -n` lists every stage 
   registers below the west strip's six-level tree set. With the 5% derates each input port's hold then needs
   about 70 ps of delay, and the delay cells tried in run R11 also delayed a path from `axi_wready` into a
   clock gate's enable, which is clocked about 270 ps before the registers.
-- The top's detailed routing has the most trouble in the strips next to the slices' pin edges (run R16:
-  1,482 violations in one 20 um tile, 2,086 within 3 um of the slices' west and east edges), where only the
-  1.08 um halo round each slice is kept free of cells.
+- The top's detailed routing has the most trouble in the strips next to the slices' pin edges, where only the
+  1.08 um halo round each slice is kept free of cells: run R16 had 1,482 violations in one 20 um tile, and the
+  906 that run R20 leaves stand in about ten tiles at those edges. Those open violations are the shorts that
+  LVS reports and the markers that DRC finds (run S9).
 - Two-pin nets that cross the slice column are buffered only at its two sides, because the channels hold no
   rows, and on routed wires their far ends reach 580 ps of slew (run R13). The top's repair on routed wires
   is skipped, because it ran 40 minutes without finishing a pass (run R12).
-- Runs P14 and R15 ran on 2 threads, beside run R14 on 14, and R13, R14 and R16 on 14, while `make` uses 8,
-  so a rebuild from a clean checkout does not repeat those databases exactly; the same holds for run C8 (6
-  threads).
+- Runs P14 and R15 ran on 2 threads, beside run R14 on 14, and R13, R14, R16, P15 and R20 (the routed
+  top's placement and routing) on 14, while `make` uses 8 unless `THREADS` is given, so a rebuild from a clean
+  checkout with the default does not repeat those databases exactly; a rebuild with `THREADS=14` from a clean
+  checkout has not been tried. The same holds for run C8 (6 threads).
 - The slice carries 7,275 hold buffers, about 17% of its instances (run R6), most of them on scan-in paths
   and on input ports.
 - A router started on a routed database kept its violations unchanged through two iterations (run R18), so a
   top route cannot be split over sessions, and it needs about 30 GB: beside a sign-off run on the 47 GB
   machine it was killed for memory (run R19).
-- Trial S8 reads the IR drop at the four slices' centres, each slice counting as one instance of 65.05 mW,
+- Sign-off reads the top's IR drop at the four slices' centres (trial S8 and run S9), each slice counting as one instance of 65.05 mW,
   so where the drop arises between the top's M7 straps and the slices' M6 pins has not been analysed.
 - The scan ports' paths to the slices' scan pins run along the rowless channels from the middle of each
-  slice's south edge (trial S8: -314.7 ps); the slices' scan pins would need another place, or the channels
+  slice's south edge (trial S8: -314.7 ps; run S9 on routed wires: -186.0 ps); the slices' scan pins would need another place, or the channels
   buffer sites, and neither is built.
 - The layout pictures are drawn by `flow/layout_image.py` from the database, because the GUI image writer does not
   run headless here.
