@@ -99,4 +99,8 @@ What the next runs need, from these reports:
 * setup: the slices' scan pins at the middle of their south edges (scan-port paths) and the command and
   distributor paths into the slices; hold on the ingress inputs, from the tree's length.
 * slew: the nets across the slice column, which the channels cannot buffer; the top's repair on routed wires.
-* IR drop: read at the slices' centres and not analysed yet.
+* IR drop: read at the slices' centres. Each slice's supply pins are 19 M6 stripes, 0.288 um wide, across
+  its 164.4 um width, and 19 of the top's M7 straps of each net cross them (361 V6 via arrays a net over
+  ``u_slice3``, counted in R20's database), so a slice's 65 mW reach the straps through thin M6; wider or
+  more slice pin stripes and a denser M7 pitch over the slices are the candidates, and neither has been
+  solved for.

@@ -94,6 +94,10 @@ is read in place from `$FLOW_HOME/platforms/asap7`.
 | `make xcheck` | the four-state simulation: no control output unknown after both resets |
 | `make -f flow/level.mk LEVEL=rqc paths STAGE=global_place` | worst setup paths of one stage's database |
 
+From the top's global routing, `make top-detail-route THREADS=14` and then `make signoff THREADS=14
+SIGNOFF_JOBS=12` took 1 h 44 min and 1 h 41 min (runs R20 and S9). The top's detailed routing holds up to
+31 GB, so nothing large may run beside it on a 47 GB machine.
+
 Every stage writes a database under `build/LEVEL/`. A stage is redone when the content of a project file that
 it reads changes, or the value of a setting that its scripts read, and not when only a date changes, so a fresh
 checkout reuses the databases of an earlier build. Stamps under `build/LEVEL/stamps/` hold the checksums and
