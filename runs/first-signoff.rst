@@ -90,7 +90,11 @@ on the same database passes (56 chains through the slices, the top's 27 chains e
 carry.
 
 Each miss stands in ``signoff/pending``: the top's sign-off checks under ``rqc:CHECK`` and the project's
-clock report, flat timing and ``make signoff`` under keys of their own.
+clock report, flat timing and ``make signoff`` under keys of their own. Run S10 ran the top's sign-off once
+more on the same database with that list (commit 30f1f6d, 14 jobs, 87 minutes,
+``runs/excerpts/S10_top_signoff_open.txt``): the same figures, and SIGNOFF OPEN with 23 checks passing and
+routing, ir, drc, lvs, slack, clocks and electrical open, so every failing check has its row and no row stands
+over a passing one.
 
 What the next runs need, from these reports:
 

@@ -591,3 +591,14 @@ for runs past the clock tree, which use propagated clocks, and sign-off runs, wh
      - 876 router markers, 79 shorts, 32 DRC markers in 227 windows
      - 66.8%, 337.5 mW, IR drop 1.93%
      - `First full sign-off pass <first-signoff.rst>`_
+   * - S10
+     - 30f1f6d, on R20's database, 14 jobs
+     - top
+     - sign-off run with the pending list, SIGNOFF OPEN: 23 checks pass, 7 open
+     - -186.0 SS (as S9)
+     - -15.16
+     - -54.1 SS, -44.1 FF
+     - 0
+     - as S9
+     - as S9
+     - `First full sign-off pass <first-signoff.rst>`_

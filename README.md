@@ -28,7 +28,8 @@ the slice's floorplan and clock checks and the top's fast-corner clock report pa
 clock skew (103.0 ps against 90 ps) and flat timing (setup -199.9 ps, hold -39.1 ps at the slow corner) fail,
 and the top's floorplan check, which failed in S9 on a trace depth in its script, passes on the same database
 since that script was mended. The RTL is frozen (specification, section RTL freeze). Each miss stands in
-`signoff/pending` with its figure. Figures come from the runs named in the table; the records are in `runs/`,
+`signoff/pending` with its figure, and the top's sign-off run again with that list (run S10) gives SIGNOFF
+OPEN with the same figures. Figures come from the runs named in the table; the records are in `runs/`,
 whose table gives each run's commit (the slice's R6 on 0cbcaa7, S6 on dc7e89b and S9 on e8db3f4; the top's P15
 on 7c2abde's flow, R20 on 12725bc and S9 on e8db3f4).
 
