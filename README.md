@@ -31,7 +31,7 @@ since that script was mended. The RTL is frozen (specification, section RTL free
 `signoff/pending` with its figure, and the top's sign-off run again with that list (run S10) gives SIGNOFF
 OPEN with the same figures. Figures come from the runs named in the table; the records are in `runs/`,
 whose table gives each run's commit (the slice's R6 on 0cbcaa7, S6 on dc7e89b and S9 on e8db3f4; the top's P15
-on 7c2abde's flow, R20 on 12725bc and S9 on e8db3f4).
+on 7c2abde's flow, R20 on 12725bc, S9 on e8db3f4 and S10 on 30f1f6d).
 
 ![routed top](runs/images/rqc_routed_R20.png)
 
