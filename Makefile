@@ -1,7 +1,6 @@
 SHELL = /bin/bash
 .SHELLFLAGS = -o pipefail -c
 
-export THREADS ?= 8
 export FLOW_HOME ?= /opt/orfs/flow
 LEVEL_MAKE = $(MAKE) --no-print-directory -f flow/level.mk
 
@@ -31,7 +30,7 @@ SUMMARY = build/signoff/summary.txt
 SIGNOFF_JOBS ?= 8
 SIGNOFF_CORNER_slow = SS
 SIGNOFF_CORNER_fast = FF
-CLOCK_REPORT = $(LEVEL_MAKE) THREADS=4 script SCRIPT=scripts/clock_report.tcl
+CLOCK_REPORT = $(LEVEL_MAKE) script SCRIPT=scripts/clock_report.tcl
 FLAT_TIMING = REPORT_DIR=build/signoff/flat_timing TOP_NETLIST=build/signoff/rqc/layout/final.v \
   SLICE_NETLIST=build/signoff/rqc_slice/layout/final.v sta -no_init -no_splash -exit scripts/flat_timing.tcl
 define newline
@@ -121,3 +120,6 @@ scan-check-slice:
 # no unknown control output after both resets, in Icarus
 xcheck:
 	python3 scripts/xcheck.py $(XCHECK_ARGS)
+
+# the B0 ECO of both levels
+include eco/eco.mk

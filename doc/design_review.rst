@@ -7,7 +7,8 @@ the budgets. Findings DR1 to DR11 come from that review. A second reading of the
 found five more cases, entered as DR12 to DR16. DR17 and DR18 were entered
 for two later changes to the architecture, the write index in the descriptor
 table and 8 queues per slice, and DR19 and DR20 for faults that the
-four-state check and the top's placement found. Each finding was fixed in the plan or in
+four-state check and the top's placement found, and DR21 to DR26 for the
+changes of runs R21 to C11. Each finding was fixed in the plan or in
 *Hagfish-RQC Specification* except where the table says otherwise. The
 testbench runs named in the last column are described in *Hagfish-RQC
 Specification*, section Verification; each of them passed in the bench check
@@ -231,6 +232,83 @@ runs table.
        sign-off run S9 of the routed top, where the worst path between
        registers is ``u_distributor/rec_valid[14]`` to ``flush_req``
        (-149.7 ps), so the finding's timing stays open
+   * - DR21
+     - Input ports are timed from a reference register at the mean clock
+       arrival, and the report shows no reconvergence credit for the
+       shared trunk, so the full 10% early and late gap applies to the
+       whole tree. At a mean of about 785 ps an ingress input needs about
+       106 ps of delay before repair, about 79 ps beyond its port buffer,
+       some 3,200 cells at the west edge for 1,080 inputs. About 32 ps of
+       it is the derate on the delay buffers that pad the west strip to
+       the write-data buffer's gated subtree, which alone sets the 99th
+       percentile target.
+     - high
+     - Open. The tree's floor is the split (about 205 ps) plus a slice
+       branch and the slice's 347 ps of insertion, about 650 ps. Next
+       changes: a branch of its own for the write-data buffer's gate
+       from the split, and the ingress and AXI input registers clocked
+       up to 40 ps early, inside the port-register window.
+     - clock tree run C11 (unit arrivals before balancing), hold at the
+       clock tree and global routing stages (C11, R24)
+   * - DR22
+     - The top's IR limit of 1.5% was already missed on the grid kept
+       from run S9: 1.93% on VSS. The worst point is inside ``u_slice3``,
+       and the M7 straps are themselves the supply pins, so the drop
+       arises in the V6 landings and the slice's M6 stripes, not along the
+       top's straps. With the slice's 0.57% the two levels use the whole
+       2.5%.
+     - high
+     - Open. Where the drop arises is to be read from sign-off's voltage
+       and current tables before the grid is changed (wider or more slice
+       M6 stripes, or M7 straps at 4.32 um over the slices). If it is an
+       artefact of how the check applies a hardened block's current, it
+       becomes a ``tool:`` row with a case.
+     - the ir check of both levels in one ``make signoff``
+   * - DR23
+     - The tree is balanced on placement estimates in 28 ps steps and then
+       frozen, and nothing balances it again on routed wires. The same
+       method measured 103.0 ps of skew after routing in run S9 against
+       90 ps, and 47 port registers beyond the window.
+     - medium
+     - Open. A balancing pass on global routing parasitics before the tree
+       is frozen, and a finer last delay step.
+     - the project's clock report of the routed top at both corners
+   * - DR24
+     - The channel blockages turn soft at the resize stage, and the
+       detailed placer ignores soft blockages, so later legalization can
+       put logic into the channel rows. The placed top of run P17 holds 23
+       logic cells there (flops of the slice status reports among them).
+     - medium
+     - Open. Before each legalization the repeaters in a channel are held
+       in place and the blockage made hard again.
+     - the floorplan check of the top on the placed and routed databases
+   * - DR25
+     - The slice's hold budget of 20 ps on register-fed inputs assumes
+       the top's launching register is clocked at the mean and the slice
+       pin on its target. A distributor register 16 ps early and a slice
+       pin up to 11 ps late leave about 7 ps at the fast corner, so hold
+       delay for about 2,100 inputs moves into the top's west strip beside
+       the record pins.
+     - medium
+     - Kept, since the top's sign-off and flat timing time these paths in
+       full and the slice's hold buffers fell from 7,275 to 1,870. The
+       cost at the top is measured by the flat timing at the fast corner.
+     - flat timing hold at the fast corner on the record, grant, reset
+       and command inputs
+   * - DR26
+     - The 4.5 um keep-out band counts every M3, M5 and M7 track. The top's
+       M5 and M7 straps and the routing adjustments leave about 53 usable
+       tracks a micron, so 285 turning wires need about 5.4 um.
+     - low
+     - Open. The band is widened to about 5.5 um, or the straps placed to
+       clear it, if the routing violations still stand at the slice edges.
+     - router violations within 6 um of each slice edge in the top's
+       detailed routing
+
+Findings DR21 to DR26 come from a review of the changed plan (slice pins at
+the south end of the west edge, the slice's hold budgets, channel rows for
+repeaters, the keep-out bands beside the slice pins, the clock trunk and the
+split IR limit) against the requirements alone.
 
 The review also counted about 5,800 flops in a slice, which needs about nine
 scan chains of at most 700. Each level's chain count is taken from its

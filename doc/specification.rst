@@ -508,6 +508,15 @@ The staging and write-data macros are clocked from the
 free-running net ahead of the clock gate of the flops that write them, so that
 they see their clock before those flops.
 
+The top's registers are balanced to the slices' flops, so their insertion
+delay is at least the clock arrival at the farthest slice pin plus the
+slice's own insertion delay. The trunk reaches the split through five
+``BUFx12`` in about 205 ps at SS, a slice branch adds one to three stages
+(about 35 to 110 ps), and the slice's view gives 347.6 ps. The target for the
+top's registers is therefore 700 ps at SS, with skew of at most 90 ps at both
+corners. Each slice's clock pin is reached last by a ``BUFx12`` placed beside
+it.
+
 Resets
 ------
 
@@ -552,6 +561,14 @@ freeze (section RTL freeze). Each slice brings its chains to
 its ``scan_in`` and ``scan_out`` pins, and the top passes them to top ports
 next to the top's chains. Shift runs at 100 MHz.
 
+Chains are stitched after placement. A level's flops are cut into vertical
+bands of equal count, one band per chain, and within a band each clock-gate
+branch is stitched as one run that climbs the west half of its flops and
+comes back down the east half. A shift then crosses between branches, whose
+clock arrivals differ, only where one run ends. An output port that stands
+more than 40 um from its driver gets a buffer beside its pin, so that the
+slew repair sees the long wire at a cell pin.
+
 Floorplan
 ---------
 
@@ -575,10 +592,13 @@ cross it on M6.
 The west edge carries the record bus, ``rec_credit``, the write reports, the
 clock, the reset and the scan pins, about 570 pins in all. The east edge
 carries the line bus, ``line_available``, ``line_grant`` and the command
-signals, about 530
-pins. Pins are placed on M4 and M6 at a pitch of four tracks (0.192 um and
-0.256 um) over the full edge height, which gives about 670 places on a 74 um
-edge. The macro row therefore keeps clear of the west and east ends.
+signals, about 530 pins. The record and line pins stand below the macro row,
+on M4 and M6 at a pitch of two tracks (0.096 um and 0.128 um), so that each
+pin has a free track beside it for the top router. The band of about 40 um
+gives about 740 places an edge. The clock pin stands at the middle of the
+west edge. The scan pins stand at the south end of the west edge, in chain
+order, facing the top's scan ports below its west strip, so that a scan net
+runs from the slice to its port through the strip and can be buffered there.
 
 Top
 ~~~
@@ -604,10 +624,12 @@ The slice routes on M1 to M6 and the top on M1 to M7. The slice grid has M1
 and M2 rails, M5 straps over the macros and cells, and M6 straps that are the
 slice's supply pins. The top has M7 straps that are its supply pins and land
 on the slices' M6. Static IR drop is limited to 2.5% per rail in all, and
-because the drops of the two levels add, the limit is split as 1.5% in the
-slice (9.5 mV) and 1.0% at the top (6.3 mV). The slice's share is the larger
-because most of the block's current, including the eight 1.2 mW macros of
-each slice, flows in the slice grids, which end at M6.
+because the drops of the two levels add, the limit is split as 1.0% in the
+slice (6.3 mV) and 1.5% at the top (9.5 mV). The top's share is the larger
+because the top's grid carries the whole block's current from its M7 pins to
+every slice, about 480 mA at the 337.5 mW of the first sign-off (run S9),
+while each slice grid carries only its own, about 93 mA. That run measured
+0.57% in the slice.
 
 Sizes and margins
 -----------------
@@ -737,6 +759,22 @@ therefore sets input and output delays of 566 ps on its data ports. The 189 ps
 left over cover the channel wire, the 30 ps uncertainty and the difference
 between the top's clock latency and the slice's.
 
+For hold, every slice input that a top register drives (the record bus, the
+line grant, the reset and the commands) is budgeted at 20 ps after the mean
+clock arrival, the clock-to-output of the fastest scan flop (23.4 ps for the
+SLVT ``SDFH`` at the fast corner, smallest slew and load) rounded down. A
+budget of zero had asked the slice for hold buffers on every such input. The
+scan inputs, which come from top ports, keep a budget of zero. The top's
+sign-off and the flat timing still time every path across the boundary in
+full. The top drives the slice's clock pin at no more than the 60 ps
+clock-slew limit, and the slice is timed at that input slew.
+
+Hold buffers are the cells that hold repair inserts, named ``hold*``. Their
+share is their area over the level's standard-cell area (every instance but
+macros, slices and fillers), counted by ``scripts/hold_buffer_share.py``. For
+B0 it counts every hold buffer in the B0 netlist, A0's included, and the
+ECO's own additions are reported beside it. B0 must stay under 8%.
+
 Timing and threshold voltages
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -803,3 +841,11 @@ and its commit states that reason. The scan chain counts (section Scan), the
 synthesized cell counts (section Sizes and margins) and the pipeline
 (section Pipeline) are those of the frozen RTL. Coverage of lines and
 branches, at least 90% at each level, runs in CI from this point on.
+
+At the freeze the specification's limits were revised. The top's cell
+target is 90,000, twice the corrected estimate of about 45,000, so that the
+size check's ceiling is 135,000. Each outline became a goal on its die area:
+at most 14,200 um2 for the slice (166.5 by 84.8 um, 14,119 um2, at 56%
+utilization) and at most 110,200 um2 for the top (289 by 381 um as built).
+Closure works inside these outlines. The IR drop limit was split anew
+(section Power grid).

@@ -58,7 +58,9 @@ proc clock_trunk {clock_net slices} {
   set split_y [expr {([$north yMin] + [$south yMax]) / 2}]
   set column_west [$north xMin]
   set column_east [$north xMax]
-  set split_x [expr {$column_west - 3 * $dbu}]
+  # the trunk's lane stands just west of the keep-out band beside the slices' pins
+  set lane [expr {round(($::env(MACRO_HALO) + $::env(PIN_KEEPOUT) + 1.0) * $dbu)}]
+  set split_x [expr {$column_west - $lane}]
 
   # sinks by strip
   set west {}
@@ -83,9 +85,11 @@ proc clock_trunk {clock_net slices} {
   set split_net [[$split findITerm Y] getNet]
 
   clock_trunk_root clkbuf_trunk_west $master $split_net $west
-  # The channel holds no rows, so the crossing is one wire from the split to the east strip's edge.
+  # The crossing is one wire from the split to the east strip's edge. A chain of buffers through the channel's
+  # repeater rows, with the clock gates on roots of their own, made the registers later, not earlier (runs C9
+  # and C10).
   set crossing [slice_clock_buffer clkbuf_trunk_east_edge $master $split_net \
-    [expr {$column_east + 3 * $dbu}] $split_y]
+    [expr {$column_east + $lane}] $split_y]
   clock_trunk_root clkbuf_trunk_east $master [[$crossing findITerm Y] getNet] $east
   utl::report [format "clock trunk: split at %.1f, %.1f um, %d west and %d east sinks" \
     [expr {double($split_x) / $dbu}] [expr {double($split_y) / $dbu}] [llength $west] [llength $east]]

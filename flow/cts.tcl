@@ -152,6 +152,9 @@ set ::clock_tree_built 1
 source flow/constraints.tcl
 
 if {$::env(CLOCK_BALANCE_TOLERANCE) ne ""} {
+  estimate_parasitics -placement
+  utl::report "clock arrival by unit before balancing"
+  slice_clock_report_units core_clk
   source flow/clock_balance.tcl
   clock_balance core_clk $::env(CLOCK_BALANCE_PERCENTILE) $::env(CLOCK_BALANCE_TOLERANCE) \
     $::env(CLOCK_BALANCE_STEP) $::env(CLOCK_BALANCE_BUFFER) $::env(CLOCK_BALANCE_PASSES)
@@ -185,6 +188,43 @@ report_worst_slack -min
 # scan_en is a constant until here, so its net is buffered only now
 source flow/port_buffers.tcl
 buffer_ports_reaching_logic
+
+# An output port driven from far away gets a buffer beside its pin. The slew repair checks only cell pins, so
+# without it a long wire into a port stays unrepaired: the slice's scan outputs, whose chains end up to 140 um
+# from their pins, reached 298 ps (run R21).
+set far_port [expr {round($::env(PORT_FAR_DISTANCE) * [$block getDbUnitsPerMicron])}]
+set port_master [port_buffer_master]
+set core [$block getCoreArea]
+set far_ports 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT" || [$bterm getSigType] ne "SIGNAL"} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  lassign [$driver getAvgXY] -> driver_x driver_y
+  set pin [$bterm getBBox]
+  set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  if {abs($pin_x - $driver_x) + abs($pin_y - $driver_y) <= $far_port} continue
+  # The port keeps its net, which the netlist writer names after the port, and the cells move to a new one.
+  set name port_repeater_[regsub -all {[^A-Za-z0-9]+} [$bterm getName] _]
+  set buffer [odb::dbInst_create $block $port_master $name]
+  set cell_net [odb::dbNet_create $block ${name}_in]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $cell_net
+  }
+  [$buffer findITerm A] connect $cell_net
+  [$buffer findITerm Y] connect $net
+  set x [expr {min(max($pin_x, [$core xMin]), [$core xMax] - [$port_master getWidth])}]
+  set y [expr {min(max($pin_y, [$core yMin]), [$core yMax] - [$port_master getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr far_ports
+}
+utl::report "$far_ports output ports driven from farther than $::env(PORT_FAR_DISTANCE) um got a buffer at the pin"
+estimate_parasitics -placement
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(REPAIR_TNS_PCT)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PCT)

@@ -4,7 +4,6 @@ SHELL = /bin/bash
 
 export FLOW_HOME ?= /opt/orfs/flow
 export TMPDIR = /tmp
-export THREADS ?= 8
 
 LEVEL ?= rqc_slice
 export DESIGN = $(LEVEL)

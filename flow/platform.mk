@@ -1,4 +1,8 @@
 export PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+
+# Every stage of both levels runs on this many threads, and every recorded run uses it, because global placement
+# and detailed routing give the same database again only at the same count.
+export THREADS = 12
 LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
 
 export TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef

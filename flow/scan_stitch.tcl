@@ -1,6 +1,6 @@
 # Each chain holds the scan flops of one clock. The flops of a clock are cut into vertical bands of equal count,
-# one per chain, taken west to east. A chain climbs the west half of its band and comes back down the east
-# half, so both ends lie near its scan pins on the south edge. SDFH has only QN, so every stage inverts.
+# one per chain, taken west to east. Within a band, each clock-gate branch climbs the west
+# half of its flops and comes back down the east half. SDFH has only QN, so every stage inverts.
 set flops {}
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
@@ -70,9 +70,19 @@ dict for {chains members} $chain_flops {
   foreach chain $chains {
     set index [lsearch $chains $chain]
     set band [lrange $members [expr {$index * $total / $count}] [expr {($index + 1) * $total / $count - 1}]]
-    set half [expr {[llength $band] / 2}]
-    set order [concat [lsort -command by_y [lrange $band 0 [expr {$half - 1}]]] \
-      [lreverse [lsort -command by_y [lrange $band $half end]]]]
+    # Each clock-gate branch of the band is stitched as one run, so that a shift crosses between branches,
+    # whose clock arrivals differ, only where one run ends, instead of between most neighbours.
+    set branches {}
+    foreach inst $band {
+      dict lappend branches [[[$inst findITerm CLK] getNet] getName] $inst
+    }
+    set order {}
+    foreach name [lsort [dict keys $branches]] {
+      set run [dict get $branches $name]
+      set half [expr {[llength $run] / 2}]
+      lappend order {*}[lsort -command by_y [lrange $run 0 [expr {$half - 1}]]] \
+        {*}[lreverse [lsort -command by_y [lrange $run $half end]]]
+    }
 
     # a chain must not end on the first stage of a synchronizer
     set last [expr {[llength $order] - 1}]

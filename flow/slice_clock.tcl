@@ -152,13 +152,14 @@ proc slice_clock_branches {clock_name clock_net slice_pins} {
     set slice [$iterm getInst]
     set name [regsub -all {[^A-Za-z0-9]+} [$slice getName] _]
     lassign [$iterm getAvgXY] -> pin_x pin_y
-    set lane_x [expr {$pin_x - 3 * $dbu}]
+    set lane_x [expr {$pin_x - round(($::env(MACRO_HALO) + $::env(PIN_KEEPOUT) + 1.0) * $dbu)}]
     set root [slice_clock_buffer clkbuf_${name}_root $branch_master $clock_net $port_x $port_y]
     set net [[$root findITerm Y] getNet]
     # straight up from the port to the pin's row, then east to the pin
     set length [expr {abs($pin_y - $port_y) + abs($lane_x - $port_x)}]
     set stages [expr {int(ceil(double($length) / $spacing))}]
-    for {set stage 1} {$stage < $stages} {incr stage} {
+    # the last buffer stands at the lane beside the pin, so that the pin sees a short wire and a sharp edge
+    for {set stage 1} {$stage <= $stages} {incr stage} {
       set along [expr {$stage * $length / double($stages)}]
       set rise [expr {abs($pin_y - $port_y)}]
       if {$along <= $rise} {

@@ -16,7 +16,7 @@ MAX_CHAIN = 700
 
 # designed pin edges, first match wins
 PIN_EDGES = {
-    "rqc_slice": [("line_*", "east"), ("scan_*", "south"), ("*", "west")],
+    "rqc_slice": [("line_*", "east"), ("scan_*", "west"), ("*", "west")],
     "rqc": [("ingress*", "west"), ("axi_*", "east"), ("*", "south")],
 }
 # utilization band of the placed slice around its 56% target
@@ -75,15 +75,25 @@ keep_outs = []
 for macro in macros:
     box = macro.getBBox()
     keep_outs.append((macro.getName(), odb.Rect(box.xMin() - halo, box.yMin() - halo, box.xMax() + halo, box.yMax() + halo)))
+repeater_areas = []
 for blockage in block.getBlockages():
     box = blockage.getBBox()
-    keep_outs.append(("blockage", odb.Rect(box.xMin(), box.yMin(), box.xMax(), box.yMax())))
+    rect = odb.Rect(box.xMin(), box.yMin(), box.xMax(), box.yMax())
+    (repeater_areas if blockage.isSoft() else keep_outs).append(("blockage", rect))
+# the top's channels, soft blockages from the resize stage on, hold only repeaters and taps
+REPEATER = re.compile(r"(BUF|INV|HB\d|TAPCELL)")
 for cell in cells:
     box = cell.getBBox()
     for name, keep_out in keep_outs:
+        # well taps stand at fixed spacing in every row, blockages included
+        if name == "blockage" and cell.getMaster().getName().startswith("TAPCELL"):
+            continue
         if overlaps(box, keep_out):
             failures.append(f"cell {cell.getName()} inside the keep-out of {name}")
             break
+    else:
+        if not REPEATER.match(cell.getMaster().getName()) and any(overlaps(box, area) for _, area in repeater_areas):
+            failures.append(f"cell {cell.getName()} ({cell.getMaster().getName()}) in a repeater channel")
 
 # macros: orientation and row
 if level == "rqc_slice":

@@ -1,9 +1,9 @@
 kind = "block"
 kit = "asap7"
-cells = 32000
+cells = 90000
 
 [limits]
-ir_drop_pct = 1.0
+ir_drop_pct = 1.5
 
 [routing]
 top_layer = "M7"
@@ -70,3 +70,7 @@ min = 4.0
 [[goal]]
 figure = "bench_lines_per_cycle"
 min = 1.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 110200

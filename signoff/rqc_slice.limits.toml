@@ -3,7 +3,7 @@ kit = "asap7"
 cells = 52000
 
 [limits]
-ir_drop_pct = 1.5
+ir_drop_pct = 1.0
 
 [routing]
 top_layer = "M6"
@@ -28,3 +28,7 @@ period_ns = 10.0
 [[timing.clock]]
 name = "*"
 uncertainty_ns = [0.005, 0.030]
+
+[[goal]]
+figure = "die_area_um2"
+max = 14200

@@ -23,13 +23,20 @@ sdc = ["constraints/rqc_slice_func.sdc"]
 name = "shift"
 sdc = ["constraints/rqc_slice_shift.sdc"]
 
-# partition ports are registered on both sides, and the slice side takes at most 40% of the period
+# Partition ports are registered on both sides, and the slice side takes at most 40% of the period. An input
+# that a top register drives holds for at least that register's clock-to-output, 20 ps or 2.12% of the
+# functional period. The scan inputs come from top ports and keep no such budget.
 [[timing.port]]
 name = "*"
-input_pct = [0.0, 60.0]
+input_pct = [2.12, 60.0]
 output_pct = [0.0, 60.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
+
+[[timing.port]]
+name = "scan_*"
+input_pct = [0.0, 60.0]
+output_pct = [0.0, 60.0]
 
 [[inserted]]
 hold = { scan_en = 0 }

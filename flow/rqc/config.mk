@@ -30,6 +30,7 @@ export SLICES = u_slice0 u_slice1 u_slice2 u_slice3
 export WRITE_BUFFER_MACROS = u_write_buffer.g_macro??%d??.*
 export DESCRIPTOR_MACRO = u_descriptor_table.*
 export MACRO_HALO = 1.08
+export PIN_KEEPOUT = 4.5
 export MACRO_SNAP = 0.2
 export PIN_LAYERS_HORIZONTAL = M4 M6
 export PIN_LAYERS_VERTICAL = M5 M7
@@ -86,6 +87,8 @@ export SLICE_CLOCK_SPACING = 60
 export SLICE_CLOCK_TOLERANCE = 8
 export SLICE_INSERTION_VIEW = $(SLICE_DIR)/rqc_slice_slow.lib
 CTS_VIEWS = $(SLICE_INSERTION_VIEW)
+# an output port farther than this from its driver gets a buffer at its pin
+export PORT_FAR_DISTANCE = 40
 export HOLD_MARGIN = 10
 export HOLD_BUFFER_PCT = 20
 

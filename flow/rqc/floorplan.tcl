@@ -62,41 +62,58 @@ set inst [find_instance $::env(DESCRIPTOR_MACRO)]
 lassign [size_um $inst] macro_width macro_height
 place_below $inst [expr {$column_x - $macro_width}] [expr {$top - $channel}] R0
 
-# The channels between and below the slices carry only wires: their rows are cut back to the strips and a
-# blockage keeps the placer out.
+# The channels between and below the slices keep their rows for repeaters only. A blockage keeps the global
+# placer out of them, and the resize stage makes it soft before the first repair, so that buffers on the wires
+# that cross the slice column can stand in the channels (flow/resize.tcl).
 set halo [expr {round($::env(MACRO_HALO) * $dbu)}]
 set column_box [[lindex $slices 0] getBBox]
 set channel_x0 [expr {[$column_box xMin] - $halo}]
 set channel_x1 [expr {[$column_box xMax] + $halo}]
-set channels {}
 set below [[$block getCoreArea] yMin]
 foreach slice [lreverse $slices] {
   set box [$slice getBBox]
-  lappend channels [list $below [$box yMin]]
+  odb::dbBlockage_create $block $channel_x0 $below $channel_x1 [$box yMin]
   set below [$box yMax]
 }
-foreach span $channels {
-  lassign $span y0 y1
-  odb::dbBlockage_create $block $channel_x0 $y0 $channel_x1 $y1
+
+# A band beside each slice's west and east pins holds no cells, so that the wires into about 570 pins an edge
+# can turn onto M3, M5 and M7 clear of cell pins. Those layers give about 64 vertical tracks a micron, and
+# about half the wires turn, since each slice's registers in the strips stand level with its pins, so the band
+# is about 570 / 64 / 2 = 4.5 um wide (PIN_KEEPOUT). The rows level with the pins are cut back to the bands
+# rather than blocked, so that the end caps stand at the new row ends.
+set keepout [expr {round($::env(PIN_KEEPOUT) * $dbu)}]
+foreach slice $slices {
+  set box [$slice getBBox]
+  set pin_y0 [$box yMax]
+  set pin_y1 [$box yMin]
+  foreach iterm [$slice getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} || [$iterm getNet] eq "NULL"} continue
+    lassign [$iterm getAvgXY] -> x y
+    set pin_y0 [expr {min($pin_y0, $y)}]
+    set pin_y1 [expr {max($pin_y1, $y)}]
+  }
+  set cut_x0 [expr {[$box xMin] - $halo - $keepout}]
+  set cut_x1 [expr {[$box xMax] + $halo + $keepout}]
   foreach row [$block getRows] {
-    set box [$row getBBox]
-    if {[$box yMin] < $y0 || [$box yMax] > $y1} continue
+    set row_box [$row getBBox]
+    if {[$row_box yMax] <= $pin_y0 - $halo || [$row_box yMin] >= $pin_y1 + $halo} continue
+    if {[$row_box xMax] <= $cut_x0 || [$row_box xMin] >= $cut_x1} continue
     set site [$row getSite]
     set step [$site getWidth]
     set name [$row getName]
     set orient [$row getOrient]
-    set west_sites [expr {($channel_x0 - [$box xMin]) / $step}]
-    set east_x [expr {[$box xMin] + int(ceil(double($channel_x1 - [$box xMin]) / $step)) * $step}]
-    set east_sites [expr {([$box xMax] - $east_x) / $step}]
+    set west_sites [expr {($cut_x0 - [$row_box xMin]) / $step}]
+    set east_x [expr {[$row_box xMin] + int(ceil(double($cut_x1 - [$row_box xMin]) / $step)) * $step}]
+    set east_sites [expr {([$row_box xMax] - $east_x) / $step}]
     odb::dbRow_destroy $row
-    odb::dbRow_create $block ${name}_west $site [$box xMin] [$box yMin] $orient HORIZONTAL $west_sites $step
-    odb::dbRow_create $block ${name}_east $site $east_x [$box yMin] $orient HORIZONTAL $east_sites $step
+    odb::dbRow_create $block ${name}_west $site [$row_box xMin] [$row_box yMin] $orient HORIZONTAL $west_sites $step
+    odb::dbRow_create $block ${name}_east $site $east_x [$row_box yMin] $orient HORIZONTAL $east_sites $step
   }
 }
 
 # Pins: ingress on the west edge, AXI on the east edge, and on the south edge core_clk, core_rst_n and scan below
 # the west strip and the register port below the east strip. Scan nets then reach the slices' scan pins through
-# the west strip, where they can be buffered, since the channels hold no rows.
+# the west strip, where they can be buffered.
 set die_width [expr {$width + 2 * $margin}]
 proc ports {patterns} {
   set names {}

@@ -26,6 +26,8 @@ export MACRO_HALO = 1.08
 export MACRO_SNAP = 0.048
 export PIN_LAYERS_HORIZONTAL = M4 M6
 export PIN_LAYERS_VERTICAL = M5
+export PIN_SPACING_TRACKS = 2
+export SCAN_PIN_SPAN = 6
 export TAP_DISTANCE = 25
 
 # scan
@@ -60,6 +62,8 @@ export CTS_OPTIONS =
 export CLOCK_TRUNK_BUFFER =
 export SLICE_CLOCK_MASTERS =
 export CLOCK_BALANCE_TOLERANCE =
+# an output port farther than this from its driver gets a buffer at its pin
+export PORT_FAR_DISTANCE = 40
 export HOLD_MARGIN = 15
 export HOLD_BUFFER_PCT = 20
 

@@ -56,10 +56,18 @@ foreach {low_pattern high_pattern} $::env(BANK_MACROS) {
 set band_top [expr {$row_y - $macro_height - $::env(MACRO_HALO)}]
 
 # Pins: record bus and slice control on the west edge below the macro row, the line bus on the east edge, and
-# scan on the south edge in chain order, so that each chain starts and ends below its own band.
+# scan at the south end of the west edge in chain order, facing the top's scan ports below its west strip.
 set die_height [expr {$height + 2 * $margin}]
 set middle [expr {$die_height / 2.0}]
 set_io_pin_constraint -pin_names core_clk -region [format "left:%.3f-%.3f" [expr {$middle - 0.5}] [expr {$middle + 0.5}]]
+
+set scan [list scan_en]
+for {set chain 0} {[llength [get_ports -quiet "scan_in\[$chain\]"]]} {incr chain} {
+  lappend scan "scan_in\[$chain\]" "scan_out\[$chain\]"
+}
+set scan_top [expr {$margin + $::env(SCAN_PIN_SPAN)}]
+set_io_pin_constraint -pin_names $scan -region [format "left:%.3f-%.3f" $margin $scan_top]
+set_io_pin_constraint -group -order -pin_names $scan
 
 set west {}
 foreach pattern {rst_n rec_valid* rec_port* rec_queue* rec_credit written_port0* written_port1* flush_req flush_done
@@ -68,7 +76,7 @@ foreach pattern {rst_n rec_valid* rec_port* rec_queue* rec_credit written_port0*
     lappend west [get_name $port]
   }
 }
-set_io_pin_constraint -pin_names $west -region [format "left:%.3f-%.3f" $margin $band_top]
+set_io_pin_constraint -pin_names $west -region [format "left:%.3f-%.3f" [expr {$scan_top + 1}] $band_top]
 
 set east {}
 foreach pattern {line_available line_grant line_valid line_queue* line_field* line_count* line_data*} {
@@ -78,12 +86,7 @@ foreach pattern {line_available line_grant line_valid line_queue* line_field* li
 }
 set_io_pin_constraint -pin_names $east -region [format "right:%.3f-%.3f" $margin $band_top]
 
-set south [list scan_en]
-for {set chain 0} {[llength [get_ports -quiet "scan_in\[$chain\]"]]} {incr chain} {
-  lappend south "scan_in\[$chain\]" "scan_out\[$chain\]"
-}
-set_io_pin_constraint -pin_names $south -region bottom:*
-set_io_pin_constraint -group -order -pin_names $south
-
+# Two tracks apart, so that each pin has a free track beside it for the top router's access (run R20 left its
+# violations at these edges with the pins one track apart).
 place_pins -hor_layers $::env(PIN_LAYERS_HORIZONTAL) -ver_layers $::env(PIN_LAYERS_VERTICAL) \
-  -min_distance 1 -min_distance_in_tracks -corner_avoidance 2
+  -min_distance $::env(PIN_SPACING_TRACKS) -min_distance_in_tracks -corner_avoidance 2

@@ -1,0 +1,216 @@
+set base $::env(BASE_DIR)
+set out $::env(BUILD_DIR)
+set reports $out/reports
+file mkdir $reports
+
+read_db $base/final.odb
+source flow/corners.tcl
+set_dont_use $::env(DONT_USE)
+source $::env(RC_SETTINGS)
+set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_ROUTING_LAYERS)
+foreach {layer adjustment} $::env(ROUTING_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Each corner reads its own parasitics, with the hierarchy divider that the file states, since sign-off writes '|'
+# where names hold a slash.
+proc read_corner_parasitics {corner spef} {
+  if {![file exists $spef]} {
+    utl::error FLW 60 "no parasitics $spef"
+  }
+  sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
+  read_spef -corner $corner $spef
+  sta::set_path_divider /
+}
+read_corner_parasitics slow $::env(ECO_SPEF_SLOW)
+read_corner_parasitics fast $::env(ECO_SPEF_FAST)
+
+# A0 constraints with scan_en free, as the flow times both modes, then the B0 limits
+set ::clock_tree_built 1
+source flow/constraints.tcl
+read_sdc eco/b0.sdc
+
+set block [ord::get_db_block]
+set stage eco_start
+source flow/report.tcl
+source flow/corner_report.tcl
+
+# The tree is frozen: its nets and buffers are marked dont_touch. Clock gates and registers need no mark, since the
+# flow's dont-use list already bars their masters from sizing, and a mark on them would stop hold buffers at their
+# data pins (RSZ-3009).
+set frozen 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  $net setDoNotTouch 1
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      $inst setDoNotTouch 1
+    }
+  }
+  incr frozen
+}
+utl::report "clock tree frozen: $frozen nets"
+
+# A0 state, to tell later which cells are new, resized or moved and which nets changed their pins
+proc net_pins {net} {
+  return [lsort [lmap iterm [$net getITerms] {
+    expr {"[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}
+  }]]
+}
+proc placement_of {inst} {
+  return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+proc cells_now {} {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set cells [$inst getName] [placement_of $inst]
+  }
+  return $cells
+}
+proc nets_now {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    dict set nets [$net getName] [net_pins $net]
+  }
+  return $nets
+}
+remove_fillers
+set base_cells [cells_now]
+
+# A wire length bound, where one is set, makes the design repair buffer long wires whose routed slew the placement
+# estimate misses (the slice's scan outputs to the west edge).
+set design_repair [list -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)]
+if {$::env(ECO_MAX_WIRE_LENGTH) ne ""} {
+  lappend design_repair -max_wire_length $::env(ECO_MAX_WIRE_LENGTH)
+}
+set setup_margin $::env(ECO_SETUP_MARGIN)
+set hold_margin $::env(ECO_HOLD_MARGIN)
+set rounds $::env(ECO_ROUNDS)
+set routed 0
+source flow/port_buffers.tcl
+
+# A round repairs on the parasitics at hand, legalizes the changed cells around the unchanged ones, which are locked,
+# and routes the changed nets. From the second round on, the parasitics are those of the last round's wires.
+for {set round 1} {$round <= $rounds} {incr round} {
+  if {$round > 1} {
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    write_spef $out/eco_round.spef
+    foreach corner {slow fast} {
+      read_spef -corner $corner $out/eco_round.spef
+    }
+  }
+  set hold_wns [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  set setup_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set slew_violations [sta::max_slew_violation_count]
+  set cap_violations [sta::max_capacitance_violation_count]
+  utl::report [format "round %d: hold %.1f ps, setup %.1f ps, %d slew and %d capacitance violations" \
+    $round $hold_wns $setup_wns $slew_violations $cap_violations]
+  if {$hold_wns >= 0 && $setup_wns >= 0 && $slew_violations == 0 && $cap_violations == 0} break
+  set round_cells [cells_now]
+  set round_nets [nets_now]
+
+  global_route -start_incremental
+
+  # Buffers are only added and cells only resized: removal, cloning and pin swaps would change more of A0 than
+  # the limits need.
+  repair_design {*}$design_repair
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $::env(ECO_HOLD_BUFFER_PCT) \
+    -skip_buffer_removal -skip_gate_cloning -skip_pin_swap
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 \
+    -skip_buffer_removal -skip_gate_cloning -skip_pin_swap
+  # timing repair resizes and loads nets after the slew repair, so slew is repaired once more
+  repair_design {*}$design_repair
+  buffer_ports_reaching_logic
+  check_port_buffers
+
+  # only cells that are new or resized since A0 may move
+  set status {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    dict set status $name [$inst getPlacementStatus]
+    if {[dict exists $base_cells $name] && [lindex [dict get $base_cells $name] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    $inst setPlacementStatus [dict get $status [$inst getName]]
+  }
+  check_placement -verbose
+
+  set removed [lmap name [dict keys $base_cells] {expr {[$block findInst $name] eq "NULL" ? $name : [continue]}}]
+  if {[llength $removed]} {
+    utl::error FLW 61 "[llength $removed] A0 cells were removed, such as [lrange $removed 0 4]"
+  }
+
+  # Nets whose pins changed in this round, or whose cells were added, resized or moved, lose their wires and are
+  # routed again.
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $round_cells $name] && [dict get $round_cells $name] eq [placement_of $inst]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] 1 }
+    }
+  }
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set name [$net getName]
+    if {![dict exists $round_nets $name] || [dict get $round_nets $name] ne [net_pins $net]} { dict set touched $name 1 }
+  }
+  foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {[$net getSigType] eq "CLOCK"} {
+      utl::error FLW 62 "the clock net $name would be routed again"
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  utl::report "round $round: [dict size $touched] nets to route again"
+  global_route -end_incremental -congestion_report_file $reports/eco_congestion_$round.rpt
+  detailed_route -output_drc $reports/eco_route_drc_$round.rpt -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
+  set routed $round
+}
+
+# The ECO's hold buffers are named apart from A0's only now, since the router of a later round looks cells up by the
+# names they were made with (DRT-0297).
+set hold_serial 0
+foreach inst [$block getInsts] {
+  if {[string match hold* [$inst getName]] && ![dict exists $base_cells [$inst getName]]} {
+    $inst rename hold_eco_[incr hold_serial]
+  }
+}
+
+# fillers as in A0, then the hand-off files, written before extraction, which drops the router's patches
+filler_placement $::env(FILL_CELLS)
+check_placement -verbose
+global_connect
+write_db $out/final.odb
+write_def $out/final.def
+write_verilog $out/final.v
+
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $out/final.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $out/final.spef
+}
+set stage eco_final
+source flow/report.tcl
+source flow/corner_report.tcl
+
+set violations 0
+if {$routed && [file exists $reports/eco_route_drc_$routed.rpt]} {
+  set fh [open $reports/eco_route_drc_$routed.rpt]
+  set violations [regexp -all -line {^\s*violation type:} [read $fh]]
+  close $fh
+}
+set summary [open $out/eco_final_summary.txt a]
+puts $summary "routed_rounds $routed"
+puts $summary "router_violations $violations"
+puts $summary "max_slew_violations [sta::max_slew_violation_count]"
+puts $summary "max_capacitance_violations [sta::max_capacitance_violation_count]"
+close $summary

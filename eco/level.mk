@@ -1,0 +1,109 @@
+SHELL = /bin/bash
+.SHELLFLAGS = -o pipefail -c
+.DELETE_ON_ERROR:
+
+export FLOW_HOME ?= /opt/orfs/flow
+export TMPDIR = /tmp
+
+LEVEL ?= rqc_slice
+export DESIGN = $(LEVEL)
+include flow/platform.mk
+include flow/$(LEVEL)/config.mk
+
+# the routed A0 level, and the B0 level made from it
+export BASE_DIR = build/$(LEVEL)
+export BUILD_DIR = build/$(LEVEL)_b0
+LOGS = $(BUILD_DIR)/logs
+OPENROAD = openroad -no_init -no_splash -threads $(THREADS) -exit
+ODB_PYTHON = openroad -python -exit
+
+# The ECO starts from the parasitics that sign-off extracts from the A0 layout. By default they are extracted here by
+# the sign-off command's own parasitics check; A0_PARASITICS may name the folder of a whole A0 sign-off run instead.
+A0_PARASITICS ?= $(BUILD_DIR)/a0_signoff/parasitics
+export ECO_SPEF_SLOW = $(A0_PARASITICS)/SS.spef
+export ECO_SPEF_FAST = $(A0_PARASITICS)/FF.spef
+
+$(BUILD_DIR)/a0_signoff/parasitics/SS%spef $(BUILD_DIR)/a0_signoff/parasitics/FF%spef: $(BASE_DIR)/final.odb $(BASE_DIR)/final.gds
+	mkdir -p $(LOGS)
+	signoff run signoff/$(LEVEL).toml --only parasitics --out $(BUILD_DIR)/a0_signoff > $(LOGS)/a0_parasitics.log 2>&1 \
+	  || (tail $(LOGS)/a0_parasitics.log; false)
+	test -s $(@D)/SS.spef && test -s $(@D)/FF.spef
+
+# B0 repair settings, against the limits in eco/b0.sdc
+export ECO_SLEW_MARGIN = 10
+export ECO_CAP_MARGIN = 10
+export ECO_SETUP_MARGIN = 10
+export ECO_HOLD_MARGIN = 3
+export ECO_HOLD_BUFFER_PCT = 5
+export ECO_ROUNDS = 3
+# The top's long nets cross the slice column, where no rows hold a repeater, so only the slice bounds wire length.
+ECO_MAX_WIRE_LENGTH_rqc_slice = 100
+export ECO_MAX_WIRE_LENGTH = $(ECO_MAX_WIRE_LENGTH_$(LEVEL))
+
+# The top's database keeps the A0 slice's abstract, so the B0 slice's pins and outline must be A0's. Its timing is
+# read from the B0 slice's Liberty views through SLICE_DIR.
+ifeq ($(LEVEL),rqc)
+SLICE_BASE_LEF = build/rqc_slice/rqc_slice.lef
+SLICE_VIEWS = $(SLICE_DIR)/rqc_slice.lef $(foreach corner,slow fast,$(SLICE_DIR)/rqc_slice_$(corner).lib)
+lef_pins = sed -n -e '/^ *SIZE /p' -e '/^  PIN /,/^  END /p' $(1)
+endif
+
+$(BUILD_DIR)/final.odb: $(BASE_DIR)/final.odb $(ECO_SPEF_SLOW) $(ECO_SPEF_FAST) eco/eco.tcl eco/b0.sdc $(SLICE_VIEWS)
+	mkdir -p $(LOGS)
+ifeq ($(LEVEL),rqc)
+	diff <($(call lef_pins,$(SLICE_BASE_LEF))) <($(call lef_pins,$(SLICE_DIR)/rqc_slice.lef)) > $(LOGS)/slice_pins.diff \
+	  || (echo "the B0 slice's pins or size differ from A0's, see $(LOGS)/slice_pins.diff"; false)
+endif
+	$(OPENROAD) -log $(LOGS)/eco.log eco/eco.tcl
+	cat $(BUILD_DIR)/eco_final_summary.txt
+
+$(BUILD_DIR)/final.def $(BUILD_DIR)/final.v $(BUILD_DIR)/final.spef: $(BUILD_DIR)/final.odb
+	test -s $@
+
+# the GDS as A0's, with the cells streamed from the kit's GDS and absolute LEF paths in the KLayout technology
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(KLAYOUT_TECH)
+	sed -e 's|<lef-files>.*</lef-files>|$(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS),<lef-files>$(abspath $(lef))</lef-files>)|' \
+	  $(KLAYOUT_TECH) > $(BUILD_DIR)/klayout.lyt
+	GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(BUILD_DIR)/final.def \
+	  -rd in_files="$(abspath $(CELL_GDS))" -rd seal_file= -rd out_file=$@ -rd tech_file=$(BUILD_DIR)/klayout.lyt \
+	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(LOGS)/stream.log 2>&1 || (tail $(LOGS)/stream.log; false)
+
+# hand-off views, each corner in a session of its own
+$(BUILD_DIR)/$(LEVEL).lef: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.spef flow/abstract.tcl
+	for corner in slow typical fast; do \
+	  ABSTRACT_SOURCE=final VIEW_DIR=$(@D) CORNER=$$corner $(OPENROAD) -log $(LOGS)/abstract_$$corner.log flow/abstract.tcl; \
+	done
+
+# each mode at both corners on the B0 wires, with the B0 limits
+$(BUILD_DIR)/b0_%_summary.txt: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.spef eco/timing.tcl eco/b0.sdc
+	ECO_MODE=$* $(OPENROAD) -log $(LOGS)/timing_$*.log eco/timing.tcl
+	cat $@
+
+# Hold buffers, A0's included, against 8% of the standard-cell area, with the ECO's own beside them.
+$(BUILD_DIR)/hold_buffer_share.txt: $(BUILD_DIR)/final.odb $(BASE_DIR)/final.odb
+	$(ODB_PYTHON) scripts/hold_buffer_share.py $< --base $(BASE_DIR)/final.odb --out $@.new > /dev/null
+	awk '$$1 == "hold_buffer_share_pct" { found = 1; if ($$2 >= 8) { print "hold buffers over 8% of cell area"; exit 1 } } \
+	  END { if (!found) exit 1 }' $@.new
+	mv $@.new $@
+	cat $@
+
+# at most 2% of the A0 instances moved
+$(BUILD_DIR)/moved_instances.txt: $(BUILD_DIR)/final.odb $(BASE_DIR)/final.odb scripts/moved_instances.py
+	$(ODB_PYTHON) scripts/moved_instances.py $(BASE_DIR)/final.odb $< --max-pct 2 --out $@.new
+	mv $@.new $@
+
+# B0's netlist against A0's, with the registers, clock gates, macros and blocks as cut points
+SEQUENTIAL_LIBS = $(foreach lib,$(SLOW_LIBS),$(if $(findstring _SEQ_,$(lib)),$(lib)))
+LOGIC_LIBS = $(filter-out $(SEQUENTIAL_LIBS),$(SLOW_LIBS))
+$(BUILD_DIR)/equivalence/result.txt: $(BASE_DIR)/final.v $(BUILD_DIR)/final.v scripts/netlist_equivalence.py
+	python3 scripts/netlist_equivalence.py $(BASE_DIR)/final.v $(BUILD_DIR)/final.v --top $(LEVEL) \
+	  --lib $(LOGIC_LIBS) --cut-lib $(SEQUENTIAL_LIBS) $(subst CORNER,slow,$(MACRO_LIBS)) --out $(@D)
+
+.PHONY: b0 views timing checks hold_share moved equivalence
+b0: $(BUILD_DIR)/final.gds $(BUILD_DIR)/final.v $(BUILD_DIR)/final.spef
+views: $(BUILD_DIR)/$(LEVEL).lef
+timing: $(BUILD_DIR)/b0_func_summary.txt $(BUILD_DIR)/b0_shift_summary.txt
+hold_share: $(BUILD_DIR)/hold_buffer_share.txt
+moved: $(BUILD_DIR)/moved_instances.txt
+equivalence: $(BUILD_DIR)/equivalence/result.txt
+checks: timing hold_share moved equivalence
