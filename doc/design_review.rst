@@ -249,7 +249,12 @@ runs table.
        from the split, and the ingress and AXI input registers clocked
        up to 40 ps early, inside the port-register window.
      - clock tree run C11 (unit arrivals before balancing), hold at the
-       clock tree and global routing stages (C11, R24)
+       clock tree and global routing stages (C11, R24). On R24's wires no
+       ingress input misses hold; the 1,235 misses are the slices' outputs
+       into the arbiter's boundary registers (1,082) and the AXI write
+       tables, at the fast corner, where the slices' trees are shorter
+       against the top's than at the slow corner at which the slice pins
+       are balanced
    * - DR22
      - The top's IR limit of 1.5% was already missed on the grid kept
        from run S9: 1.93% on VSS. The worst point is inside ``u_slice3``,

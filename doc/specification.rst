@@ -613,7 +613,7 @@ slice's record pins face the distributor registers that feed it, at the same
 height, and its line pins face the arbiter. Ingress pins are placed on the
 west edge, AXI pins on the east edge, and the register port, scan and clock
 pins on the south edge (scan, clock and reset below the west strip, the
-register port below the east strip). As in the slice, pins stand at least
+register port below the east strip). The top's pins stand at least
 four tracks apart, so the 1,088 ingress pins spread over about 130 um of
 their 200 um region in the middle of the west edge.
 
@@ -725,9 +725,18 @@ Each write-data macro holds 64 bits of every line, so the W data and strobe
 pins of those bits stand on the east edge level with their macro, and the read
 data crosses the strip to them without running along it. The AW and B channel
 pins stand below the macro column. The scan pins stand on the south edge below
-the west strip, beside the clock and reset pins, because the channels between
-and below the slices hold no rows, and a scan net from a slice's south edge can
-only be buffered once it reaches a strip.
+the west strip, beside the clock and reset pins, and face the slices' scan
+pins at the south end of their west edges.
+
+The channels between and below the slices keep their rows, for repeaters
+only. A blockage keeps the global placer out of them and is made soft before
+the first repair, so that buffers on the wires that cross the slice column
+can stand in the channels. The rows level with each slice's pins stop 4.5 um
+short of its halo on both sides. That band is free of cells, so that the
+wires into about 570 pins an edge can turn onto M3, M5 and M7 clear of cell
+pins: those layers give about 64 vertical tracks a micron, and about half the
+wires turn, since each slice's registers in the strips stand level with its
+pins.
 
 Port budgets
 ~~~~~~~~~~~~

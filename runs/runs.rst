@@ -602,3 +602,135 @@ for runs past the clock tree, which use propagated clocks, and sign-off runs, wh
      - as S9
      - as S9
      - `First full sign-off pass <first-signoff.rst>`_
+   * - R21
+     - 240371a before its far-port buffers, 12 threads
+     - slice
+     - GDS and views
+     - +5.2
+     - 0
+     - +32.2 slow, +5.9 fast
+     - 0
+     - 0 router violations; 3 scan outputs over the slew limit, up to 298 ps
+     - 61.5% after global routing, 1,820 hold buffers
+     - `Slice rebuilt for the top <slice-pins-for-the-top.rst>`_
+   * - R22
+     - 240371a with the far-port buffers on a new port net, 12 threads
+     - slice
+     - GDS and views
+     - +14.7
+     - 0
+     - +30.7 slow, +7.9 fast
+     - 0
+     - 0 router violations; the netlist drives 3 scan outputs twice
+     - 61.5% after global routing, 1,870 hold buffers
+     - `Slice rebuilt for the top <slice-pins-for-the-top.rst>`_
+   * - S11
+     - on R22, 3 jobs
+     - slice
+     - sign-off run, stopped after structure and equiv failed (3 fighting drivers, loops through scan_out[10] to [12])
+     - -
+     - -
+     - -
+     - -
+     - lvs, grid, slack, electrical pass
+     - -
+     - `Slice rebuilt for the top <slice-pins-for-the-top.rst>`_
+   * - R23
+     - 240371a, 12 threads
+     - slice
+     - GDS and views
+     - +14.2
+     - 0
+     - +30.4 slow, +7.7 fast
+     - 0
+     - 0 router violations, 0 pins over the slew limit
+     - 61.5% after global routing, 38,271 instances, 1,870 hold buffers (2.23% of 6,108 um2)
+     - `Slice rebuilt for the top <slice-pins-for-the-top.rst>`_
+   * - S12
+     - 240371a, on R23, 3 jobs
+     - slice
+     - sign-off run, stopped after sdc failed: 539 register-fed inputs budgeted at 20 ps against the configuration's 0
+     - -
+     - -
+     - -
+     - -
+     - all other checks run passed (19 groups)
+     - -
+     - `Slice rebuilt for the top <slice-pins-for-the-top.rst>`_
+   * - S13
+     - 8da8c5d, on R23, 3 jobs
+     - slice
+     - sign-off run, SIGNOFF PASS: 28 checks pass (recorded)
+     - +8.9
+     - 0
+     - +22.7 slow, +7.7 fast
+     - 0
+     - DRC and LVS pass, 0 router violations
+     - cell area 6,052 um2, die 14,119 um2, 65.0 mW, IR 0.56%
+     - `Slice rebuilt for the top <slice-pins-for-the-top.rst>`_
+   * - C9
+     - trial placement on the placed slice's views, 4 threads
+     - top
+     - clock tree trial: clock gates on roots of their own, buffered crossing
+     - -
+     - -
+     - -
+     - -
+     - -
+     - registers 443 to 772 ps before balancing, target 768 ps
+     - `Top rebuilt on the new slice <top-channels-and-trunk.rst>`_
+   * - C10
+     - as C9 with the east strip in two halves, 6 threads
+     - top
+     - clock tree trial
+     - -
+     - -
+     - -
+     - -
+     - -
+     - registers 442 to 792 ps before balancing, target 788 ps
+     - `Top rebuilt on the new slice <top-channels-and-trunk.rst>`_
+   * - P17
+     - 240371a, on R22's views, 12 threads
+     - top
+     - detailed placement
+     - -0.8
+     - -0.001
+     - not run
+     - not run
+     - 23 logic cells in channel rows
+     - 65.2%, 71,713 instances
+     - `Top rebuilt on the new slice <top-channels-and-trunk.rst>`_
+   * - C11
+     - 240371a, 12 threads
+     - top
+     - clock tree
+     - -34.1
+     - -0.21
+     - +3.5 slow, -21.2 fast
+     - not run
+     - 7 pins over the slew limit
+     - 66.7%, registers 746 to 778 ps, 8,606 hold buffers
+     - `Top rebuilt on the new slice <top-channels-and-trunk.rst>`_
+   * - R24
+     - 240371a, 12 threads
+     - top
+     - global routing
+     - -321.1 (-69.4 between registers)
+     - -2.09
+     - -9.8 slow, -35.7 fast
+     - 0
+     - 101 pins over the slew limit, up to 740 ps
+     - 66.7%, 85,514 instances, hold buffers 4.52% of cell area
+     - `Top rebuilt on the new slice <top-channels-and-trunk.rst>`_
+   * - R25
+     - 240371a, on R24, 12 threads
+     - top
+     - detailed routing, stopped at the session's end after iterations 0 to 2 (71,864, 28,541 and 27,319 violations)
+     - -
+     - -
+     - -
+     - 0
+     - 27,319 router violations, no report written
+     - router peak 28.1 GB
+     - `Top rebuilt on the new slice <top-channels-and-trunk.rst>`_

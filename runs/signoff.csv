@@ -24,15 +24,15 @@ rqc_slice,bench_single_port_lines_per_cycle,0.65
 rqc_slice,bench_single_port_records_per_cycle,2.599
 rqc_slice,bench_single_tag_lines_per_cycle,1
 rqc_slice,bench_single_tag_records_per_cycle,4
-rqc_slice,cell_area_um2,6401.7
+rqc_slice,cell_area_um2,6052.27
 rqc_slice,core_area_um2,13580.7
 rqc_slice,die_area_um2,14118.9
 rqc_slice,excepted_endpoints,0
 rqc_slice,exceptions,2
-rqc_slice,hold_slack_ns,0.005588
+rqc_slice,hold_slack_ns,0.007661
 rqc_slice,period_ns,0.943
-rqc_slice,power_mw,65.0508
-rqc_slice,setup_slack_ns,0.022444
+rqc_slice,power_mw,65.0202
+rqc_slice,setup_slack_ns,0.00886
 rqc_slice,synth_cells,30526
 rqc_slice,timed_endpoints,35292
-rqc_slice,wire_length_um,285504
+rqc_slice,wire_length_um,292558

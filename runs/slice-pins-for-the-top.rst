@@ -69,8 +69,23 @@ The hold budget and the stitching by branch took away three quarters of the hold
 slice's own tree rose by 25 ps and stays within its 90 ps. The outline is the same, 166.5 by 84.8 um, or
 14,119 um2 against the goal of 14,200 um2.
 
-S12 is the slice's sign-off on R23 (``signoff run signoff/rqc_slice.toml -j 3 --record``, beside the top's
-runs): see the runs table for its verdict.
+Sign-off run S12 on R23 (commit 240371a) was stopped after its sdc check failed::
+
+    FAIL  sdc          20 of 22 items passed
+          fail input_delay/func: flush_req, line_grant, rec_data[0] and 536 more: [0.02, 0.5658] ns against
+          the mean clock arrival at SS (min at most 0, max at least 0.5658)
+
+The slice's sign-off configuration still gave every port a hold budget of 0. It now gives every port 2.12% of
+the period (20 ps), the budget that the constraints state, and the scan ports 0 (commit 8da8c5d). Run S13
+(``signoff run signoff/rqc_slice.toml -j 3 --record``, beside the top's detailed routing, 24 minutes) then
+gave::
+
+    SIGNOFF PASS rqc_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+with setup +8.9 ps at SS, hold +7.7 ps at FF and +22.7 ps at SS in both modes, clock slew 50.7 ps, IR drop
+0.56% (3.94 mV) against the slice's new 1.0%, 65.0 mW, mutants 93.3% of all and 90.0% of control mutants,
+line and branch coverage 100%, and the die-area goal met (14,118.9 um2). The excerpt is
+``runs/excerpts/S13_slice_signoff.txt``.
 
 Stages kept across script changes
 ---------------------------------

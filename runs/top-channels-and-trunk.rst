@@ -69,9 +69,31 @@ scan ports below the west strip (``scan_out[19]``, -321.1 ps), which the shift m
 registers 108 endpoints miss, by at most 69.4 ps: ``flush_req`` (-58.5 ps), the commands into ``u_slice0``
 (``restart_queue[0]`` -50.2 ps) and the ingress take logic of ``u_ingress1``. Of the 101 pins over the slew
 limit, 62 are in the distributor beside the slices' record pins; the worst, 740 ps, is a repair buffer's
-input. The hold misses at the fast corner are the input ports' (DR21).
+input. No ingress input misses hold on these wires. The 1,235 hold misses are boundary paths out of the
+slices, 1,082 of them into the arbiter's ``boundary_data`` registers, worst at the fast corner::
+
+    Startpoint: u_slice2 (rising edge-triggered flip-flop clocked by core_clk)
+    Endpoint: u_distributor/credit_ok[2]$_SDFF_PN1_
+                20.8    4.3  246.2 ^ u_slice2/core_clk (rqc_slice)
+         2   11.9   20.3  222.1  468.3 v u_slice2/rec_credit (rqc_slice)
+
+The slice pins are clocked the slice's insertion delay before the registers' mean at the slow corner, and at
+the fast corner the slice's tree is shorter against the top's than at the slow one (205.8 against 347.6 ps),
+so its outputs change early there.
 
 Run R25: detailed routing
 -------------------------
 
-See the runs table for the state of run R25 when this record was written.
+R25 routed R24's database in detail (``make top-final``, 12 threads, beside the slice's sign-off run S13 for
+its first 24 minutes) and was stopped at the end of the working session after three iterations::
+
+    [INFO DRT-0199]   Number of violations = 71864.      (iteration 0, 29 min 27 s)
+    [INFO DRT-0199]   Number of violations = 28541.      (iteration 1, 35 min 48 s)
+    [INFO DRT-0199]   Number of violations = 27319.      (iteration 2, 36 min 40 s)
+
+Run R20 on P15's placement had left 54,780, 16,825 and 15,916 after the same iterations, so this routing
+converges more slowly, not faster, in spite of the keep-out bands. The router writes where its violations
+stand only when it ends, so the cause is not known: the repeaters and the 23 logic cells in the channel rows,
+whose pins now sit under the wires that cross the column, and the slice pins two tracks apart are the first
+suspects. The next run reads the violation map at the end of iteration 0 (``ROUTE_END_ITERATION = 0``, about
+30 minutes) before the full route.
