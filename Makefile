@@ -8,9 +8,9 @@ STAGES = synth floorplan pdn global_place resize place cts global_route detail_r
 SLICE_TARGETS = $(addprefix slice-,$(subst _,-,$(STAGES)))
 TOP_TARGETS = $(addprefix top-,$(subst _,-,$(STAGES)))
 
-.PHONY: all signoff signoff-own-checks $(SLICE_TARGETS) $(TOP_TARGETS) ci ci-function ci-slice-function ci-scan ci-flow ci-early ci-early-slice ci-early-top floorplan-check clean
+.PHONY: all signoff signoff-own-checks signoff-slice-b0 signoff-top-b0 signoff-b0-own-checks $(SLICE_TARGETS) $(TOP_TARGETS) ci ci-function ci-slice-function ci-scan ci-flow ci-early ci-early-slice ci-early-top floorplan-check clean
 
-all: top-final
+all: top-final top-abstract b0
 
 # the slice from synthesis to its GDS and hand-off views
 $(SLICE_TARGETS): slice-%:
@@ -24,15 +24,15 @@ $(filter-out top-synth,$(TOP_TARGETS)): top-%: slice-abstract slice-final
 	$(LEVEL_MAKE) LEVEL=rqc $(subst -,_,$*)
 
 # The full sign-off: every level rebuilt to GDS, the sign-off command in full on the slice (while the top is
-# finished, since it reads only the routed slice) and then on the top, and the project's own checks. Every
-# step runs whatever the others gave, and build/signoff/summary.txt lists each with its verdict.
+# finished, since it reads only the routed slice) and then on the top, and the project's own checks. B0 follows
+# A0 at each level, since its ECO reads the parasitics of the A0 sign-off run. Every step runs whatever the others
+# gave, and build/signoff/summary.txt lists each with its verdict.
 SUMMARY = build/signoff/summary.txt
 SIGNOFF_JOBS ?= 8
 SIGNOFF_CORNER_slow = SS
 SIGNOFF_CORNER_fast = FF
 CLOCK_REPORT = $(LEVEL_MAKE) script SCRIPT=scripts/clock_report.tcl
-FLAT_TIMING = REPORT_DIR=build/signoff/flat_timing TOP_NETLIST=build/signoff/rqc/layout/final.v \
-  SLICE_NETLIST=build/signoff/rqc_slice/layout/final.v sta -no_init -no_splash -exit scripts/flat_timing.tcl
+FLAT_TIMING = sta -no_init -no_splash -exit scripts/flat_timing.tcl
 define newline
 
 
@@ -44,6 +44,12 @@ SLICE_CHAINS = $(call package_size,SLICE_SCAN_CHAINS)
 TOP_SCAN_CLOCKS = core_clk reg_clk
 step = ( $(2) ) > build/signoff/$(1).log 2>&1; echo "$(1) $$([ $$? -eq 0 ] && echo PASS || echo FAIL)" >> $(SUMMARY)
 
+# flat timing of one revision at both corners: its name, the top's and the slice's sign-off runs, and any SDC added
+flat_timing = $(foreach corner,slow fast,$(call step,flat_timing_$(1)_$(corner),CORNER=$(corner) \
+  REPORT_DIR=build/signoff/flat_timing_$(1) TOP_NETLIST=build/signoff/$(2)/layout/final.v \
+  SLICE_NETLIST=build/signoff/$(3)/layout/final.v TOP_SPEF=build/signoff/$(2)/parasitics/$(SIGNOFF_CORNER_$(corner)).spef \
+  SLICE_SPEF=build/signoff/$(3)/parasitics/$(SIGNOFF_CORNER_$(corner)).spef $(4) $(FLAT_TIMING))$(newline))
+
 signoff:
 	$(MAKE) --no-print-directory slice-final slice-abstract
 	mkdir -p build/signoff
@@ -51,12 +57,23 @@ signoff:
 	{ $(call step,signoff_rqc_slice,signoff run signoff/rqc_slice.toml -j $(SIGNOFF_JOBS) --record); } & slice=$$!; \
 	  $(MAKE) --no-print-directory top-final top-abstract; status=$$?; wait $$slice; exit $$status
 	{ $(call step,signoff_rqc,signoff run signoff/rqc.toml -j $(SIGNOFF_JOBS) --record); } & top=$$!; \
-	  $(MAKE) --no-print-directory signoff-own-checks; status=$$?; wait $$top; exit $$status
-	$(foreach corner,slow fast,$(call step,flat_timing_$(corner),CORNER=$(corner) \
-	  TOP_SPEF=build/signoff/rqc/parasitics/$(SIGNOFF_CORNER_$(corner)).spef \
-	  SLICE_SPEF=build/signoff/rqc_slice/parasitics/$(SIGNOFF_CORNER_$(corner)).spef $(FLAT_TIMING))$(newline))
+	  $(MAKE) --no-print-directory signoff-own-checks signoff-slice-b0; status=$$?; wait $$top; exit $$status
+	$(MAKE) --no-print-directory signoff-top-b0
+	$(call flat_timing,a0,rqc,rqc_slice)
+	$(call flat_timing,b0,rqc_b0,rqc_slice_b0,EXTRA_SDC=eco/b0.sdc)
 	cat $(SUMMARY)
 	! grep -q FAIL $(SUMMARY)
+
+# B0 of each level from the parasitics of its A0 sign-off run, with the ECO's own checks, then its sign-off
+signoff-slice-b0:
+	$(call step,b0_rqc_slice,$(MAKE) --no-print-directory slice-b0 slice-b0-checks \
+	  A0_PARASITICS=build/signoff/rqc_slice/parasitics)
+	$(call step,signoff_rqc_slice_b0,signoff run signoff/rqc_slice_b0.toml -j $(SIGNOFF_JOBS) --record)
+
+signoff-top-b0:
+	$(call step,b0_rqc,$(MAKE) --no-print-directory top-b0 top-b0-checks A0_PARASITICS=build/signoff/rqc/parasitics)
+	{ $(call step,signoff_rqc_b0,signoff run signoff/rqc_b0.toml -j $(SIGNOFF_JOBS) --record); } & top=$$!; \
+	  $(MAKE) --no-print-directory signoff-b0-own-checks; status=$$?; wait $$top; exit $$status
 
 # The project's checks that read only the routed databases, run beside the top's sign-off run; the flat timing
 # reads the sign-off run's extracted parasitics and waits for it.
@@ -73,6 +90,16 @@ signoff-own-checks:
 	  $(foreach slice,0 1 2 3,--chains build/rqc_slice/scan_chains.txt@$(shell expr $(TOP_CHAINS) + $(SLICE_CHAINS) \* $(slice))) \
 	  --verilog build/rqc_slice/final.v --clocks $(TOP_SCAN_CLOCKS) --out build/signoff/scan)
 	$(call step,xcheck,python3 scripts/xcheck.py)
+
+# the floorplan and scan shift of the B0 databases, whose hold buffers stand in the chains
+signoff-b0-own-checks:
+	$(call step,floorplan_rqc_slice_b0,openroad -python -exit scripts/check_floorplan.py rqc_slice build/rqc_slice_b0/final.odb)
+	$(call step,floorplan_rqc_b0,openroad -python -exit scripts/check_floorplan.py rqc build/rqc_b0/final.odb)
+	$(call step,scan_rqc_slice_b0,python3 scripts/scan_check.py rqc_slice build/rqc_slice_b0/final.odb \
+	  --chains build/rqc_slice/scan_chains.txt --out build/signoff/scan_b0)
+	$(call step,scan_rqc_b0,python3 scripts/scan_check.py rqc build/rqc_b0/final.odb --chains build/rqc/scan_chains.txt \
+	  $(foreach slice,0 1 2 3,--chains build/rqc_slice/scan_chains.txt@$(shell expr $(TOP_CHAINS) + $(SLICE_CHAINS) \* $(slice))) \
+	  --verilog build/rqc_slice_b0/final.v --clocks $(TOP_SCAN_CLOCKS) --out build/signoff/scan_b0)
 
 # CI: the function checks of both levels beside the flow; run with make -j4 ci
 ci: ci-function ci-slice-function ci-early ci-scan xcheck
@@ -123,3 +150,4 @@ xcheck:
 
 # the B0 ECO of both levels
 include eco/eco.mk
+include flow/handoff.mk

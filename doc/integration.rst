@@ -98,39 +98,140 @@ earlier ones. The dropped bit means that sets arrived while the queue was
 disabled. Writing a 1 clears either bit. ``UNEXPECTED_B`` and
 ``WRITE_ERRORS`` report faults on the AXI side.
 
+Port budgets
+------------
+
+The block is timed with these external delays on both sides of every port.
+They are measured from the clock at the block's own port registers, that is
+from ``core_clk`` or ``reg_clk`` at its pin plus the mean insertion delay of
+the block's tree, which the top's Liberty view reports as the clock pin's
+``max_clock_tree_path``. The cluster's tree must therefore reach the block's
+clock pin that much earlier than the registers it pairs with outside.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 15 40
+
+   * - Ports
+     - Input
+     - Output
+     - Clock
+   * - ``ingress*``
+     - 470 ps
+     - 425 ps
+     - ``core_clk``
+   * - ``axi_*``
+     - 380 ps
+     - 380 ps
+     - ``core_clk``
+   * - ``reg_*``
+     - 2.0 ns
+     - 2.0 ns
+     - ``reg_clk``
+   * - ``scan_*``, functional mode
+     - 94.3 ps
+     - 94.3 ps
+     - ``core_clk``, chain 0 on ``reg_clk`` at 2.0 ns
+   * - All ports, shift mode
+     - 4.0 ns
+     - 4.0 ns
+     - the 10 ns shift clocks
+
+Hold is budgeted at zero outside on every port, so an external register
+clocked with the block's port registers must not change its output before
+their hold time. Every port is timed with a ``BUFx4_ASAP7_75t_L`` driver and a
+10 fF load. The scan ports carry no data in the functional mode, and their
+tenth of the period only times the wires that cross the top.
+
+Scan
+----
+
+In the shift mode ``scan_en`` is high and both clocks run at 100 MHz. The
+block has 83 chains, ``scan_in[i]`` to ``scan_out[i]``, all on the south edge
+below the west strip. Chain 0 shifts on ``reg_clk`` and every other chain on
+``core_clk``. Each stage inverts, because ``SDFHx1_ASAP7_75t_L`` has only a
+``QN`` output, so the tester must expect the data of a chain of odd length
+inverted at ``scan_out``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Chains
+     - Flops each
+     - Where
+   * - 0
+     - 129
+     - top, register front end, on ``reg_clk``
+   * - 1 to 26
+     - 631
+     - top, in vertical bands from west to east
+   * - 27 to 82
+     - 587 or 588
+     - 14 in each slice, slice ``s`` from chain ``27 + 14 * s``
+
+The lengths are those of the slice of run R23 and the top of run P17. Chains
+are stitched after placement, so a rebuild can move flops between chains of
+one level, and ``build/rqc/scan_chains.txt`` and
+``build/rqc_slice/scan_chains.txt`` give each build's order and lengths. The
+B0 revision adds hold buffers inside the chains but changes no chain.
+
 Power grid
 ----------
 
-The block's static IR-drop limit (*Hagfish-RQC Specification*, section
-Power grid) is counted from the top's M7 supply pins. Drop above those pins
-belongs to the cluster's grid.
+The block's supply pins are the top's M7 straps of ``VDD`` and ``VSS``,
+0.544 um wide and repeated every 8.64 um over the whole outline. The grid
+below them joins the slices' M6 straps through V6 arrays and the top's own
+rails through M6 and M5 straps. The block's static IR-drop limit of 2.5% per
+rail (15.8 mV at 0.63 V) is counted from those pins, with 1.5% at the top and
+1.0% in each slice (*Hagfish-RQC Specification*, section Power grid). The
+cluster's grid and package above the M7 pins are outside that limit and need
+a budget of their own. At the 337.5 mW of run S9 the block draws about
+0.54 A at 0.63 V.
 
 Hand-off views
 --------------
 
-Views are built for both levels and for both revisions, A0 and B0, from the
-repository by make.
+``make handoff`` gathers the views of each level and revision in
+``build/handoff/NAME``, where NAME is ``rqc``, ``rqc_slice``, ``rqc_b0`` or
+``rqc_slice_b0``. Each is built from the repository by make, and the
+parasitics, SDC and timing reports come from the configuration's sign-off run
+in ``build/signoff/NAME``. Where ``make signoff`` has not left one, the
+sign-off command's timing group alone is run for them.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 25 75
 
-   * - View
-     - Use
-   * - GDS
-     - Layout of ``rqc`` with the four slices and all macros merged.
-   * - LEF
-     - Abstract of ``rqc`` for the cluster's floorplan, with pins and M7
-       supply straps. The slice's LEF is used inside the top.
-   * - Liberty
-     - Timing model of ``rqc`` at the slow and fast corners, including clock
-       insertion delays. Figures at the macros rest on their typical-only
-       Liberty and are estimates.
-   * - Netlist
-     - Gate netlist of each level after scan insertion, with the pin order
-       of the hand-off.
-   * - SPEF
-     - Extracted parasitics of each level.
-   * - SDC
-     - Constraints for the ``func`` and ``shift`` modes, arranged by clock
-       and interface.
+   * - File
+     - Content
+   * - ``gds/NAME.gds``
+     - Layout, with the standard cells streamed from the kit's GDS. The top
+       merges the four slices. The SRAM macros have no layout in the kit and
+       stay empty.
+   * - ``lef/LEVEL.lef``
+     - Abstract with pins, obstructions and the supply straps.
+   * - ``lib/LEVEL_slow.lib``, ``_typical``, ``_fast``
+     - Timing models at SS, TT and FF, each written in a session of its own,
+       with the clock insertion delay in every arc.
+   * - ``netlist/NAME.v``
+     - Final gate netlist with scan and the clock tree.
+   * - ``spef/SS.spef``, ``TT``, ``FF``
+     - Parasitics extracted by the sign-off command at each corner.
+   * - ``sdc/func.sdc``, ``shift.sdc``
+     - The constraints of each mode as the sign-off command read them, with
+       every budget resolved to a value.
+   * - ``timing/MODE_CORNER``
+     - Sign-off reports: setup, hold, slew, capacitance, fanout, skew, period
+       and pulse width.
+   * - ``pin_order.csv``
+     - Every pin with its edge, position along the edge, direction, layer and
+       centre, from the level's database (``scripts/pin_order.py``).
+   * - ``signoff_report.json``
+     - The sign-off verdict and figures of the run the views came from.
+
+The write-data buffer, descriptor table and staging macros have a typical
+Liberty view only, with 10% derates at the slow and fast corners, so every
+timing and power figure through a macro is an estimate. B0 is the same design
+as A0, with hold buffers and resized data-path cells, and its pins, outline
+and clock tree are A0's.

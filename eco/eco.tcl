@@ -12,18 +12,51 @@ foreach {layer adjustment} $::env(ROUTING_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# Each corner reads its own parasitics, with the hierarchy divider that the file states, since sign-off writes '|'
-# where names hold a slash.
+# Sign-off writes its parasitics with '|' as the divider and a bare '/' inside names. The clock tree's buffers and
+# nets are named after the gated nets (clkbuf_0_u_line\/line_clk in the database), and read so, 791 of the slice's
+# nets found no parasitics. Each corner therefore reads a copy with the usual divider and those slashes escaped.
+set block [ord::get_db_block]
+set escaped {}
+foreach object [concat [$block getInsts] [$block getNets]] {
+  set name [$object getName]
+  if {[string first "\\/" $name] >= 0} {
+    dict set escaped [string map {\\ {}} $name] 1
+  }
+}
 proc read_corner_parasitics {corner spef} {
+  global escaped out
   if {![file exists $spef]} {
     utl::error FLW 60 "no parasitics $spef"
   }
-  sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
-  read_spef -corner $corner $spef
-  sta::set_path_divider /
+  set source [open $spef]
+  set copy [open $out/eco_a0_$corner.spef w]
+  set renamed 0
+  while {[gets $source line] >= 0} {
+    if {[string match "*DIVIDER*" $line]} {
+      set line "*DIVIDER /"
+    } elseif {[regexp {^(\*\d+ )(\S+/\S*)$} $line -> index name] && [dict exists $escaped [string map {\\ {}} $name]]} {
+      set line $index[string map {/ \\/} $name]
+      incr renamed
+    } elseif {[string match "*D_NET*" $line]} {
+      puts $copy $line
+      break
+    }
+    puts $copy $line
+  }
+  fcopy $source $copy
+  close $source
+  close $copy
+  utl::report "$corner parasitics: $renamed names with a slash escaped"
+  read_spef -corner $corner $out/eco_a0_$corner.spef
+  file delete $out/eco_a0_$corner.spef
 }
 read_corner_parasitics slow $::env(ECO_SPEF_SLOW)
 read_corner_parasitics fast $::env(ECO_SPEF_FAST)
+source scripts/unannotated.tcl
+set unannotated [unannotated_loaded_nets]
+if {[llength $unannotated]} {
+  utl::error FLW 63 "[llength $unannotated] loaded nets have no A0 parasitics, such as [lrange $unannotated 0 4]"
+}
 
 # A0 constraints with scan_en free, as the flow times both modes, then the B0 limits
 set ::clock_tree_built 1

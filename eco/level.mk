@@ -48,7 +48,7 @@ SLICE_VIEWS = $(SLICE_DIR)/rqc_slice.lef $(foreach corner,slow fast,$(SLICE_DIR)
 lef_pins = sed -n -e '/^ *SIZE /p' -e '/^  PIN /,/^  END /p' $(1)
 endif
 
-$(BUILD_DIR)/final.odb: $(BASE_DIR)/final.odb $(ECO_SPEF_SLOW) $(ECO_SPEF_FAST) eco/eco.tcl eco/b0.sdc $(SLICE_VIEWS)
+$(BUILD_DIR)/final.odb: $(BASE_DIR)/final.odb $(ECO_SPEF_SLOW) $(ECO_SPEF_FAST) eco/eco.tcl eco/b0.sdc scripts/unannotated.tcl $(SLICE_VIEWS)
 	mkdir -p $(LOGS)
 ifeq ($(LEVEL),rqc)
 	diff <($(call lef_pins,$(SLICE_BASE_LEF))) <($(call lef_pins,$(SLICE_DIR)/rqc_slice.lef)) > $(LOGS)/slice_pins.diff \

@@ -233,7 +233,8 @@ repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 buffer_ports_reaching_logic
 check_port_buffers
 
-detailed_placement
+source flow/channels.tcl
+detailed_placement_outside_channels
 optimize_mirroring
 check_placement -verbose
 

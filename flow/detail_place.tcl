@@ -10,7 +10,8 @@ set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_ROUTING_LA
 
 set block [ord::get_db_block]
 source flow/hold_space.tcl
-detailed_placement
+source flow/channels.tcl
+detailed_placement_outside_channels
 optimize_mirroring
 check_placement -verbose
 

@@ -32,9 +32,10 @@ if {$::env(GLOBAL_ROUTE_REPAIR)} {
   # timing repair resizes and loads nets after the slew repair, so slew is repaired once more
   repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
   source flow/port_buffers.tcl
+  source flow/channels.tcl
   buffer_ports_reaching_logic
   check_port_buffers
-  detailed_placement
+  detailed_placement_outside_channels
   check_placement -verbose
   global_route -end_incremental -congestion_report_file $reports/global_route_repair_congestion.rpt
 
@@ -47,7 +48,7 @@ if {$::env(GLOBAL_ROUTE_REPAIR)} {
     if {$violations == 0} break
     global_route -start_incremental
     repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-    detailed_placement
+    detailed_placement_outside_channels
     global_route -end_incremental
   }
 }

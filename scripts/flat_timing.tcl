@@ -71,6 +71,10 @@ foreach name [lrange $unannotated 0 9] {
 
 set ::clock_tree_built 1
 read_sdc [dict get {func constraints/rqc_func.sdc shift constraints/rqc_shift.sdc} $mode]
+# B0 adds its hold uncertainty and transition limit
+if {[info exists ::env(EXTRA_SDC)]} {
+  read_sdc $::env(EXTRA_SDC)
+}
 set_propagated_clock [all_clocks]
 
 # OpenSTA passes no rising edge through a clock gate whose SE is held at 1, so every register behind a gate
