@@ -21,10 +21,17 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 
-# Repair on routed wires, then the moved cells' nets again. At the top this repair had not finished its first
-# slew pass after 40 minutes (run R12), so GLOBAL_ROUTE_REPAIR leaves the top as the clock stage left it, and
-# what it misses is for the routed database's ECO.
-if {$::env(GLOBAL_ROUTE_REPAIR)} {
+# Repair on routed wires, then the moved cells' nets again. At the top this repair takes over an hour (on the
+# wires of run R24, 3 minutes for hold, 22 for slew and more than 15 for setup), so the top mends hold alone
+# (GLOBAL_ROUTE_REPAIR = hold), whose misses at the fast corner arise only on routed wires.
+if {$::env(GLOBAL_ROUTE_REPAIR) eq "hold"} {
+  global_route -start_incremental
+  repair_timing -hold -hold_margin $::env(GLOBAL_ROUTE_HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PCT)
+  source flow/channels.tcl
+  detailed_placement_outside_channels
+  check_placement -verbose
+  global_route -end_incremental -congestion_report_file $reports/global_route_repair_congestion.rpt
+} elseif {$::env(GLOBAL_ROUTE_REPAIR)} {
   global_route -start_incremental
   repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(REPAIR_TNS_PCT)

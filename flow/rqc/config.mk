@@ -93,7 +93,10 @@ export HOLD_MARGIN = 10
 export HOLD_BUFFER_PCT = 20
 
 # global route
-export GLOBAL_ROUTE_REPAIR = 0
+# Hold is mended once more on the routed wires, where they add little delay, with a smaller margin than the clock
+# stage's estimates need.
+export GLOBAL_ROUTE_REPAIR = hold
+export GLOBAL_ROUTE_HOLD_MARGIN = 5
 # As in the slice on M2 and M3. With the ingress pins one track apart, 10% held back on M4 and M6 had left global
 # routing 44 tracks short at the west edge (run R10); four tracks apart they route with these (run R15).
 export ROUTING_ADJUSTMENTS = M2 0.30 M3 0.20 M4 0.05 M5 0.05 M6 0.05 M7 0.05
