@@ -7,8 +7,8 @@ the budgets. Findings DR1 to DR11 come from that review. A second reading of the
 found five more cases, entered as DR12 to DR16. DR17 and DR18 were entered
 for two later changes to the architecture, the write index in the descriptor
 table and 8 queues per slice, and DR19 and DR20 for faults that the
-four-state check and the top's placement found, and DR21 to DR26 for the
-changes of runs R21 to C11. Each finding was fixed in the plan or in
+four-state check and the top's placement found, DR21 to DR26 for the
+changes of runs R21 to C11, and DR27 to DR30 for those of runs P18 to R26. Each finding was fixed in the plan or in
 *Hagfish-RQC Specification* except where the table says otherwise. The
 testbench runs named in the last column are described in *Hagfish-RQC
 Specification*, section Verification; each of them passed in the bench check
@@ -284,8 +284,9 @@ runs table.
        put logic into the channel rows. The placed top of run P17 holds 23
        logic cells there (flops of the slice status reports among them).
      - medium
-     - Open. Before each legalization the repeaters in a channel are held
-       in place and the blockage made hard again.
+     - Fixed: each legalization runs a second time with the repeaters in
+       the channels locked and the channels hard, which moved 29 logic
+       cells out in run P18.
      - the floorplan check of the top on the placed and routed databases
    * - DR25
      - The slice's hold budget of 20 ps on register-fed inputs assumes
@@ -310,10 +311,49 @@ runs table.
      - router violations within 6 um of each slice edge in the top's
        detailed routing
 
+   * - DR27
+     - At the top, a chain's lowest run is moved to the end of its order
+       by joining its name into a list as plain text, so the escaped index
+       of a clock-gate net (``u_queue_state/g_queue\[24\].u_count_gate``,
+       177 of the top's 178 gates) loses its backslashes and the branch is
+       not found. The top's global placement stopped there in a trial.
+     - high
+     - Fixed before any top build used it: the name is joined as a list
+       element.
+     - the top's global placement stage and its floorplan check (next
+       top rebuild)
+   * - DR28
+     - The B0 ECO legalized once, with the channel blockages of the A0
+       database still soft, so an upsized cell beside a channel could move
+       into a repeater row.
+     - medium
+     - Fixed: the ECO legalizes as the flow does, a second time with the
+       channels hard. At the top it also bounds wire length at 100 um, since
+       the channels now hold repeater rows.
+     - the floorplan check of the B0 top in ``make signoff``
+   * - DR29
+     - The top's own scan pins now follow their chains' ends, which move
+       with every placement, and the east strip's pins stand among the
+       register port's. A cluster floorplan made from one build's pin order
+       is wrong for the next build.
+     - medium
+     - Kept, because the pins beside the chain ends are what remove the
+       functional path across the die. The integration notes say so, and
+       every build's hand-off gives its pin order.
+     - ``pin_order.csv`` of each hand-off
+   * - DR30
+     - The specification gave no functional-mode budget for the scan ports,
+       and named a placement run that the runs table did not hold.
+     - low
+     - Fixed: the port budget table has the row, and the run is recorded.
+     - reading the table against the constraints
+
 Findings DR21 to DR26 come from a review of the changed plan (slice pins at
 the south end of the west edge, the slice's hold budgets, channel rows for
 repeaters, the keep-out bands beside the slice pins, the clock trunk and the
-split IR limit) against the requirements alone.
+split IR limit) against the requirements alone. Findings DR27 to DR30 come
+from a review of the next changes (scan pins that follow the top's chains,
+repeater-only channels and the ECO's legalization).
 
 The review also counted about 5,800 flops in a slice, which needs about nine
 scan chains of at most 700. Each level's chain count is taken from its

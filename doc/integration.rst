@@ -147,9 +147,13 @@ Scan
 ----
 
 In the shift mode ``scan_en`` is high and both clocks run at 100 MHz. The
-block has 83 chains, ``scan_in[i]`` to ``scan_out[i]``, all on the south edge
-below the west strip. Chain 0 shifts on ``reg_clk`` and every other chain on
-``core_clk``. Each stage inverts, because ``SDFHx1_ASAP7_75t_L`` has only a
+block has 83 chains, ``scan_in[i]`` to ``scan_out[i]``, all on the south edge.
+The pins of the slices' chains stand below the west strip. The pins of the
+top's own chains stand below their chains' first and last flops, so those of
+the east strip's chains stand among the register port's pins, and their
+positions can change with every placement of the top. The pin order of each
+build (``pin_order.csv`` of the hand-off) gives them. Chain 0 shifts on
+``reg_clk`` and every other chain on ``core_clk``. Each stage inverts, because ``SDFHx1_ASAP7_75t_L`` has only a
 ``QN`` output, so the tester must expect the data of a chain of odd length
 inverted at ``scan_out``.
 

@@ -416,7 +416,10 @@ runs one at a time. The outcomes seen at the ports are given in
 #. Credit returns on both ingress ports are withheld.
 #. The command unit waits until E0, the skid buffers and E1 are empty and
    all row credits are home. The wait ends because the traversal units run
-   out of credits.
+   out of credits. The command unit sees that state one cycle late, through
+   a register beside the distributor, so a row that leaves E1 in that cycle
+   reaches its slice a cycle after ``flush_req`` rises, while the slice still
+   waits for its pipeline to empty, and is part of the flush.
 #. The distributor stops sending rows, and records that arrive now wait in E0
    and the skid buffers. ``flush_req`` rises to all slices. Each slice waits
    until its E2 to E4 are empty, queues a copy drain of each open line set
@@ -565,7 +568,10 @@ Chains are stitched after placement. A level's flops are cut into vertical
 bands of equal count, one band per chain, and within a band each clock-gate
 branch is stitched as one run that climbs the west half of its flops and
 comes back down the east half. A shift then crosses between branches, whose
-clock arrivals differ, only where one run ends. An output port that stands
+clock arrivals differ, only where one run ends. At the top the run whose
+lowest flop stands lowest goes last and the next lowest first, so that each
+chain of the top's own starts and ends near the south edge, where its pins
+stand. An output port that stands
 more than 40 um from its driver gets a buffer beside its pin, so that the
 slew repair sees the long wire at a cell pin.
 
@@ -612,8 +618,9 @@ The register port front end is at the south end of the east strip. Each
 slice's record pins face the distributor registers that feed it, at the same
 height, and its line pins face the arbiter. Ingress pins are placed on the
 west edge, AXI pins on the east edge, and the register port, scan and clock
-pins on the south edge (scan, clock and reset below the west strip, the
-register port below the east strip). The top's pins stand at least
+pins on the south edge (clock, reset and the slices' scan chains below the
+west strip, the register port below the east strip, and the top's own scan
+chains below their ends). The top's pins stand at least
 four tracks apart, so the 1,088 ingress pins spread over about 130 um of
 their 200 um region in the middle of the west edge.
 
@@ -724,14 +731,24 @@ die is then about 289 by 381 um.
 Each write-data macro holds 64 bits of every line, so the W data and strobe
 pins of those bits stand on the east edge level with their macro, and the read
 data crosses the strip to them without running along it. The AW and B channel
-pins stand below the macro column. The scan pins stand on the south edge below
-the west strip, beside the clock and reset pins, and face the slices' scan
-pins at the south end of their west edges.
+pins stand below the macro column. The scan pins of the slices' chains stand
+on the south edge below the west strip, beside the clock and reset pins,
+facing the slices' own scan pins at the south end of their west edges. The
+top's own chains
+run in bands across both strips, so each of their pins moves along the south
+edge to below its chain's first or last flop once the chain is stitched, and
+each chain starts and ends near the south edge (section Scan). A chain end in
+the east strip then no longer drives a wire across the die to a pin below
+the west strip, which missed its functional budget by 321.1 ps on global
+routing wires (run R24).
 
 The channels between and below the slices keep their rows, for repeaters
 only. A blockage keeps the global placer out of them and is made soft before
 the first repair, so that buffers on the wires that cross the slice column
-can stand in the channels. The rows level with each slice's pins stop 4.5 um
+can stand in the channels. The detailed placer ignores soft blockages, so
+each legalization runs twice: once over all cells, and then with the
+repeaters in the channels locked and the channels hard, which moves any other
+cell out (29 cells in run P18). The rows level with each slice's pins stop 4.5 um
 short of its halo on both sides. That band is free of cells, so that the
 wires into about 570 pins an edge can turn onto M3, M5 and M7 clear of cell
 pins: those layers give about 64 vertical tracks a micron, and about half the
@@ -748,12 +765,16 @@ Ports                 External     Inside        Clock
 ``ingress*`` outputs  425 ps       518 ps        ``core_clk``
 ``axi_*``             380 ps       563 ps        ``core_clk``
 ``reg_*``             2.0 ns       3.0 ns        ``reg_clk``
+``scan_*``, func      94.3 ps      848.7 ps      ``core_clk``
 All ports, shift      4.0 ns       6.0 ns        10 ns shift clocks
 ====================  ===========  ============  ===========================
 
 The inside figure is the period less the external delay, before the 30 ps
 uncertainty and the derates. All ports are driven by ``BUFx4_ASAP7_75t_L``
-and loaded with 10 fF.
+and loaded with 10 fF. In the functional mode ``scan_en`` holds every flop on
+its D input, so the scan ports carry no data. They take a tenth of the period
+outside, which still times their wires across the top, and chain 0's pins
+take the register port's 2.0 ns on ``reg_clk``.
 
 At both levels each port that switches meets only a buffer or a flop: an
 input whose net reaches any other cell gets a ``BUFx4_ASAP7_75t_L`` beside its

@@ -123,6 +123,7 @@ set hold_margin $::env(ECO_HOLD_MARGIN)
 set rounds $::env(ECO_ROUNDS)
 set routed 0
 source flow/port_buffers.tcl
+source flow/channels.tcl
 
 # A round repairs on the parasitics at hand, legalizes the changed cells around the unchanged ones, which are locked,
 # and routes the changed nets. From the second round on, the parasitics are those of the last round's wires.
@@ -170,7 +171,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
       $inst setPlacementStatus LOCKED
     }
   }
-  detailed_placement
+  detailed_placement_outside_channels
   foreach inst [$block getInsts] {
     $inst setPlacementStatus [dict get $status [$inst getName]]
   }

@@ -36,8 +36,10 @@ export ECO_SETUP_MARGIN = 10
 export ECO_HOLD_MARGIN = 3
 export ECO_HOLD_BUFFER_PCT = 5
 export ECO_ROUNDS = 3
-# The top's long nets cross the slice column, where no rows hold a repeater, so only the slice bounds wire length.
+# A bound on wire length buffers long wires whose routed slew the placement estimate misses: the slice's scan
+# outputs to its west edge, and at the top the nets that cross the slice column through the channels' repeater rows.
 ECO_MAX_WIRE_LENGTH_rqc_slice = 100
+ECO_MAX_WIRE_LENGTH_rqc = 100
 export ECO_MAX_WIRE_LENGTH = $(ECO_MAX_WIRE_LENGTH_$(LEVEL))
 
 # The top's database keeps the A0 slice's abstract, so the B0 slice's pins and outline must be A0's. Its timing is
@@ -48,7 +50,7 @@ SLICE_VIEWS = $(SLICE_DIR)/rqc_slice.lef $(foreach corner,slow fast,$(SLICE_DIR)
 lef_pins = sed -n -e '/^ *SIZE /p' -e '/^  PIN /,/^  END /p' $(1)
 endif
 
-$(BUILD_DIR)/final.odb: $(BASE_DIR)/final.odb $(ECO_SPEF_SLOW) $(ECO_SPEF_FAST) eco/eco.tcl eco/b0.sdc scripts/unannotated.tcl $(SLICE_VIEWS)
+$(BUILD_DIR)/final.odb: $(BASE_DIR)/final.odb $(ECO_SPEF_SLOW) $(ECO_SPEF_FAST) eco/eco.tcl eco/b0.sdc scripts/unannotated.tcl flow/channels.tcl $(SLICE_VIEWS)
 	mkdir -p $(LOGS)
 ifeq ($(LEVEL),rqc)
 	diff <($(call lef_pins,$(SLICE_BASE_LEF))) <($(call lef_pins,$(SLICE_DIR)/rqc_slice.lef)) > $(LOGS)/slice_pins.diff \

@@ -57,6 +57,10 @@ proc remove_unloaded {net} {
   }
 }
 
+if {$::env(SCAN_PORTS_AT_CHAINS)} {
+  source flow/scan_ports.tcl
+}
+
 proc flop_x {inst} { return [lindex [$inst getLocation] 0] }
 proc flop_y {inst} { return [lindex [$inst getLocation] 1] }
 proc by_x {a b} { return [expr {[flop_x $a] - [flop_x $b]}] }
@@ -76,8 +80,19 @@ dict for {chains members} $chain_flops {
     foreach inst $band {
       dict lappend branches [[[$inst findITerm CLK] getNet] getName] $inst
     }
+    # Where the scan pins follow the chains (SCAN_PORTS_AT_CHAINS), the run whose lowest flop stands lowest goes
+    # last and the next lowest first, so that the chain starts and ends near the south edge.
+    set names [lsort [dict keys $branches]]
+    if {$::env(SCAN_PORTS_AT_CHAINS) && [llength $names] > 1} {
+      set lowest {}
+      foreach name $names {
+        lappend lowest [list $name [tcl::mathfunc::min {*}[lmap inst [dict get $branches $name] {flop_y $inst}]]]
+      }
+      set names [lmap entry [lsort -real -index 1 $lowest] {lindex $entry 0}]
+      set names [concat [lrange $names 1 end] [lrange $names 0 0]]
+    }
     set order {}
-    foreach name [lsort [dict keys $branches]] {
+    foreach name $names {
       set run [dict get $branches $name]
       set half [expr {[llength $run] / 2}]
       lappend order {*}[lsort -command by_y [lrange $run 0 [expr {$half - 1}]]] \
@@ -106,6 +121,9 @@ dict for {chains members} $chain_flops {
     $scan_out disconnect
     $scan_out connect $net
     remove_unloaded $tied_net
+    if {$::env(SCAN_PORTS_AT_CHAINS)} {
+      place_scan_ports $chain [lindex $order 0] [lindex $order end]
+    }
     puts $report "chain $chain flops [llength $order] first [[lindex $order 0] getName] last [[lindex $order end] getName]"
   }
 }

@@ -174,6 +174,7 @@ module rqc
   logic [REG_DATA_BITS-1:0]                           unexpected_count;
   logic [REG_DATA_BITS-1:0]                           error_count;
   logic                                               inputs_empty;
+  logic                                               inputs_empty_report;
   logic                                               egress_idle;
   logic                                               count_busy;
   logic                                               block_idle;
@@ -590,6 +591,18 @@ module rqc
   assign inputs_empty = &ingress_empty & distributor_empty & rows_home;
   assign egress_idle = arbiter_idle & axi_idle & ~count_busy;
 
+  // The west strip's emptiness is registered before it crosses the die to the command unit, whose next state
+  // missed setup by 86.8 ps on it (run R26). A row that leaves E1 in the cycle this costs reaches its slice a
+  // cycle after flush_req, while the slice still waits for its pipeline to empty, so it is written before the
+  // slice scans its open line sets.
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n) begin
+      inputs_empty_report <= 1'b0;
+    end else begin
+      inputs_empty_report <= inputs_empty;
+    end
+  end
+
   rqc_command u_command (
     .clk            (core_clk),
     .rst_n          (core_reset_n),
@@ -598,7 +611,7 @@ module rqc
     .start_queue    (command_target),
     .ready          (command_ready),
     .busy           (command_busy),
-    .inputs_empty   (inputs_empty),
+    .inputs_empty   (inputs_empty_report),
     .egress_idle    (egress_idle),
     .flush_done     (flush_done),
     .hold_rows      (hold_rows),

@@ -734,3 +734,47 @@ for runs past the clock tree, which use propagated clocks, and sign-off runs, wh
      - 27,319 router violations, no report written
      - router peak 28.1 GB
      - `Top rebuilt on the new slice <top-channels-and-trunk.rst>`_
+   * - G1
+     - 240371a, on R24, 4 threads, outside the flow
+     - top
+     - trial: the slice's repair sequence on global-route wires, then legalization and incremental routing
+     - -11.9
+     - -
+     - -27.8
+     - 0
+     - 46 pins over the slew limit
+     - hold 3 min, slew 22 min, setup 14.5 min
+     - `Top with repeater-only channels <top-legal-channels.rst>`_
+   * - P18
+     - 41c3823, on R23's views, 12 threads
+     - top
+     - detailed placement, channels legalized a second time
+     - -6.5
+     - -0.008
+     - not run
+     - not run
+     - 0 logic cells in channel rows (29 moved out)
+     - 65.2%, 71,820 instances
+     - `Top with repeater-only channels <top-legal-channels.rst>`_
+   * - C12
+     - 41c3823, 12 threads
+     - top
+     - clock tree
+     - -28.7
+     - -0.11
+     - +7.8 slow, +5.2 fast
+     - not run
+     - 9 pins over the slew limit
+     - 66.6%, registers 724 to 773 ps, 7,801 hold buffers
+     - `Top with repeater-only channels <top-legal-channels.rst>`_
+   * - R26
+     - 602bf6a, 12 threads
+     - top
+     - global routing, hold mended on its wires
+     - -280.2 (-86.8 between registers)
+     - -4.07
+     - -16.6 slow, -35.3 fast
+     - 0
+     - 283 pins over the slew limit
+     - 66.6%, 84,499 instances, 7,887 hold buffers
+     - `Top with repeater-only channels <top-legal-channels.rst>`_

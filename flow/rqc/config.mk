@@ -39,6 +39,8 @@ export TAP_DISTANCE = 25
 # scan
 export SCAN_CLOCK_CHAINS = reg_clk:0
 export SCAN_NO_END = *_sync?first_stage*
+# the top's own chains end near the south edge, with their scan pins below them (flow/scan_ports.tcl)
+export SCAN_PORTS_AT_CHAINS = 1
 
 # power grid
 export GRID_TOP_LAYER = M7

@@ -113,7 +113,8 @@ foreach slice $slices {
 
 # Pins: ingress on the west edge, AXI on the east edge, and on the south edge core_clk, core_rst_n and scan below
 # the west strip and the register port below the east strip. Scan nets then reach the slices' scan pins through
-# the west strip, where they can be buffered.
+# the west strip, where they can be buffered. The pins of the top's own chains move below their chain ends once
+# the chains are stitched (flow/scan_ports.tcl).
 set die_width [expr {$width + 2 * $margin}]
 proc ports {patterns} {
   set names {}
@@ -154,7 +155,7 @@ set_io_pin_constraint -pin_names [ports {core_clk core_rst_n}] \
   -region [format "bottom:%.3f-%.3f" [expr {$scan_end + 2}] [expr {$margin + $::env(WEST_STRIP)}]]
 set_io_pin_constraint -pin_names [ports {reg_*}] \
   -region [format "bottom:%.3f-%.3f" [expr {$slice_x + $slice_width}] [expr {$die_width - $margin}]]
-# Four tracks apart, as in the slice: one track apart, the 1,088 ingress pins had all stood within 31 um next
+# Four tracks apart: one track apart, the 1,088 ingress pins had all stood within 31 um next
 # to their registers (run P13), and global routing overflowed there (run R10).
 place_pins -hor_layers $::env(PIN_LAYERS_HORIZONTAL) -ver_layers $::env(PIN_LAYERS_VERTICAL) \
   -min_distance 4 -min_distance_in_tracks -corner_avoidance 2

@@ -33,6 +33,7 @@ export TAP_DISTANCE = 25
 # scan
 export SCAN_CLOCK_CHAINS =
 export SCAN_NO_END = *_sync?first_stage*
+export SCAN_PORTS_AT_CHAINS = 0
 
 # power grid
 export GRID_TOP_LAYER = M6
