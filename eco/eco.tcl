@@ -131,9 +131,6 @@ for {set round 1} {$round <= $rounds} {incr round} {
   if {$round > 1} {
     extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
     write_spef $out/eco_round.spef
-    # The nets that this round's repair changes are estimated from placement: the global router's routes of an
-    # earlier round's new nets can be incomplete, and the slice's third round stopped on one (RSZ-0074).
-    estimate_parasitics -placement
     foreach corner {slow fast} {
       read_spef -corner $corner $out/eco_round.spef
     }

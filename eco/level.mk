@@ -35,7 +35,9 @@ export ECO_CAP_MARGIN = 10
 export ECO_SETUP_MARGIN = 10
 export ECO_HOLD_MARGIN = 3
 export ECO_HOLD_BUFFER_PCT = 5
-export ECO_ROUNDS = 3
+# The third round's slew repair stops on an incomplete global route of an earlier round's new net (RSZ-0074, runs
+# E3 to E5 on the slice), so the ECO runs two rounds.
+export ECO_ROUNDS = 2
 # A bound on wire length buffers long wires whose routed slew the placement estimate misses: the slice's scan
 # outputs to its west edge, and at the top the nets that cross the slice column through the channels' repeater rows.
 ECO_MAX_WIRE_LENGTH_rqc_slice = 100

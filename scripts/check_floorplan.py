@@ -80,8 +80,8 @@ for blockage in block.getBlockages():
     box = blockage.getBBox()
     rect = odb.Rect(box.xMin(), box.yMin(), box.xMax(), box.yMax())
     (repeater_areas if blockage.isSoft() else keep_outs).append(("blockage", rect))
-# the top's channels, soft blockages from the resize stage on, hold only repeaters and taps
-REPEATER = re.compile(r"(BUF|INV|HB\d|TAPCELL)")
+# the top's channels, soft blockages from the resize stage on, hold only repeaters and taps, and fillers once routed
+REPEATER = re.compile(r"(BUF|INV|HB\d|TAPCELL|FILLER)")
 for cell in cells:
     box = cell.getBBox()
     for name, keep_out in keep_outs:
