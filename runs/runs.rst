@@ -778,3 +778,91 @@ for runs past the clock tree, which use propagated clocks, and sign-off runs, wh
      - 283 pins over the slew limit
      - 66.6%, 84,499 instances, 7,887 hold buffers
      - `Top with repeater-only channels <top-legal-channels.rst>`_
+   * - R27
+     - 602bf6a, on R26, 12 threads
+     - top
+     - detailed routing and finish
+     - -161.5 on wires with open violations
+     - -18.2
+     - -30.1 slow, -54.0 fast
+     - 0
+     - 11,766 router violations (79,537 after iteration 0), 9,217 of them in three tiles at the west edge
+     - 1,184 pins over the slew limit, router peak 29.3 GB
+     - `Top with repeater-only channels <top-legal-channels.rst>`_
+   * - E2
+     - 6fc2b55, on R23 and S13's parasitics, 12 threads
+     - slice
+     - B0 ECO, stopped after round 1: 791 nets without parasitics
+     - +18.7
+     - -
+     - -1.9 (10 ps uncertainty)
+     - -
+     - 48 pins over 90 ps
+     - -
+     - `B0 ECO on the slice <b0-slice.rst>`_
+   * - E3
+     - 41c3823, 12 threads
+     - slice
+     - B0 ECO, stopped in round 3 (RSZ-0074); figures on round 2's wires
+     - +13.9
+     - -
+     - +3.3 (10 ps uncertainty)
+     - -
+     - 1 pin over 90 ps
+     - -
+     - `B0 ECO on the slice <b0-slice.rst>`_
+   * - E4
+     - 602bf6a, later rounds estimated from placement, 4 threads
+     - slice
+     - B0 ECO, stopped in round 3 (RSZ-0074)
+     - +15.7
+     - -
+     - +3.3 (10 ps uncertainty)
+     - -
+     - 1 pin over 90 ps
+     - -
+     - `B0 ECO on the slice <b0-slice.rst>`_
+   * - E5
+     - as E4 with the estimate after the router's start (not committed), 4 threads
+     - slice
+     - B0 ECO, stopped in round 3 (RSZ-0074)
+     - +15.7
+     - -
+     - +3.3 (10 ps uncertainty)
+     - -
+     - 1 pin over 90 ps
+     - -
+     - `B0 ECO on the slice <b0-slice.rst>`_
+   * - E6
+     - c49860c with the global routes cleared each round (not committed), 12 threads
+     - slice
+     - B0 ECO, stopped in round 3 (RSZ-0074)
+     - +13.9
+     - -
+     - +3.3 (10 ps uncertainty)
+     - -
+     - 1 pin over 90 ps
+     - -
+     - `B0 ECO on the slice <b0-slice.rst>`_
+   * - E7
+     - 705face, make slice-b0 slice-b0-checks, 12 threads
+     - slice
+     - B0 ECO, two rounds, with its checks
+     - +13.9
+     - 0
+     - +3.3 fast (10 ps uncertainty)
+     - -
+     - 0 router violations, 1 pin over 90 ps (91.8 ps)
+     - 1,873 hold buffers (2.23%), 7 instances moved (0.017%), equivalent to A0
+     - `B0 ECO on the slice <b0-slice.rst>`_
+   * - S14
+     - 705face, on E7, 8 jobs
+     - slice
+     - B0 sign-off run, SIGNOFF FAIL: 28 checks pass, electrical fails on 1 pin over 90 ps (recorded)
+     - +13.9
+     - 0
+     - +3.3 fast (10 ps uncertainty)
+     - -
+     - DRC and LVS pass
+     - 65.0 mW
+     - `B0 ECO on the slice <b0-slice.rst>`_

@@ -66,7 +66,39 @@ the worst is a shift path inside ``u_ingress0``, whose two flops are clocked 97.
     519.3 ^ u_ingress0/read_row[23]$_SDFF_PN0_/CLK
                              -35.3   slack (VIOLATED)
 
+Run R27: detailed routing
+-------------------------
+
+R27 routed R26's database in detail (12 threads, 3 h 10 min, peak 29.3 GB, beside the B0 runs of the slice
+below) and ended after its five iterations with 11,766 violations, far more than run R20's 906::
+
+    [INFO DRT-0199]   Number of violations = 79537.    (iteration 0)
+    [INFO DRT-0199]   Number of violations = 35433.
+    [INFO DRT-0199]   Number of violations = 35683.
+    [INFO DRT-0199]   Number of violations = 14932.
+    [INFO DRT-0199]   Number of violations = 11766.    (iteration 4)
+
+The router's report, counted over 20 um tiles (``scripts/route_violation_tiles.py``), shows where they stand.
+The slice edges, where R20 had its ten worst tiles, now hold few (at most 181 a tile), and 9,217 stand in
+three tiles at the west edge, x = 0 to 20 um and y = 200 to 260 um, beside the northern half of the ingress
+pins::
+
+              0     20     40    (tile west edge, um)
+       240  2161      2     12
+       220  5813   1079    268
+       200  1243     27      6
+
+Cells fill 70 to 78% of the area of each 20 um tile along the west edge from y = 100 to 260 um, against 45
+to 67% further east in the strip, and 353 to 782 of each tile's cells are hold buffers: the hold delay on the
+ingress inputs that the top's tree length asks for (design review DR21) stands beside the 1,088 ingress pins.
+The tiles at y = 120 to 200 um are as full and route with 0 to 322 violations, so the density alone does not
+explain why the northern three fail; the router's maze log was not read. On the routed wires the finish stage
+reads setup -161.5 ps (TNS -18.2 ns), hold -30.1 ps at SS and -54.0 ps at FF and 1,184 pins over the slew
+limit, figures that the open violations make unreliable.
+
 Two changes follow for the next rebuild. The top's own chains now start and end near the south edge, and
 their scan pins move along that edge to below the chain's ends (``flow/scan_ports.tcl``). The command unit
 reads the west strip's emptiness through a register (specification, section Commands), which takes the
-wire across the die out of the path to ``flush_req``.
+wire across the die out of the path to ``flush_req``. The hold delay at the west edge needs its own change:
+the ingress registers clocked early inside the port-register window (DR21), or the hold buffers spread over
+more rows, judged at global routing by the density of that edge's tiles.

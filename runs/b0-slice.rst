@@ -1,0 +1,75 @@
+B0 ECO on the slice of run R23
+==============================
+
+The B0 ECO (``eco/eco.tcl``) ran on the routed slice of run R23 with the extracted parasitics of its sign-off
+run S13, against the B0 limits of ``eco/b0.sdc`` (10 ps hold uncertainty, 90 ps transition). Each round
+repairs slew, hold and setup, legalizes the new and resized cells around the locked A0 cells, and routes the
+changed nets again. Some runs were made beside the top's detailed routing (run R27), which holds up to 30 GB,
+on 4 threads for memory, and none is recorded as the B0 slice of a full build.
+
+Run E2: sign-off's parasitics half read
+---------------------------------------
+
+E2 (12 threads) read the parasitics as the earlier trial on R21 had, and its first round measured setup
++18.7 ps, against sign-off's +8.9 ps on the same wires. 791 of the slice's nets had no parasitics: the clock
+tree names its buffers and nets after the gated nets, and the database keeps their slash escaped
+(``clkbuf_0_u_line\/line_clk``), while sign-off writes it bare with ``|`` as the divider::
+
+    [WARNING STA-1648] .../SS.spef line 2285758, instance clkbuf_leaf_18_u_line/g_entry\[2\].entry_clk:Y not found.
+
+E2 was stopped. The ECO now reads a copy of each corner's file with ``/`` as the divider and those 1,540
+names escaped, and fails if any loaded net is left without parasitics. Its first round then measures setup
++9.0 ps, as sign-off does.
+
+Runs E3 to E6: the third round stops
+------------------------------------
+
+=========  ==================================================  ==================================================
+Round      E3 and E6 (12 threads)                              E4 and E5 (4 threads)
+=========  ==================================================  ==================================================
+1          hold +2.7 ps, setup +9.0 ps, 48 pins over 90 ps      as E3
+2          hold +3.4 ps, setup +8.1 ps, 14 pins over 90 ps      as E3
+3          hold +3.3 ps, setup +13.9 ps, 1 pin over 90 ps       hold +3.3 ps, setup +15.7 ps, 1 pin over 90 ps
+=========  ==================================================  ==================================================
+
+Each figure is taken at the start of its round at the slow and fast corners together, on the wires that the
+round before left (the first on A0's), with B0's 10 ps hold uncertainty. All four runs stopped in the third
+round's slew repair::
+
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin 'wire9910/Y' and net 'net9895'
+    at grid (159885, 37905): found route to 1 pins, expected 23
+
+The repair builds its buffer trees from the global router's routes, and an earlier round's new net has only
+part of a route. Estimating the changed nets from placement from the second round on (E4 before the router's
+incremental start, E5 after it) and clearing the router's guides at each round (E6) did not change that, so
+the repair does not take its trees from the parasitics source or the guides. The round count is now two, which
+leaves the one pin over 90 ps that the third round would have mended; a round in a process of its own, whose
+router starts empty as the first round's does, is the next change.
+
+Run E7 and sign-off run S14
+---------------------------
+
+E7 (commit 705face, ``make slice-b0 slice-b0-checks`` with S13's parasitics, 12 threads) ran the two rounds
+and finished with no router violation. Its own checks, on the B0 wires with B0's limits:
+
+=============================================  ================  ================
+Figure                                         A0 (R23, S13)     B0 (E7)
+=============================================  ================  ================
+Setup WNS, slow corner                         +8.9 ps           +13.9 ps
+Hold WNS, fast corner (5 ps and 10 ps)         +7.7 ps           +3.3 ps
+Worst data-net transition, slow corner         not measured      91.8 ps (hold12269/A), 1 pin
+Hold buffers, share of cell area               1,870, 2.23%      1,873, 2.23%
+ECO's own hold buffers                         -                 3 (0.2 um2)
+Cells added and resized                        -                 129 added, 20 resized
+Instances moved, of A0's 40,202                -                 7 (0.017%), all resized
+Equivalence with A0's netlist                  -                 proved
+=============================================  ================  ================
+
+The B0 sign-off run S14 (commit 705face, 8 jobs, recorded) gives SIGNOFF FAIL with 28 checks passed, frozen,
+equiv, slack, LVS and DRC among them, and the one pin over the SDC's 90 ps in its electrical check::
+
+    FAIL  electrical   11 of 13 items passed, 81 s
+            fail slew/func/SS: 1 pins over; worst hold12269/A 0.09177 ns (at most 0.09)
+
+Setup +13.9 ps and hold +3.3 ps there equal E7's own figures, and power is 65.0 mW.
+

@@ -15,38 +15,45 @@ the east edge. The scan pins stand at the south end of the west edge.
 
 ## Status
 
-Revision A0 is not signed off, and B0 is not built. The slice was rebuilt once with every change that the top
-needed from it (run R23): its scan pins moved to the south end of its west edge, its pins stand two tracks
-apart, register-fed inputs are budgeted for hold at 20 ps, and its chains are stitched by clock-gate branch.
-Its hold buffers fell from 7,275 to 1,870 (2.23% of its cell area), and the project's floorplan, scan shift
-and clock checks pass on it. Its sign-off run S13 (commit 8da8c5d, recorded) gives SIGNOFF PASS with 28
-checks: setup +8.9 ps at SS, hold +7.7 ps at FF, IR drop 0.56% against the slice's 1.0%, 65.0 mW, and the
-die-area goal met at 14,119 um2.
+Revision A0 is not signed off. B0 is built by `make` after A0 and signed off by `make signoff`, and its ECO has
+run on the slice only. The slice (run R23) is signed off: its sign-off run S13 (commit 8da8c5d, recorded) gives
+SIGNOFF PASS with 28 checks, setup +8.9 ps at SS, hold +7.7 ps at FF, IR drop 0.56% against the slice's 1.0%,
+65.0 mW and the die-area goal met at 14,119 um2. Its hold buffers are 1,870, 2.23% of its cell area, and the
+project's floorplan, scan shift and clock checks pass on it.
 
-The top was rebuilt on that slice with rows for repeaters in the channels and cell-free bands beside the
-slices' pins (runs P17, C11, R24). Global routing has no overflow, and on its wires setup misses by 69.4 ps
-between registers (108 endpoints, against 277 and -149.7 ps in sign-off run S9), 101 pins exceed the slew
-limit (1,591 in S9), and hold misses by 35.7 ps at the fast corner on the slices' outputs into the
-arbiter's boundary registers, while the ingress inputs now meet it. Detailed routing (run R25) was
-stopped at the end of the working session after three iterations with 27,319 violations, more than run R20
-had at that point (15,916), and the top was not finished or signed off. The
-top's clock tree is 746 to 778 ps long after balancing, above the specification's 700 ps, because the
-write-data buffer's gated subtree sets the balancing target (design review DR21). The top's last sign-off run
-is S9 (commit e8db3f4, on run R20's database, which this rebuild replaces): SIGNOFF FAIL, with each miss in
-`signoff/pending`. The B0 ECO scripts are in `eco/` and were tried once on the slice of run R21 (below), not on
-a database that `make` builds now.
+B0 of the slice (run E7, built by `make slice-b0` from the A0 slice and S13's parasitics) meets setup (+13.9 ps)
+and hold with 10 ps of uncertainty (+3.3 ps), holds 1,873 hold buffers (2.23% of cell area, 3 of them the
+ECO's own), moved 7 of 40,202 instances and is proved equivalent to A0's netlist. One data pin stands at
+91.8 ps against 90 ps, because the ECO's third round stops on a router fault and it runs two rounds
+(runs/b0-slice.rst), so its sign-off run S14 (commit 705face, recorded) gives SIGNOFF FAIL on that pin
+alone, with 28 checks passed.
 
-Every stage now runs on 12 threads (`flow/platform.mk`), and every run recorded since R21 used that count, but
-for the two clock trials C9 and C10. The top's floorplan, placement and clock tree read the views of run R22,
-whose LEF equals R23's and whose timing differs only where R23 mended the three scan outputs (runs/), so a clean
-checkout, which places the top on R23's views, will not repeat runs P17 to R25 exactly. The top's floorplan
-script still says its pins are four tracks apart "as in the slice", which no longer holds for the slice.
+The top was rebuilt on R23's views with repeater-only channel rows, whose logic each legalization now moves
+out (runs P18, C12, R26; runs/top-legal-channels.rst). The placed top passes the project's floorplan check.
+The clock tree is 723.9 to 773.4 ps long after balancing, against the specification's 700 ps. Global routing
+has no overflow, hold was mended once more on its wires, and on them setup misses by 280.2 ps at the top's own
+scan outputs in the functional mode and by 86.8 ps between registers (`flush_req`), hold by 35.3 ps at FF
+(a shift path inside `u_ingress0`, TNS -0.81 ns against R24's -20.15 ns), and 283 pins exceed the slew limit.
+Detailed routing (run R27) ended after its five iterations with 11,766 violations, 9,217 of them in three
+20 um tiles at the west edge beside the ingress pins, where hold buffers on the ingress inputs fill 70 to 78% of
+the area; the routed top passes the project's floorplan check. The top has not been signed off on the rebuilt slice. Its last sign-off run is S9 (commit e8db3f4, on
+run R20's database): SIGNOFF FAIL, with each miss in `signoff/pending`.
 
-![placed top](runs/images/rqc_placed_P17.png)
+Three changes for the next top build are committed and have not yet run through the flow: the top's own scan
+chains start and end near the south edge with their pins below their ends (`flow/scan_ports.tcl`, tried on
+P18's database), the command unit reads the west strip's emptiness through a register (RTL, bench passed), and
+the B0 ECO legalizes outside the channels. Because of the RTL change, `make` rebuilds the top from synthesis.
 
-The placed top (run P17, drawn from its database): the four slices stand in a column between the west strip
-on the ingress side and the east strip on the AXI side, beside the column of nine write-data macros. Repeaters
-stand in the channels between the slices, and the rows beside the slices' pin spans are cut back.
+Every stage runs on 12 threads (`flow/platform.mk`), and every run recorded since R21 used that count, but
+for the clock trials C9 and C10, the repair trial G1 and the B0 ECO runs of the slice, which ran on 4 threads
+beside the top's detailed routing for memory (below).
+
+![routed top](runs/images/rqc_routed_R27.png)
+
+The routed top (run R27, cells drawn from its database, wires not drawn): the four slices stand in a column
+between the west strip on the ingress side and the east strip on the AXI side, beside the column of nine
+write-data macros. Repeaters stand in the channels between the slices, and the rows beside the slices' pin
+spans are cut back. Flops are dark blue, other cells light blue and clock gates red.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -55,7 +62,7 @@ stand in the channels between the slices, and the rows beside the slices' pin sp
 | mutants caught, all and control, slice | 85% and 70% | 93.3% and 90.0% | S13 |
 | mutants caught, all and control, top | 85% and 70% | 96.7% and 95.0% | S9 |
 | slice outline | at most 14,200 um2 | 14,119 um2 (166.5 by 84.8 um) | R23 |
-| top outline | at most 110,200 um2 | 110,099 um2 (288.8 by 381.2 um) | P17 |
+| top outline | at most 110,200 um2 | 110,099 um2 (288.8 by 381.2 um) | P18 |
 | slice cells at synthesis | at most 78,000 | 30,526 | S6 |
 | top logic cells at synthesis | at most 135,000 (target 90,000) | 47,848 | S7 |
 | slice setup and hold, finish stage | 0 ps or better | +14.2 ps SS, +7.7 ps FF | R23 |
@@ -64,19 +71,26 @@ stand in the channels between the slices, and the rows beside the slices' pin sp
 | slice hold buffers, share of cell area | B0 under 8% | 1,870, 2.23% | R23 |
 | slice insertion delay and skew, own report | at most 400 ps and 90 ps | 299.3 to 381.7 ps, 82.4 ps | R23 |
 | scan shift through every slice chain | pass | 14 chains pass, final netlist | R23 |
-| top setup at placement, ideal clocks | 0 ps or better | -0.8 ps | P17 |
-| top clock tree, slow corner | at most 700 ps, skew 90 ps | 745.8 to 778.1 ps on placement estimates | C11 |
-| top global routing | no overflow | 0 | R24 |
-| top setup between registers, global routing | 0 ps or better | -69.4 ps (108 endpoints) | R24 |
-| top setup at the scan ports, functional mode | 0 ps or better | -321.1 ps (scan_out[19]) | R24 |
-| top hold, global routing | 0 ps or better | -9.8 ps SS, -35.7 ps FF | R24 |
-| top transition, global routing | at most 120 ps | 101 pins over, up to 740 ps | R24 |
-| top hold buffers, share of cell area | B0 under 8% | 8,606, 4.52% | R24 |
-| top detailed routing | no violations | 27,319 after iterations 0 to 2, stopped (R20: 15,916) | R25 |
+| top setup at placement, ideal clocks | 0 ps or better | -6.5 ps | P18 |
+| top logic in channel rows, floorplan check | none | none; check passes on the placed and routed top | P18, R27 |
+| top clock tree, slow corner | at most 700 ps, skew 90 ps | 723.9 to 773.4 ps on placement estimates | C12 |
+| top global routing | no overflow | 0 | R26 |
+| top setup between registers, global routing | 0 ps or better | -86.8 ps (flush_req) | R26 |
+| top setup at the scan ports, functional mode | 0 ps or better | -280.2 ps (scan_out[19]) | R26 |
+| top hold, global routing | 0 ps or better | -16.6 ps SS, -35.3 ps FF (TNS -0.81 ns) | R26 |
+| top transition, global routing | at most 120 ps | 283 pins over | R26 |
+| top hold buffers, share of cell area | B0 under 8% | 7,887, 4.17% of 13,796 um2 | R27 |
+| top detailed routing | no violations | 11,766 after iterations 0 to 4 (R20: 906) | R27 |
+| top setup and hold, finish stage | 0 ps or better | -161.5 ps, hold -30.1 ps SS, -54.0 ps FF, on wires with open violations | R27 |
 | top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 22 checks pass (R20's database) | S9 |
 | top IR drop | at most 1.5% | 1.72% VDD, 1.93% VSS (R20's database) | S9 |
 | top flat timing | 0 ps or better | setup -199.9 ps, hold -39.1 ps SS, -32.8 ps FF (R20's database) | S9 |
-| B0 slice trial: hold at 10 ps, transition 90 ps | met | hold +4.3 ps FF; 3 scan outputs at up to 128.2 ps | ECO trial on R21 |
+| B0 slice: setup, hold at 10 ps | 0 ps or better | +13.9 ps SS, +3.3 ps FF | E7, S14 |
+| B0 slice: transition on data nets | at most 90 ps | 91.8 ps, 1 pin over | E7, S14 |
+| B0 slice: hold buffers, A0's included | under 8% of cell area | 1,873, 2.23% (ECO's own: 3) | E7 |
+| B0 slice: instances moved | at most 2% | 7 of 40,202 (0.017%), 129 added, 20 resized | E7 |
+| B0 slice: equivalence with A0's netlist | proved | proved | E7 |
+| B0 slice sign-off | SIGNOFF PASS | SIGNOFF FAIL, 28 checks pass, electrical fails | S14 |
 
 The run names refer to `runs/runs.rst`, which gives each run's commit and record.
 
@@ -90,23 +104,25 @@ is read in place from `$FLOW_HOME/platforms/asap7`.
 |---|---|
 | `.ci/run` | the test command: `make -j4 ci` after a tool check |
 | `make ci` | function checks (lock, design, bench, mutants) of both levels, the slice to placement with its stage, floorplan and scan checks, the four-state check, and the early sign-off runs of both levels |
-| `make` | both levels to GDS: the slice first, then the top on the routed slice's views |
-| `make signoff` | `make`, then `signoff run` in full on the slice (beside the top's last stages) and on the top (beside the project's own checks of the routed databases: floorplan, clocks and SLVT share, scan shift through every chain of both levels, the four-state check), then flat timing at both corners on the sign-off run's parasitics; `build/signoff/summary.txt` lists each with its verdict |
+| `make` | A0 of both levels to GDS (the slice first, then the top on the routed slice's views), then B0 of both |
+| `make signoff` | A0 of both levels, then `signoff run` in full on the slice (beside the top's last stages) and on the top (beside the project's own checks of the routed databases: floorplan, clocks and SLVT share, scan shift through every chain of both levels, the four-state check, and the slice's B0 ECO from its A0 sign-off run's parasitics with its sign-off); then the top's B0 with its sign-off and the B0 floorplan and scan checks; then flat timing of each revision at both corners on the sign-off runs' parasitics; `build/signoff/summary.txt` lists each with its verdict |
+| `make handoff` | the hand-off views of A0 and B0 at both levels in `build/handoff/NAME` (integration notes, section Hand-off views), with each level's pin order from `scripts/pin_order.py` |
 | `make slice-STAGE`, `make top-STAGE` | one level up to a stage: `synth`, `floorplan`, `pdn`, `global-place`, `resize`, `place`, `cts`, `global-route`, `detail-route-start` (the first iterations of detailed routing as a stage of their own, which no level uses now), `detail-route`, `final` (database and GDS) or `abstract` (LEF and one Liberty view a corner) |
 | `make scan-check-slice` | the scan shift simulation through every chain of the placed slice |
 | `make xcheck` | the four-state simulation: no control output unknown after both resets |
 | `make -f flow/level.mk LEVEL=rqc paths STAGE=global_place` | worst setup paths of one stage's database |
 
 Every stage runs on 12 threads (`THREADS` in `flow/platform.mk`), since global placement and detailed routing
-repeat exactly only at one count. The top's detailed routing took 1 h 44 min on 14 threads in run R20 and holds
-up to 31 GB, so nothing large may run beside it on a 47 GB machine; `make signoff` then took 1 h 41 min (run
+repeat exactly only at one count. The top's detailed routing took 1 h 44 min on 14 threads in run R20 and 3 h 10 min on 12
+threads in run R27, and holds up to 31 GB, so nothing large may run beside it on a 47 GB machine; `make signoff` then took 1 h 41 min (run
 S9). The slice builds in about an hour and its sign-off takes 7 to 20 minutes.
 
 `make slice-b0` and `make top-b0` run the B0 ECO (`eco/eco.tcl`) on each level's routed A0 database, and
 `make slice-b0-checks` and `make top-b0-checks` time B0 with its limits (`eco/b0.sdc`), prove its netlist
 equivalent to A0's (`scripts/netlist_equivalence.py`), count the instances that moved
 (`scripts/moved_instances.py`) and the hold buffers' share of cell area (`scripts/hold_buffer_share.py`).
-`make` and `make signoff` do not build B0 yet.
+Without `A0_PARASITICS` (a sign-off run's `parasitics` folder, which `make signoff` passes), the ECO first
+extracts A0's parasitics with the sign-off command's parasitics check. `make signoff` has not yet run with B0.
 
 Every stage writes a database under `build/LEVEL/`. A stage is redone when the content of a project file that
 it reads changes, or the value of a setting that its scripts read, and not when only a date changes, so a fresh
@@ -122,7 +138,7 @@ settings. Because they are compared when make runs, `make -n` lists every stage 
 | `constraints/` | SDC for each level and mode |
 | `flow/` | Yosys and OpenROAD stage scripts and the settings of each level |
 | `signoff/` | sign-off configurations, the specification's limits and the pending list |
-| `scripts/` | the floorplan, scan, clock, flat-timing and four-state checks, the hold-buffer share, moved-instance and netlist equivalence checks of the ECO, and the report excerpt, congestion tile and routing violation tile generators |
+| `scripts/` | the floorplan, scan, clock, flat-timing and four-state checks, the hold-buffer share, moved-instance and netlist equivalence checks of the ECO, the pin order of the hand-off, and the report excerpt, congestion tile and routing violation tile generators |
 | `eco/` | the B0 ECO: its script, its SDC additions and its make rules |
 | `doc/` | specification, interface, design review and integration notes |
 | `runs/` | the table of runs, their records, report excerpts and layout pictures |
@@ -143,14 +159,15 @@ settings. Because they are compared when make runs, `make -n` lists every stage 
 - With 8 queues a slice, half of each staging macro and of the descriptor table is unused.
 - The top's clock paths run through up to 23 cells from `core_clk` to a flop (run R20), and the project's
   floorplan check traced only 20 until it was mended after run S9.
-- The top's clock tree is 746 to 778 ps long after balancing (run C11), above the specification's 700 ps.
-  Before balancing the west strip's registers arrive at about 465 ps and the write-data buffer's gated
-  subtree, 519 flops along the macro column, at up to 778 ps, which sets the 99th-percentile target for every
-  other register. Two restructurings of the trunk (runs C9 and C10) did not make it earlier (design review
-  DR21), and the tree is balanced on placement estimates only (DR23). The slice pins are balanced at the slow
-  corner, and at the fast corner the slices' outputs then miss hold into the top by up to 35.7 ps (run R24).
-- The channel blockages are soft from the resize stage on, and the detailed placer ignores soft blockages, so
-  23 logic cells stand in channel rows of the placed top (run P17), which the floorplan check fails (DR24).
+- The top's clock tree is 724 to 773 ps long after balancing (run C12), above the specification's 700 ps.
+  Before balancing the west strip's registers arrive at about 460 ps and the east strip's gated subtrees at up
+  to 755 ps, which sets the 99th-percentile target for every other register. Two restructurings of the trunk
+  (runs C9 and C10) did not make it earlier (design review DR21), and the tree is balanced on placement
+  estimates only (DR23). On R26's wires two flops of one unit are clocked 97.5 ps apart at FF, and a shift path
+  between them misses hold by 35.3 ps. A tree this long also asks for hold delay on every ingress input, which
+  crowds the west edge (run R27).
+- The second legalization that keeps logic out of the channel rows moves cells by up to 33 um (29 cells in run
+  P18), some of them flops of the slice status reports that the placer had put in the middle of a channel.
 - The slice's 20 ps hold budget on register-fed inputs assumes the top's launching register and the slice pin
   on their targets; where they are not, hold delay moves into the top's west strip (DR25). The slice's own
   skew rose from 56.9 to 82.4 ps with this rebuild (limit 90 ps).
@@ -158,20 +175,26 @@ settings. Because they are compared when make runs, `make -n` lists every stage 
   would ask about 5.4 um (DR26).
 - The top's own scan chains are cut into bands across the whole die, and the chains of the east strip end
   up to 250 um from their scan ports below the west strip; in the functional mode those paths miss their tenth
-  of the period by up to 321.1 ps on global-route wires (run R24).
-- The top's floorplan, placement and clock tree read the slice views of run R22 and the slice is that of run
-  R23, whose LEF is the same; the slice's stages were kept, not rebuilt, when later script changes touched only
-  the top's code (runs/slice-pins-for-the-top.rst). A clean checkout rebuilds both from the committed scripts.
+  of the period by up to 280.2 ps on global-route wires (run R26). The committed change that puts those pins
+  below their chain ends was tried only on P18's database, not through a build, and the pins' positions then
+  change with every placement (DR29).
+- The top's detailed routing (run R27) leaves 11,766 violations, 9,217 of them in three tiles at the west edge
+  where the ingress inputs' hold buffers crowd beside the ingress pins; why the northern tiles fail and the
+  equally full southern ones route has not been read from the router's logs.
+- The command unit now reads the west strip's emptiness through a register (RTL after freeze, for run R26's
+  -86.8 ps); the top's bench passes on it, and its timing effect has not been through a build.
+- The slice's stages were kept, not rebuilt, when later script changes touched only the top's code (channel
+  legalization, the global-route hold repair and the scan pins, all guarded by settings the slice does not
+  use): its stamps were brought up to date by hand. A clean checkout rebuilds both from the committed scripts.
 - Sign-off reads the top's IR drop at the slices' centres, each slice counting as one instance of 65.05 mW,
   and the top's 1.72% and 1.93% (run S9) exceed the new 1.5%; where the drop arises between the top's M7
   straps and the slices' M6 pins has not been analysed (DR22).
-- The B0 ECO was tried only on the slice of run R21, whose scan outputs were unrepaired: hold at 10 ps and
-  setup are met, but three scan outputs stay at up to 128.2 ps against 90 ps, and each of its three rounds
-  reroutes the whole slice (1 h 48 min on 4 threads). The 90 ps limit cannot be set in the B0 sign-off
-  configurations beside the locked 120 ps, so it is carried by `eco/b0.sdc`, and the moved-instance count and
-  the hold-buffer share are the project's own scripts. In the ECO's own timing, 770 gated clock nets of the
-  slice whose names hold an escaped `/` were not annotated from sign-off's SPEF; whether sign-off's own timing
-  annotates them has not been checked.
+- The B0 ECO's third round stops on an incomplete global route of an earlier round's new net (RSZ-0074, runs
+  E3 to E6), so it runs two rounds, which leave one pin over 90 ps on the slice. The 90 ps limit cannot be set
+  in the B0 sign-off configurations beside the locked 120 ps, so it is carried by `eco/b0.sdc`, and the
+  moved-instance count and the hold-buffer share are the project's own scripts. The ECO now reads sign-off's
+  parasitics with the clock tree's slashed names escaped and stops if any net is left unannotated; whether
+  sign-off's own timing annotates those 791 nets has not been checked.
 - A router started on a routed database kept its violations unchanged through two iterations (run R18), so a
   top route cannot be split over sessions, and it needs about 30 GB: beside a sign-off run on the 47 GB
   machine it was killed for memory (run R19).
