@@ -36,13 +36,19 @@ scan outputs in the functional mode and by 86.8 ps between registers (`flush_req
 (a shift path inside `u_ingress0`, TNS -0.81 ns against R24's -20.15 ns), and 283 pins exceed the slew limit.
 Detailed routing (run R27) ended after its five iterations with 11,766 violations, 9,217 of them in three
 20 um tiles at the west edge beside the ingress pins, where hold buffers on the ingress inputs fill 70 to 78% of
-the area; the routed top passes the project's floorplan check. The top has not been signed off on the rebuilt slice. Its last sign-off run is S9 (commit e8db3f4, on
-run R20's database): SIGNOFF FAIL, with each miss in `signoff/pending`.
+the area; the routed top passes the project's floorplan check. The top has not been signed off on the rebuilt
+slice. Its last sign-off run is S9 (commit e8db3f4, on run R20's database): SIGNOFF FAIL, with each miss in
+`signoff/pending`.
 
 Three changes for the next top build are committed and have not yet run through the flow: the top's own scan
 chains start and end near the south edge with their pins below their ends (`flow/scan_ports.tcl`, tried on
-P18's database), the command unit reads the west strip's emptiness through a register (RTL, bench passed), and
-the B0 ECO legalizes outside the channels. Because of the RTL change, `make` rebuilds the top from synthesis.
+P18's database), the command unit reads the west strip's emptiness through a register (RTL; the top's bench,
+coverage and mutants pass on it), and the B0 ECO legalizes outside the channels. Because of the RTL change,
+`make` rebuilds the top from synthesis.
+
+Closure of the A0 design and the B0 ECO, hand-off and release both stay open; `make handoff` and the integration
+notes are in place, and no release has been made. The top's figures above come from commits 41c3823 (P18,
+C12) and 602bf6a (R26, R27), the slice's B0 from 705face (E7, S14) and the slice's A0 from 8da8c5d (S13).
 
 Every stage runs on 12 threads (`flow/platform.mk`), and every run recorded since R21 used that count, but
 for the clock trials C9 and C10, the repair trial G1 and the B0 ECO runs of the slice, which ran on 4 threads
