@@ -36,7 +36,7 @@ export ECO_SETUP_MARGIN = 10
 export ECO_HOLD_MARGIN = 3
 export ECO_HOLD_BUFFER_PCT = 5
 # The third round's slew repair stops on an incomplete global route of an earlier round's new net (RSZ-0074, runs
-# E3 to E5 on the slice), so the ECO runs two rounds.
+# E3 to E6 on the slice), so the ECO runs two rounds.
 export ECO_ROUNDS = 2
 # A bound on wire length buffers long wires whose routed slew the placement estimate misses: the slice's scan
 # outputs to its west edge, and at the top the nets that cross the slice column through the channels' repeater rows.
