@@ -2,8 +2,15 @@ set base $::env(BASE_DIR)
 set out $::env(BUILD_DIR)
 set reports $out/reports
 file mkdir $reports
+set round $::env(ECO_ROUND)
 
-read_db $base/final.odb
+# Each round runs in a session of its own on the last round's database. Run in one session, the third round's
+# repair stopped on an incomplete global route of a net that an earlier round had made (RSZ-0074, runs E3 to E6).
+if {$round == 1} {
+  read_db $base/final.odb
+} else {
+  read_db $out/eco_round_[expr {$round - 1}].odb
+}
 source flow/corners.tcl
 set_dont_use $::env(DONT_USE)
 source $::env(RC_SETTINGS)
@@ -50,12 +57,19 @@ proc read_corner_parasitics {corner spef} {
   read_spef -corner $corner $out/eco_a0_$corner.spef
   file delete $out/eco_a0_$corner.spef
 }
-read_corner_parasitics slow $::env(ECO_SPEF_SLOW)
-read_corner_parasitics fast $::env(ECO_SPEF_FAST)
-source scripts/unannotated.tcl
-set unannotated [unannotated_loaded_nets]
-if {[llength $unannotated]} {
-  utl::error FLW 63 "[llength $unannotated] loaded nets have no A0 parasitics, such as [lrange $unannotated 0 4]"
+# The first round reads A0's sign-off parasitics and every later one those of the last round's wires.
+if {$round == 1} {
+  read_corner_parasitics slow $::env(ECO_SPEF_SLOW)
+  read_corner_parasitics fast $::env(ECO_SPEF_FAST)
+  source scripts/unannotated.tcl
+  set unannotated [unannotated_loaded_nets]
+  if {[llength $unannotated]} {
+    utl::error FLW 63 "[llength $unannotated] loaded nets have no A0 parasitics, such as [lrange $unannotated 0 4]"
+  }
+} else {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $out/eco_round_[expr {$round - 1}].spef
+  }
 }
 
 # A0 constraints with scan_en free, as the flow times both modes, then the B0 limits
@@ -64,9 +78,11 @@ source flow/constraints.tcl
 read_sdc eco/b0.sdc
 
 set block [ord::get_db_block]
-set stage eco_start
-source flow/report.tcl
-source flow/corner_report.tcl
+if {$round == 1} {
+  set stage eco_start
+  source flow/report.tcl
+  source flow/corner_report.tcl
+}
 
 # The tree is frozen: its nets and buffers are marked dont_touch. Clock gates and registers need no mark, since the
 # flow's dont-use list already bars their masters from sizing, and a mark on them would stop hold buffers at their
@@ -110,7 +126,16 @@ proc nets_now {} {
   return $nets
 }
 remove_fillers
-set base_cells [cells_now]
+if {$round == 1} {
+  set base_cells [cells_now]
+  set fh [open $out/eco_base_cells.txt w]
+  puts $fh $base_cells
+  close $fh
+} else {
+  set fh [open $out/eco_base_cells.txt]
+  set base_cells [read $fh]
+  close $fh
+}
 
 # A wire length bound, where one is set, makes the design repair buffer long wires whose routed slew the placement
 # estimate misses (the slice's scan outputs to the west edge).
@@ -120,28 +145,19 @@ if {$::env(ECO_MAX_WIRE_LENGTH) ne ""} {
 }
 set setup_margin $::env(ECO_SETUP_MARGIN)
 set hold_margin $::env(ECO_HOLD_MARGIN)
-set rounds $::env(ECO_ROUNDS)
-set routed 0
 source flow/port_buffers.tcl
 source flow/channels.tcl
 
 # A round repairs on the parasitics at hand, legalizes the changed cells around the unchanged ones, which are locked,
-# and routes the changed nets. From the second round on, the parasitics are those of the last round's wires.
-for {set round 1} {$round <= $rounds} {incr round} {
-  if {$round > 1} {
-    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-    write_spef $out/eco_round.spef
-    foreach corner {slow fast} {
-      read_spef -corner $corner $out/eco_round.spef
-    }
-  }
-  set hold_wns [sta::time_sta_ui [sta::worst_slack_cmd min]]
-  set setup_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
-  set slew_violations [sta::max_slew_violation_count]
-  set cap_violations [sta::max_capacitance_violation_count]
-  utl::report [format "round %d: hold %.1f ps, setup %.1f ps, %d slew and %d capacitance violations" \
-    $round $hold_wns $setup_wns $slew_violations $cap_violations]
-  if {$hold_wns >= 0 && $setup_wns >= 0 && $slew_violations == 0 && $cap_violations == 0} break
+# and routes the changed nets. A round that finds every limit met changes nothing and ends the ECO.
+set hold_wns [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set setup_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set slew_violations [sta::max_slew_violation_count]
+set cap_violations [sta::max_capacitance_violation_count]
+utl::report [format "round %d: hold %.1f ps, setup %.1f ps, %d slew and %d capacitance violations" \
+  $round $hold_wns $setup_wns $slew_violations $cap_violations]
+set met [expr {$hold_wns >= 0 && $setup_wns >= 0 && $slew_violations == 0 && $cap_violations == 0}]
+if {!$met} {
   set round_cells [cells_now]
   set round_nets [nets_now]
 
@@ -207,44 +223,14 @@ for {set round 1} {$round <= $rounds} {incr round} {
   utl::report "round $round: [dict size $touched] nets to route again"
   global_route -end_incremental -congestion_report_file $reports/eco_congestion_$round.rpt
   detailed_route -output_drc $reports/eco_route_drc_$round.rpt -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
-  set routed $round
 }
+set fh [open $out/eco_round_$round.txt w]
+puts $fh [expr {$met ? "met" : "repaired"}]
+close $fh
+write_db $out/eco_round_$round.odb
 
-# The ECO's hold buffers are named apart from A0's only now, since the router of a later round looks cells up by the
-# names they were made with (DRT-0297).
-set hold_serial 0
-foreach inst [$block getInsts] {
-  if {[string match hold* [$inst getName]] && ![dict exists $base_cells [$inst getName]]} {
-    $inst rename hold_eco_[incr hold_serial]
-  }
-}
-
-# fillers as in A0, then the hand-off files, written before extraction, which drops the router's patches
-filler_placement $::env(FILL_CELLS)
-check_placement -verbose
-global_connect
-write_db $out/final.odb
-write_def $out/final.def
-write_verilog $out/final.v
-
+# The next round's parasitics are extracted only after the database is written, since extraction drops the
+# router's patches, and a router that reads a database without them finds nets unconnected (a crash in run E8).
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $out/final.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $out/final.spef
-}
-set stage eco_final
-source flow/report.tcl
-source flow/corner_report.tcl
+write_spef $out/eco_round_$round.spef
 
-set violations 0
-if {$routed && [file exists $reports/eco_route_drc_$routed.rpt]} {
-  set fh [open $reports/eco_route_drc_$routed.rpt]
-  set violations [regexp -all -line {^\s*violation type:} [read $fh]]
-  close $fh
-}
-set summary [open $out/eco_final_summary.txt a]
-puts $summary "routed_rounds $routed"
-puts $summary "router_violations $violations"
-puts $summary "max_slew_violations [sta::max_slew_violation_count]"
-puts $summary "max_capacitance_violations [sta::max_capacitance_violation_count]"
-close $summary

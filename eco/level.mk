@@ -30,14 +30,12 @@ $(BUILD_DIR)/a0_signoff/parasitics/SS%spef $(BUILD_DIR)/a0_signoff/parasitics/FF
 	test -s $(@D)/SS.spef && test -s $(@D)/FF.spef
 
 # B0 repair settings, against the limits in eco/b0.sdc
-export ECO_SLEW_MARGIN = 10
+export ECO_SLEW_MARGIN = 20
 export ECO_CAP_MARGIN = 10
 export ECO_SETUP_MARGIN = 10
 export ECO_HOLD_MARGIN = 3
 export ECO_HOLD_BUFFER_PCT = 5
-# The third round's slew repair stops on an incomplete global route of an earlier round's new net (RSZ-0074, runs
-# E3 to E6 on the slice), so the ECO runs two rounds.
-export ECO_ROUNDS = 2
+ECO_ROUNDS = 3
 # A bound on wire length buffers long wires whose routed slew the placement estimate misses: the slice's scan
 # outputs to its west edge, and at the top the nets that cross the slice column through the channels' repeater rows.
 ECO_MAX_WIRE_LENGTH_rqc_slice = 100
@@ -52,13 +50,20 @@ SLICE_VIEWS = $(SLICE_DIR)/rqc_slice.lef $(foreach corner,slow fast,$(SLICE_DIR)
 lef_pins = sed -n -e '/^ *SIZE /p' -e '/^  PIN /,/^  END /p' $(1)
 endif
 
-$(BUILD_DIR)/final.odb: $(BASE_DIR)/final.odb $(ECO_SPEF_SLOW) $(ECO_SPEF_FAST) eco/eco.tcl eco/b0.sdc scripts/unannotated.tcl flow/channels.tcl $(SLICE_VIEWS)
+# Each round runs in a session of its own, and the rounds stop at the first that finds every limit met.
+$(BUILD_DIR)/final.odb: $(BASE_DIR)/final.odb $(ECO_SPEF_SLOW) $(ECO_SPEF_FAST) eco/eco.tcl eco/finish.tcl eco/b0.sdc \
+  scripts/unannotated.tcl flow/channels.tcl $(SLICE_VIEWS)
 	mkdir -p $(LOGS)
 ifeq ($(LEVEL),rqc)
 	diff <($(call lef_pins,$(SLICE_BASE_LEF))) <($(call lef_pins,$(SLICE_DIR)/rqc_slice.lef)) > $(LOGS)/slice_pins.diff \
 	  || (echo "the B0 slice's pins or size differ from A0's, see $(LOGS)/slice_pins.diff"; false)
 endif
-	$(OPENROAD) -log $(LOGS)/eco.log eco/eco.tcl
+	rm -f $(BUILD_DIR)/eco_round_* $(BUILD_DIR)/eco_final_summary.txt
+	for round in $$(seq $(ECO_ROUNDS)); do \
+	  ECO_ROUND=$$round $(OPENROAD) -log $(LOGS)/eco_round_$$round.log eco/eco.tcl || exit 1; \
+	  grep -qx met $(BUILD_DIR)/eco_round_$$round.txt && break; \
+	done
+	$(OPENROAD) -log $(LOGS)/eco_finish.log eco/finish.tcl
 	cat $(BUILD_DIR)/eco_final_summary.txt
 
 $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v $(BUILD_DIR)/final.spef: $(BUILD_DIR)/final.odb

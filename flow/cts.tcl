@@ -227,7 +227,8 @@ utl::report "$far_ports output ports driven from farther than $::env(PORT_FAR_DI
 estimate_parasitics -placement
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(REPAIR_TNS_PCT)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PCT)
+source flow/hold_repair.tcl
+repair_hold $::env(HOLD_MARGIN)
 # timing repair resizes and loads nets after the slew repair, so slew is repaired once more
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 buffer_ports_reaching_logic

@@ -26,7 +26,8 @@ report_worst_slack -min
 # (GLOBAL_ROUTE_REPAIR = hold), whose misses at the fast corner arise only on routed wires.
 if {$::env(GLOBAL_ROUTE_REPAIR) eq "hold"} {
   global_route -start_incremental
-  repair_timing -hold -hold_margin $::env(GLOBAL_ROUTE_HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PCT)
+  source flow/hold_repair.tcl
+  repair_hold $::env(GLOBAL_ROUTE_HOLD_MARGIN)
   source flow/channels.tcl
   detailed_placement_outside_channels
   check_placement -verbose
@@ -35,7 +36,8 @@ if {$::env(GLOBAL_ROUTE_REPAIR) eq "hold"} {
   global_route -start_incremental
   repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(REPAIR_TNS_PCT)
-  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PCT)
+  source flow/hold_repair.tcl
+  repair_hold $::env(HOLD_MARGIN)
   # timing repair resizes and loads nets after the slew repair, so slew is repaired once more
   repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
   source flow/port_buffers.tcl

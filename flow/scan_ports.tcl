@@ -29,9 +29,10 @@ proc place_scan_port {bterm x} {
   # nearest free track, alternately east and west of the wanted one
   set die [$block getDieArea]
   set wanted [expr {$origin + round(($x - $origin) / double($pitch)) * $pitch}]
+  set free 0
   for {set step 0} {$step < 2000} {incr step} {
     set centre [expr {$wanted + (($step % 2) ? -1 : 1) * (($step + 1) / 2) * $pitch}]
-    if {$centre - $width < [$die xMin] || $centre + $width > [$die xMax]} continue
+    if {$centre - $width / 2 < [$die xMin] || $centre + $width / 2 > [$die xMax]} continue
     set free 1
     foreach other $taken {
       if {abs($other - $centre) < $spacing} {

@@ -93,6 +93,8 @@ CTS_VIEWS = $(SLICE_INSERTION_VIEW)
 export PORT_FAR_DISTANCE = 40
 export HOLD_MARGIN = 10
 export HOLD_BUFFER_PCT = 20
+# the kit's hold buffers, for hold repair alone (flow/hold_repair.tcl)
+export HOLD_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 
 # global route
 # Hold is mended once more on the routed wires, where they add little delay, with a smaller margin than the clock

@@ -67,6 +67,9 @@ export CLOCK_BALANCE_TOLERANCE =
 export PORT_FAR_DISTANCE = 40
 export HOLD_MARGIN = 15
 export HOLD_BUFFER_PCT = 20
+# The signed-off slice repairs hold with BUFx2 alone. The kit's hold buffers, as the top uses them, wait for its
+# next rebuild.
+export HOLD_CELLS =
 
 # global route
 export GLOBAL_ROUTE_REPAIR = 1
