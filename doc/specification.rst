@@ -799,7 +799,9 @@ sign-off and the flat timing still time every path across the boundary in
 full. The top drives the slice's clock pin at no more than the 60 ps
 clock-slew limit, and the slice is timed at that input slew.
 
-Hold buffers are the cells that hold repair inserts, named ``hold*``. Their
+Hold buffers are the cells that hold repair inserts, named ``hold*``. At the
+top, hold repair takes the kit's hold buffers (``HB1xp67`` to ``HB4xp67``,
+RVT), which no other repair may use, and the slice takes ``BUFx2``. Their
 share is their area over the level's standard-cell area (every instance but
 macros, slices and fillers), counted by ``scripts/hold_buffer_share.py``. For
 B0 it counts every hold buffer in the B0 netlist, A0's included, and the

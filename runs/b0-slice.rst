@@ -73,3 +73,35 @@ equiv, slack, LVS and DRC among them, and the one pin over the SDC's 90 ps in it
 
 Setup +13.9 ps and hold +3.3 ps there equal E7's own figures, and power is 65.0 mW.
 
+
+Run E8: one session a round
+---------------------------
+
+E8 (commit ca522b0's scripts with ``ECO_ROUNDS = 4`` and a 10% slew margin, 12 threads) ran each round in an
+OpenROAD session of its own on the last round's database. Its first try crashed in the second round's router,
+which found a net unconnected on a database written after extraction::
+
+    Error: checkConnectivity break, net line_data[121]
+
+Each round now writes its database first and extracts the parasitics for the next round only then, and the
+second try ran three rounds through, each routed to no violation. Each round started at:
+
+=========  ============  ============  =====================
+Round      Setup (SS)    Hold (FF)     Pins over 90 ps
+=========  ============  ============  =====================
+1          +9.0 ps       +2.7 ps       48
+2          +8.1 ps       +3.4 ps       14
+3          +14.2 ps      +3.4 ps       1 (hold12269/A, 92.1 ps)
+4          +9.8 ps       +3.4 ps       1 (hold12269/A)
+=========  ============  ============  =====================
+
+The fourth round's slew repair stopped on the same fault as before, now on an A0 net::
+
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin 'wire9910/Y' and net 'net9895' at
+    grid (159885, 37905): found route to 1 pins, expected 23
+
+The pin that stays over the limit is the input of an A0 hold buffer, reached by a 30 um wire from
+``place4790`` (``BUFx3``, 14.0 fF, 80.9 ps at its output). The slew repair, which estimates the wire from its
+global route, finds it within its 10% margin in every round, while the extracted wire gives 92.1 ps. The
+margin is now 20%, and the ECO runs three rounds. Run E9 with these settings was started at the end of this
+session and has not been recorded.

@@ -866,3 +866,80 @@ for runs past the clock tree, which use propagated clocks, and sign-off runs, wh
      - DRC and LVS pass
      - 65.0 mW
      - `B0 ECO on the slice <b0-slice.rst>`_
+   * - I1
+     - 525fe3d, on C12's database, 4 threads (outside the flow)
+     - top
+     - hold repair trial with BUFx2, C12's hold buffers taken out
+     - -
+     - -
+     - ingress median +33.5 SS, +17.3 FF
+     - -
+     - -
+     - 15,881 hold buffers inserted, +1.6% area
+     - `Top rebuilt with the kit's hold buffers <top-hold-cells.rst>`_
+   * - I2
+     - 525fe3d with the hold buffers allowed, on C12's database, 4 threads (outside the flow)
+     - top
+     - hold repair trial with HB1xp67 to HB4xp67
+     - -
+     - -
+     - ingress median +56.1 SS, +31.2 FF
+     - -
+     - -
+     - 1,792 hold buffers inserted, +1.0% area
+     - `Top rebuilt with the kit's hold buffers <top-hold-cells.rst>`_
+   * - P19
+     - ca522b0, 12 threads
+     - top
+     - detailed placement, from synthesis
+     - +8.5
+     - 0
+     - not run
+     - -
+     - -
+     - 65.2%, 71,591 instances
+     - `Top rebuilt with the kit's hold buffers <top-hold-cells.rst>`_
+   * - C13
+     - ca522b0, 12 threads
+     - top
+     - clock tree, hold repair with the kit's hold buffers
+     - -61.1
+     - -0.13
+     - -32.8 SS, -31.1 FF
+     - -
+     - -
+     - 80,114 instances, 4,094 hold buffers; tree 719.5 to 748.1 ps
+     - `Top rebuilt with the kit's hold buffers <top-hold-cells.rst>`_
+   * - R28
+     - ca522b0, 12 threads
+     - top
+     - global routing, hold repair on its wires
+     - -163.9
+     - -2.44
+     - +5.5 SS, -16.1 FF
+     - 0
+     - 302 pins over 120 ps
+     - 80,356 instances, 4,336 hold buffers (3.06%)
+     - `Top rebuilt with the kit's hold buffers <top-hold-cells.rst>`_
+   * - R29
+     - ca522b0 with the full repair and dont-touch hold buffers (not committed), 12 threads
+     - top
+     - global routing, stopped in the slew repair after hold repair (RSZ-3006)
+     - -8.7 (setup repair)
+     - -
+     - -
+     - 0
+     - -
+     - -
+     - `Top rebuilt with the kit's hold buffers <top-hold-cells.rst>`_
+   * - E8
+     - ca522b0 with four rounds and a 10% slew margin, 12 threads
+     - slice
+     - B0 ECO, a session a round, stopped in round 4 (RSZ-0074)
+     - +9.8
+     - -
+     - +3.4 fast (10 ps uncertainty)
+     - -
+     - 0 router violations in rounds 1 to 3, 1 pin over 90 ps (92.1 ps)
+     - -
+     - `B0 ECO on the slice <b0-slice.rst>`_

@@ -24,35 +24,34 @@ project's floorplan, scan shift and clock checks pass on it.
 B0 of the slice (run E7, built by `make slice-b0` from the A0 slice and S13's parasitics) meets setup (+13.9 ps)
 and hold with 10 ps of uncertainty (+3.3 ps), holds 1,873 hold buffers (2.23% of cell area, 3 of them the
 ECO's own), moved 7 of 40,202 instances and is proved equivalent to A0's netlist. One data pin stands at
-91.8 ps against 90 ps, because the ECO's third round stops on a router fault and it runs two rounds
-(runs/b0-slice.rst), so its sign-off run S14 (commit 705face, recorded) gives SIGNOFF FAIL on that pin
-alone, with 28 checks passed.
+91.8 ps against 90 ps, so its sign-off run S14 (commit 705face, recorded) gives SIGNOFF FAIL on that pin
+alone, with 28 checks passed. The ECO now runs each round in a session of its own (run E8 passed the third
+round that had stopped in one session), but that pin stayed at 92.1 ps through three rounds, because the slew
+repair estimates its wire within its margin, and a fourth round stopped on a router fault (RSZ-0074). The
+slew margin is now 20% with three rounds; run E9 with these settings was started at the end of this session
+and is not recorded (runs/b0-slice.rst).
 
-The top was rebuilt on R23's views with repeater-only channel rows, whose logic each legalization now moves
-out (runs P18, C12, R26; runs/top-legal-channels.rst). The placed top passes the project's floorplan check.
-The clock tree is 723.9 to 773.4 ps long after balancing, against the specification's 700 ps. Global routing
-has no overflow, hold was mended once more on its wires, and on them setup misses by 280.2 ps at the top's own
-scan outputs in the functional mode and by 86.8 ps between registers (`flush_req`), hold by 35.3 ps at FF
-(a shift path inside `u_ingress0`, TNS -0.81 ns against R24's -20.15 ns), and 283 pins exceed the slew limit.
-Detailed routing (run R27) ended after its five iterations with 11,766 violations, 9,217 of them in three
-20 um tiles at the west edge beside the ingress pins, where hold buffers on the ingress inputs fill 70 to 78% of
-the area; the routed top passes the project's floorplan check. The top has not been signed off on the rebuilt
-slice. Its last sign-off run is S9 (commit e8db3f4, on run R20's database): SIGNOFF FAIL, with each miss in
-`signoff/pending`.
-
-Three changes for the next top build are committed and have not yet run through the flow: the top's own scan
-chains start and end near the south edge with their pins below their ends (`flow/scan_ports.tcl`, tried on
-P18's database), the command unit reads the west strip's emptiness through a register (RTL; the top's bench,
-coverage and mutants pass on it), and the B0 ECO legalizes outside the channels. Because of the RTL change,
-`make` rebuilds the top from synthesis.
+The top was rebuilt from synthesis (runs P19, C13, R28; runs/top-hold-cells.rst) with the committed scan-port
+and `flush_req` changes and with hold repaired by the kit's hold buffers (`HB1xp67` to `HB4xp67`), one cell per
+ingress input where three to six `BUFx2` had stood. Its hold buffers fell from 7,887 (4.17% of cell area, R26)
+to 4,336 (3.06%, R28), and the west-edge tiles that held R27's router violations now hold 219 to 283 hold
+buffers each against 509 to 782. On global-route wires (R28) the scan ports and `flush_req` meet setup, the
+worst setup is -163.9 ps on a 505 ps wire into `u_slice3` (TNS -2.44 ns), hold is +5.5 ps at SS and -16.1 ps at
+FF on the slices' line outputs, and 302 pins exceed the slew limit, since the top repairs hold alone on these
+wires. A full repair there (trial R29) stopped on dont-touch marks that it needs taken out. The clock tree
+arrives at 719.5 to 748.1 ps, above the specification's 700 ps. R28 was not routed in detail in this session,
+so the last routed top is R27 (11,766 router violations, commit 602bf6a). The top has not been signed off on
+the rebuilt slice. Its last sign-off run is S9 (commit e8db3f4, on run R20's database): SIGNOFF FAIL, with each
+miss in `signoff/pending`.
 
 Closure of the A0 design and the B0 ECO, hand-off and release both stay open; `make handoff` and the integration
-notes are in place, and no release has been made. The top's figures above come from commits 41c3823 (P18,
-C12) and 602bf6a (R26, R27), the slice's B0 from 705face (E7, S14) and the slice's A0 from 8da8c5d (S13).
+notes are in place, and no release has been made. The top's figures above come from commit ca522b0 (P19, C13,
+R28) and 602bf6a (R27), the slice's B0 from 705face (E7, S14) and ca522b0 (E8), and the slice's A0 from
+8da8c5d (S13).
 
 Every stage runs on 12 threads (`flow/platform.mk`), and every run recorded since R21 used that count, but
-for the clock trials C9 and C10, the repair trial G1 and the B0 ECO runs of the slice, which ran on 4 threads
-beside the top's detailed routing for memory (below).
+for the clock trials C9 and C10, the repair trial G1, the hold repair trials I1 and I2 and two B0 ECO runs of
+the slice (E4, E5), which ran on 4 threads beside other runs for memory.
 
 ![routed top](runs/images/rqc_routed_R27.png)
 
@@ -77,22 +76,22 @@ spans are cut back. Flops are dark blue, other cells light blue and clock gates 
 | slice hold buffers, share of cell area | B0 under 8% | 1,870, 2.23% | R23 |
 | slice insertion delay and skew, own report | at most 400 ps and 90 ps | 299.3 to 381.7 ps, 82.4 ps | R23 |
 | scan shift through every slice chain | pass | 14 chains pass, final netlist | R23 |
-| top setup at placement, ideal clocks | 0 ps or better | -6.5 ps | P18 |
+| top setup at placement, ideal clocks | 0 ps or better | +8.5 ps | P19 |
 | top logic in channel rows, floorplan check | none | none; check passes on the placed and routed top | P18, R27 |
-| top clock tree, slow corner | at most 700 ps, skew 90 ps | 723.9 to 773.4 ps on placement estimates | C12 |
-| top global routing | no overflow | 0 | R26 |
-| top setup between registers, global routing | 0 ps or better | -86.8 ps (flush_req) | R26 |
-| top setup at the scan ports, functional mode | 0 ps or better | -280.2 ps (scan_out[19]) | R26 |
-| top hold, global routing | 0 ps or better | -16.6 ps SS, -35.3 ps FF (TNS -0.81 ns) | R26 |
-| top transition, global routing | at most 120 ps | 283 pins over | R26 |
-| top hold buffers, share of cell area | B0 under 8% | 7,887, 4.17% of 13,796 um2 | R27 |
+| top clock tree, slow corner | at most 700 ps, skew 90 ps | 719.5 to 748.1 ps on placement estimates | C13 |
+| top global routing | no overflow | 0 | R28 |
+| top setup, global routing | 0 ps or better | -163.9 ps (restart_valid[3] to u_slice3), TNS -2.44 ns | R28 |
+| top setup at the scan ports, functional mode | 0 ps or better | met | R28 |
+| top hold, global routing | 0 ps or better | +5.5 ps SS, -16.1 ps FF (TNS -1.92 ns) | R28 |
+| top transition, global routing | at most 120 ps | 302 pins over | R28 |
+| top hold buffers, share of cell area | B0 under 8% | 4,336, 3.06% of 13,585 um2 (global routing) | R28 |
 | top detailed routing | no violations | 11,766 after iterations 0 to 4 (R20: 906) | R27 |
 | top setup and hold, finish stage | 0 ps or better | -161.5 ps, hold -30.1 ps SS, -54.0 ps FF, on wires with open violations | R27 |
 | top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 22 checks pass (R20's database) | S9 |
 | top IR drop | at most 1.5% | 1.72% VDD, 1.93% VSS (R20's database) | S9 |
 | top flat timing | 0 ps or better | setup -199.9 ps, hold -39.1 ps SS, -32.8 ps FF (R20's database) | S9 |
 | B0 slice: setup, hold at 10 ps | 0 ps or better | +13.9 ps SS, +3.3 ps FF | E7, S14 |
-| B0 slice: transition on data nets | at most 90 ps | 91.8 ps, 1 pin over | E7, S14 |
+| B0 slice: transition on data nets | at most 90 ps | 91.8 ps, 1 pin over (E8: 92.1 ps after three rounds) | E7, S14, E8 |
 | B0 slice: hold buffers, A0's included | under 8% of cell area | 1,873, 2.23% (ECO's own: 3) | E7 |
 | B0 slice: instances moved | at most 2% | 7 of 40,202 (0.017%), 129 added, 20 resized | E7 |
 | B0 slice: equivalence with A0's netlist | proved | proved | E7 |
