@@ -61,7 +61,7 @@ endif
 	rm -f $(BUILD_DIR)/eco_round_* $(BUILD_DIR)/eco_final_summary.txt
 	for round in $$(seq $(ECO_ROUNDS)); do \
 	  ECO_ROUND=$$round $(OPENROAD) -log $(LOGS)/eco_round_$$round.log eco/eco.tcl || exit 1; \
-	  grep -qx met $(BUILD_DIR)/eco_round_$$round.txt && break; \
+	  if grep -qx met $(BUILD_DIR)/eco_round_$$round.txt; then break; fi; \
 	done
 	$(OPENROAD) -log $(LOGS)/eco_finish.log eco/finish.tcl
 	cat $(BUILD_DIR)/eco_final_summary.txt

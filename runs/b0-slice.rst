@@ -103,5 +103,24 @@ The fourth round's slew repair stopped on the same fault as before, now on an A0
 The pin that stays over the limit is the input of an A0 hold buffer, reached by a 30 um wire from
 ``place4790`` (``BUFx3``, 14.0 fF, 80.9 ps at its output). The slew repair, which estimates the wire from its
 global route, finds it within its 10% margin in every round, while the extracted wire gives 92.1 ps. The
-margin is now 20%, and the ECO runs three rounds. Run E9 with these settings was started at the end of this
-session and has not been recorded.
+margin is now 20%, and the ECO runs three rounds.
+
+Run E9
+------
+
+E9 (commit ca522b0's scripts, 12 threads) ran the three rounds with the 20% margin. The make recipe then
+stopped, because its round loop returned the status of its last test when no round found the limits met,
+and the finish step was run by hand with the same settings. The loop is mended. The wider margin repaired more
+in the first round (1,947 nets routed again against E8's 262), and the rounds started at:
+
+=========  ============  ============  =====================
+Round      Setup (SS)    Hold (FF)     Pins over 90 ps
+=========  ============  ============  =====================
+1          +9.0 ps       +2.7 ps       48
+2          +3.2 ps       +2.1 ps       44
+3          +3.0 ps       +4.0 ps       3
+final      +2.6 ps       +4.2 ps       2 (worst 1.1 ps over)
+=========  ============  ============  =====================
+
+Every round routed to no violation, and 1,875 hold buffers stand in the netlist. Two pins still exceed 90 ps,
+so the B0 slice was not signed off again, and its own checks were not run on E9.

@@ -943,3 +943,14 @@ for runs past the clock tree, which use propagated clocks, and sign-off runs, wh
      - 0 router violations in rounds 1 to 3, 1 pin over 90 ps (92.1 ps)
      - -
      - `B0 ECO on the slice <b0-slice.rst>`_
+   * - E9
+     - ca522b0, 12 threads, finish step by hand
+     - slice
+     - B0 ECO, three rounds with a 20% slew margin
+     - +2.6
+     - 0
+     - +4.2 fast (10 ps uncertainty)
+     - -
+     - 0 router violations, 2 pins over 90 ps (1.1 ps over)
+     - 1,875 hold buffers
+     - `B0 ECO on the slice <b0-slice.rst>`_

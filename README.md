@@ -27,9 +27,9 @@ ECO's own), moved 7 of 40,202 instances and is proved equivalent to A0's netlist
 91.8 ps against 90 ps, so its sign-off run S14 (commit 705face, recorded) gives SIGNOFF FAIL on that pin
 alone, with 28 checks passed. The ECO now runs each round in a session of its own (run E8 passed the third
 round that had stopped in one session), but that pin stayed at 92.1 ps through three rounds, because the slew
-repair estimates its wire within its margin, and a fourth round stopped on a router fault (RSZ-0074). The
-slew margin is now 20% with three rounds; run E9 with these settings was started at the end of this session
-and is not recorded (runs/b0-slice.rst).
+repair estimates its wire within its margin, and a fourth round stopped on a router fault (RSZ-0074). With a
+20% slew margin and three rounds (run E9), two pins end at most 1.1 ps over the limit, with setup +2.6 ps and
+hold +4.2 ps (runs/b0-slice.rst).
 
 The top was rebuilt from synthesis (runs P19, C13, R28; runs/top-hold-cells.rst) with the committed scan-port
 and `flush_req` changes and with hold repaired by the kit's hold buffers (`HB1xp67` to `HB4xp67`), one cell per
@@ -46,7 +46,7 @@ miss in `signoff/pending`.
 
 Closure of the A0 design and the B0 ECO, hand-off and release both stay open; `make handoff` and the integration
 notes are in place, and no release has been made. The top's figures above come from commit ca522b0 (P19, C13,
-R28) and 602bf6a (R27), the slice's B0 from 705face (E7, S14) and ca522b0 (E8), and the slice's A0 from
+R28) and 602bf6a (R27), the slice's B0 from 705face (E7, S14) and ca522b0 (E8, E9), and the slice's A0 from
 8da8c5d (S13).
 
 Every stage runs on 12 threads (`flow/platform.mk`), and every run recorded since R21 used that count, but
@@ -91,7 +91,7 @@ spans are cut back. Flops are dark blue, other cells light blue and clock gates 
 | top IR drop | at most 1.5% | 1.72% VDD, 1.93% VSS (R20's database) | S9 |
 | top flat timing | 0 ps or better | setup -199.9 ps, hold -39.1 ps SS, -32.8 ps FF (R20's database) | S9 |
 | B0 slice: setup, hold at 10 ps | 0 ps or better | +13.9 ps SS, +3.3 ps FF | E7, S14 |
-| B0 slice: transition on data nets | at most 90 ps | 91.8 ps, 1 pin over (E8: 92.1 ps after three rounds) | E7, S14, E8 |
+| B0 slice: transition on data nets | at most 90 ps | 91.8 ps, 1 pin over (E8: 92.1 ps; E9: 2 pins, 1.1 ps over) | E7, S14, E8, E9 |
 | B0 slice: hold buffers, A0's included | under 8% of cell area | 1,873, 2.23% (ECO's own: 3) | E7 |
 | B0 slice: instances moved | at most 2% | 7 of 40,202 (0.017%), 129 added, 20 resized | E7 |
 | B0 slice: equivalence with A0's netlist | proved | proved | E7 |
