@@ -30,6 +30,8 @@ $(BUILD_DIR)/a0_signoff/parasitics/SS%spef $(BUILD_DIR)/a0_signoff/parasitics/FF
 	test -s $(@D)/SS.spef && test -s $(@D)/FF.spef
 
 # B0 repair settings, against the limits in eco/b0.sdc
+# The slew repair estimates a wire from its global route: at a 10% margin one pin stayed at 92.1 ps on its
+# extracted wire through three rounds (run E8), and at 20% two stay at most 1.1 ps over (run E9).
 export ECO_SLEW_MARGIN = 20
 export ECO_CAP_MARGIN = 10
 export ECO_SETUP_MARGIN = 10
