@@ -19,10 +19,28 @@ foreach {layer adjustment} $::env(ROUTING_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
+set block [ord::get_db_block]
+# The tree is frozen: its nets and buffers are marked dont_touch. Clock gates and registers need no mark, since the
+# flow's dont-use list already bars their masters from sizing, and a mark on them would stop hold buffers at their
+# data pins (RSZ-3009).
+set frozen 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  $net setDoNotTouch 1
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      $inst setDoNotTouch 1
+    }
+  }
+  incr frozen
+}
+utl::report "clock tree frozen: $frozen nets"
+remove_fillers
+
 # Sign-off writes its parasitics with '|' as the divider and a bare '/' inside names. The clock tree's buffers and
 # nets are named after the gated nets (clkbuf_0_u_line\/line_clk in the database), and read so, 791 of the slice's
 # nets found no parasitics. Each corner therefore reads a copy with the usual divider and those slashes escaped.
-set block [ord::get_db_block]
 set escaped {}
 foreach object [concat [$block getInsts] [$block getNets]] {
   set name [$object getName]
@@ -57,6 +75,14 @@ proc read_corner_parasitics {corner spef} {
   read_spef -corner $corner $out/eco_a0_$corner.spef
   file delete $out/eco_a0_$corner.spef
 }
+# The repairs estimate each net that they change, and with no estimate made first they fall back on wire load
+# models, which the kit does not have, so the nets that a round made were sized with no wire (EST-0027 in runs E7
+# to E9). They estimate from placement, since a tree built from the global routes stopped on a scan enable net
+# (RSZ-0074, a route to 22 of net9895's 23 pins). The extracted parasitics then replace the estimate of every net
+# that they annotate.
+global_route -start_incremental
+estimate_parasitics -placement
+
 # The first round reads A0's sign-off parasitics and every later one those of the last round's wires.
 if {$round == 1} {
   read_corner_parasitics slow $::env(ECO_SPEF_SLOW)
@@ -84,23 +110,6 @@ if {$round == 1} {
   source flow/corner_report.tcl
 }
 
-# The tree is frozen: its nets and buffers are marked dont_touch. Clock gates and registers need no mark, since the
-# flow's dont-use list already bars their masters from sizing, and a mark on them would stop hold buffers at their
-# data pins (RSZ-3009).
-set frozen 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} continue
-  $net setDoNotTouch 1
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isOutputSignal] && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
-      $inst setDoNotTouch 1
-    }
-  }
-  incr frozen
-}
-utl::report "clock tree frozen: $frozen nets"
-
 # A0 state, to tell later which cells are new, resized or moved and which nets changed their pins
 proc net_pins {net} {
   return [lsort [lmap iterm [$net getITerms] {
@@ -125,7 +134,6 @@ proc nets_now {} {
   }
   return $nets
 }
-remove_fillers
 if {$round == 1} {
   set base_cells [cells_now]
   set fh [open $out/eco_base_cells.txt w]
@@ -160,8 +168,6 @@ set met [expr {$hold_wns >= 0 && $setup_wns >= 0 && $slew_violations == 0 && $ca
 if {!$met} {
   set round_cells [cells_now]
   set round_nets [nets_now]
-
-  global_route -start_incremental
 
   # Buffers are only added and cells only resized: removal, cloning and pin swaps would change more of A0 than
   # the limits need.

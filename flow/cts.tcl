@@ -113,6 +113,7 @@ proc nearest_flop_clock {macro} {
 }
 
 set macro_buffer [[ord::get_db] findMaster $::env(MACRO_CLOCK_BUFFER)]
+set macro_groups {}
 foreach macro [lsort -unique [lmap iterm $macro_clocks {$iterm getInst}]] {
   set name [$macro getName]
   set pins [lmap iterm $macro_clocks {expr {[$iterm getInst] eq $macro ? $iterm : [continue]}}]
@@ -137,6 +138,7 @@ foreach macro [lsort -unique [lmap iterm $macro_clocks {$iterm getInst}]] {
   $net setSigType CLOCK
   [$buffer findITerm A] connect $parent
   [$buffer findITerm Y] connect $net
+  dict lappend macro_groups [$parent getName] $buffer
   foreach iterm $pins {
     $iterm connect $net
   }
@@ -144,6 +146,34 @@ foreach macro [lsort -unique [lmap iterm $macro_clocks {$iterm getInst}]] {
   $buffer setLocation [expr {$x - [$macro_buffer getWidth] / 2}] $y
   $buffer setPlacementStatus PLACED
   utl::report "$name clocked from [$parent getName] ahead of [$flop getName]"
+}
+
+# One clock gate writes all eight macros of the top's write-data buffer, so their buffers hung on one leaf net
+# along the whole macro column, 205 um, and the farthest saw 221 ps of slew on global-route wires (run R31). Where
+# a gate's macro buffers lie further apart than MACRO_CLOCK_GROUP_SPAN, they get a driver of their own at their
+# middle.
+if {$::env(MACRO_CLOCK_GROUP_SPAN) ne ""} {
+  set group_span [ord::microns_to_dbu $::env(MACRO_CLOCK_GROUP_SPAN)]
+  dict for {parent_name buffers} $macro_groups {
+    set xs [lmap buffer $buffers {lindex [$buffer getLocation] 0}]
+    set ys [lmap buffer $buffers {lindex [$buffer getLocation] 1}]
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$span <= $group_span} continue
+    set parent [$block findNet $parent_name]
+    set driver [odb::dbInst_create $block $macro_buffer clkbuf_macro_group_[regsub -all {[^A-Za-z0-9]+} $parent_name _]]
+    set net [odb::dbNet_create $block [$driver getName]_clk]
+    $net setSigType CLOCK
+    [$driver findITerm A] connect $parent
+    [$driver findITerm Y] connect $net
+    foreach buffer $buffers {
+      [$buffer findITerm A] connect $net
+    }
+    set x [expr {([tcl::mathfunc::max {*}$xs] + [tcl::mathfunc::min {*}$xs]) / 2}]
+    set y [expr {([tcl::mathfunc::max {*}$ys] + [tcl::mathfunc::min {*}$ys]) / 2}]
+    $driver setLocation $x $y
+    $driver setPlacementStatus PLACED
+    utl::report "[llength $buffers] macro buffers on $parent_name driven by [$driver getName], [ord::dbu_to_microns $span] um apart"
+  }
 }
 global_connect
 

@@ -21,23 +21,26 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 
-# Repair on routed wires, then the moved cells' nets again. At the top this repair takes over an hour (on the
-# wires of run R24, 3 minutes for hold, 22 for slew and more than 15 for setup), so the top mends hold alone
-# (GLOBAL_ROUTE_REPAIR = hold), whose misses at the fast corner arise only on routed wires.
-if {$::env(GLOBAL_ROUTE_REPAIR) eq "hold"} {
+# Repair on routed wires, then the moved cells' nets again. A level that sets GLOBAL_ROUTE_REPAIR = hold mends hold
+# alone. With hold_last, hold is mended after the slew rounds, since a slew repair that follows hold repair gives
+# much of its delay back (run C13, at the tree stage: hold from +10.0 ps to -32.8 ps). At the top the whole repair
+# takes about 85 minutes (run R31).
+set repair $::env(GLOBAL_ROUTE_REPAIR)
+source flow/hold_repair.tcl
+if {$repair eq "hold"} {
   global_route -start_incremental
-  source flow/hold_repair.tcl
   repair_hold $::env(GLOBAL_ROUTE_HOLD_MARGIN)
   source flow/channels.tcl
   detailed_placement_outside_channels
   check_placement -verbose
   global_route -end_incremental -congestion_report_file $reports/global_route_repair_congestion.rpt
-} elseif {$::env(GLOBAL_ROUTE_REPAIR)} {
+} elseif {$repair eq "hold_last" || $repair} {
   global_route -start_incremental
   repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(REPAIR_TNS_PCT)
-  source flow/hold_repair.tcl
-  repair_hold $::env(HOLD_MARGIN)
+  if {$repair ne "hold_last"} {
+    repair_hold $::env(HOLD_MARGIN)
+  }
   # timing repair resizes and loads nets after the slew repair, so slew is repaired once more
   repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
   source flow/port_buffers.tcl
@@ -58,6 +61,15 @@ if {$::env(GLOBAL_ROUTE_REPAIR) eq "hold"} {
     global_route -start_incremental
     repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
     detailed_placement_outside_channels
+    global_route -end_incremental
+  }
+
+  if {$repair eq "hold_last"} {
+    estimate_parasitics -global_routing
+    global_route -start_incremental
+    repair_hold $::env(GLOBAL_ROUTE_HOLD_MARGIN)
+    detailed_placement_outside_channels
+    check_placement -verbose
     global_route -end_incremental
   }
 }

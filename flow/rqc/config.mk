@@ -68,6 +68,8 @@ export CLOCK_ROOT_BUFFER = BUFx12_ASAP7_75t_L
 export EARLY_CLOCK_MASTERS = fakeregfile_64x64
 export MACRO_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
 export MACRO_WRITE_PIN = wdata_in[0]
+# the write-data buffer's eight macro buffers, 205 um apart, get a driver of their own
+export MACRO_CLOCK_GROUP_SPAN = 100
 export CLOCK_WIRE_LAYER = M5
 # The slices' clock pins get branches of their own, balanced against the insertion delay in the routed
 # slice's slow Liberty view (flow/slice_clock.tcl).
@@ -97,9 +99,10 @@ export HOLD_BUFFER_PCT = 20
 export HOLD_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 
 # global route
-# Hold is mended once more on the routed wires, where they add little delay, with a smaller margin than the clock
-# stage's estimates need.
-export GLOBAL_ROUTE_REPAIR = hold
+# Slew and setup are repaired on the routed wires, and hold after them, with a smaller margin than the clock stage's
+# estimates need. Mending hold alone here left 302 pins over the slew limit and -163.9 ps of setup (run R28), where
+# this order leaves 11 pins and -10.4 ps (run R31).
+export GLOBAL_ROUTE_REPAIR = hold_last
 export GLOBAL_ROUTE_HOLD_MARGIN = 5
 # As in the slice on M2 and M3. With the ingress pins one track apart, 10% held back on M4 and M6 had left global
 # routing 44 tracks short at the west edge (run R10); four tracks apart they route with these (run R15).
