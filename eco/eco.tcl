@@ -84,19 +84,23 @@ global_route -start_incremental
 estimate_parasitics -placement
 
 # The first round reads A0's sign-off parasitics and every later one those of the last round's wires.
-if {$round == 1} {
-  read_corner_parasitics slow $::env(ECO_SPEF_SLOW)
-  read_corner_parasitics fast $::env(ECO_SPEF_FAST)
-  source scripts/unannotated.tcl
-  set unannotated [unannotated_loaded_nets]
-  if {[llength $unannotated]} {
-    utl::error FLW 63 "[llength $unannotated] loaded nets have no A0 parasitics, such as [lrange $unannotated 0 4]"
-  }
-} else {
-  foreach corner {slow fast} {
-    read_spef -corner $corner $out/eco_round_[expr {$round - 1}].spef
+proc read_round_parasitics {round} {
+  global out
+  if {$round == 1} {
+    read_corner_parasitics slow $::env(ECO_SPEF_SLOW)
+    read_corner_parasitics fast $::env(ECO_SPEF_FAST)
+    source scripts/unannotated.tcl
+    set unannotated [unannotated_loaded_nets]
+    if {[llength $unannotated]} {
+      utl::error FLW 63 "[llength $unannotated] loaded nets have no A0 parasitics, such as [lrange $unannotated 0 4]"
+    }
+  } else {
+    foreach corner {slow fast} {
+      read_spef -corner $corner $out/eco_round_[expr {$round - 1}].spef
+    }
   }
 }
+read_round_parasitics $round
 
 # A0 constraints with scan_en free, as the flow times both modes, then the B0 limits
 set ::clock_tree_built 1
@@ -168,6 +172,32 @@ set met [expr {$hold_wns >= 0 && $setup_wns >= 0 && $slew_violations == 0 && $ca
 if {!$met} {
   set round_cells [cells_now]
   set round_nets [nets_now]
+
+  # A net whose routed wire takes a long way round is estimated short from placement, so its repair changes
+  # nothing (runs E10 and E12: four pins at 98.2 ps behind a BUFx3 whose net global routing took about 60 um out
+  # of its way). A buffer that drives a load pin over the limit on the extracted wires is sized up to BUFx8 first.
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set slew_report [sta::redirect_string_end]
+  set upsized {}
+  foreach {-> pin_name} [regexp -all -inline -line {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $slew_report] {
+    set pin [get_pins [string map {[ \\[ ] \\]} $pin_name]]
+    foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+      set inst [get_cells -of_objects $driver]
+      set name [get_full_name $inst]
+      if {[dict exists $upsized $name] || [[sta::sta_to_db_inst $inst] isDoNotTouch]} continue
+      if {[regexp {^BUFx(\d+)f?_ASAP7_75t_(L|R|SL)$} [get_property $inst ref_name] -> drive vt] && $drive < 8} {
+        replace_cell $inst BUFx8_ASAP7_75t_$vt
+        dict set upsized $name 1
+      }
+    }
+  }
+  utl::report "round $round: [dict size $upsized] buffers sized up to BUFx8 for slew on the extracted wires"
+  # the resized drivers' nets keep their wires, so the estimate is made again and the extracted parasitics read over it
+  if {[dict size $upsized]} {
+    estimate_parasitics -placement
+    read_round_parasitics $round
+  }
 
   # Buffers are only added and cells only resized: removal, cloning and pin swaps would change more of A0 than
   # the limits need.
