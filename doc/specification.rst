@@ -509,7 +509,10 @@ Liberty view, which ``write_timing_model`` takes from the slice's tree. The
 finished tree is marked dont_touch, so that later repairs keep its balance.
 The staging and write-data macros are clocked from the
 free-running net ahead of the clock gate of the flops that write them, so that
-they see their clock before those flops.
+they see their clock before those flops. Each macro has a buffer of its own
+beside its clock pins. Where one gate's macro buffers lie more than 100 um
+apart, as the write-data buffer's eight do along its macro column, one more
+buffer at their middle drives them from that net.
 
 The top's registers are balanced to the slices' flops, so their insertion
 delay is at least the clock arrival at the farthest slice pin plus the

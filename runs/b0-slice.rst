@@ -101,9 +101,9 @@ The fourth round's slew repair stopped on the same fault as before, now on an A0
     grid (159885, 37905): found route to 1 pins, expected 23
 
 The pin that stays over the limit is the input of an A0 hold buffer, reached by a 30 um wire from
-``place4790`` (``BUFx3``, 14.0 fF, 80.9 ps at its output). The slew repair, which estimates the wire from its
-global route, finds it within its 10% margin in every round, while the extracted wire gives 92.1 ps. The
-margin is now 20%, and the ECO runs three rounds.
+``place4790`` (``BUFx3``, 14.0 fF, 80.9 ps at its output). The slew repair finds it within its 10% margin
+in every round, while the extracted wire gives 92.1 ps. Run E10 found why: each net that a repair changes is
+estimated with no wire at all. The margin was then raised to 20%, and the ECO ran three rounds.
 
 Run E9
 ------
@@ -119,8 +119,103 @@ Round      Setup (SS)    Hold (FF)     Pins over 90 ps
 1          +9.0 ps       +2.7 ps       48
 2          +3.2 ps       +2.1 ps       44
 3          +3.0 ps       +4.0 ps       3
-final      +2.6 ps       +4.2 ps       2 (worst 1.1 ps over)
+final      +2.6 ps       +4.2 ps       2 (worst 102.6 ps)
 =========  ============  ============  =====================
 
 Every round routed to no violation, and 1,875 hold buffers stand in the netlist. Two pins still exceed 90 ps,
-so the B0 slice was not signed off again, and its own checks were not run on E9.
+so the B0 slice was not signed off again, and its own checks were not run on E9. The summary's
+``slew_worst_over_limit 1.140`` is the worst slew as a multiple of its limit, and the figure was at first read
+as 1.1 ps over. The two pins stand at 102.6 ps (``g_bank[1].u_bank.u_low.write_data[23]$_DFF_P_/D``) and
+92.8 ps (``wire13474/A``), both behind buffers that the ECO added.
+
+Run E10: the changed nets estimated with no wire
+------------------------------------------------
+
+E9's worst pin sits at the end of a 22.5 fF wire from ``wire12774`` (``BUFx4``, new in the ECO) to a bank
+write flop 27 um east of it. The route, and the global route's guide before it, runs down to y = 44 um, east
+on M6 to x = 69 um and back, about 140 um in all. Each round's log shows why the repair did not see such a
+wire::
+
+    [WARNING EST-0027] no estimated parasitics. Using wire load models.
+
+The rounds read the extracted parasitics and made no estimate, so every net that a repair changed or made was
+timed with the kit's wire load model, which has no wire. The repairs now estimate from placement, set up
+before the extracted parasitics are read (estimating from the global routes instead stopped on RSZ-0074 at
+the scan enable net ``net9895``, with a route to 22 of its 23 pins, and on EST-0104 when the estimate came
+after the read). E10 (this change, 12 threads, S13's parasitics, outside make in a folder of its own, rounds
+and finish run by the same commands as make) started its rounds at:
+
+=========  ============  ============  =====================
+Round      Setup (SS)    Hold (FF)     Pins over 90 ps
+=========  ============  ============  =====================
+1          +9.0 ps       +2.7 ps       48
+2          +11.4 ps      +3.0 ps       15
+3          +11.5 ps      +3.5 ps       5
+final      +3.5 ps       +4.2 ps       5 (worst 98.2 ps)
+=========  ============  ============  =====================
+
+The first round's second slew repair found 3 violations where E9's found 39. Four of the five pins left are
+the loads of one new net (``wire13489``, ``BUFx3``, 16.7 fF of wire for 23 um between its pins), and the
+fifth is ``wire12729/A`` at 91.5 ps. Both nets' guides again leave the band at y = 57 to 62 um between
+x = 31 and 55 um, one down to y = 40 um and one up to the die's north edge.
+
+Runs E11 and E12
+----------------
+
+E11 ran E10's third round again with no routing capacity held back (``ROUTING_ADJUSTMENTS`` of 0 on every
+layer), so that the few rerouted nets could take the direct way. Its detailed routing stopped on a pin it could
+not reach, on a net the round had not changed::
+
+    [ERROR DRT-1231] Pin u_transpose/block[317]$_DFF_P_/D does not have access point
+
+E12 added a fourth round to E10. It started at 5 pins over the limit and ended at the same 5, at the same
+slews: the repair estimates the detoured nets from placement as short, so it leaves them as they are.
+
+The rounds now size a buffer that drives a load pin over the limit on the extracted wires up to ``BUFx8`` of
+its threshold voltage before they repair. On E12's final wires this picks ``wire13489`` and ``place5080``, the
+drivers of the five pins.
+
+Run E13
+-------
+
+E13 (commit b02b95b, ``make slice-b0 slice-b0-checks`` with S13's parasitics, 12 threads) sized up 19 buffers
+in the first round and 11 in the second, and the rounds started at:
+
+=========  ============  ============  =====================
+Round      Setup (SS)    Hold (FF)     Pins over 90 ps
+=========  ============  ============  =====================
+1          +9.0 ps       +2.7 ps       48
+2          +11.2 ps      +3.0 ps       22
+3          +11.1 ps      +3.3 ps       1
+final      +3.1 ps       +3.2 ps       1 (115.7 ps)
+=========  ============  ============  =====================
+
+The pin left is a staging macro's data input, ``g_bank[0].u_bank.u_high.u_macro/wdata_in[19]``, behind
+``place6566``. That A0 ``BUFx2`` became a ``BUFx3`` in the first round and a ``BUFx8`` in the second, moved
+0.27 um, and its output net was routed again. The new route carries 20.7 fF and 49.2 ps of wire delay for the
+26 um between the buffer and the pin, so the far end sees 115.7 ps where the buffer's output gives 58.7 ps. A
+resized cell's nets are routed again, so sizing up does not keep a wire, and a stronger driver does not mend a
+resistive detour. The round that found it had no stronger buffer to give. Every detoured net met in E9 to E13
+joins two points between x = 27 and 61 um at y = 56 to 65 um and is routed far out of that area, which points at
+routing congestion there in the A0 slice. Its congestion map was not read in this work.
+
+=============================================  ================  ================
+Figure                                         A0 (R23, S13)     B0 (E13)
+=============================================  ================  ================
+Setup WNS, slow corner, functional             +8.9 ps           +10.7 ps
+Hold WNS, fast corner (5 ps and 10 ps)         +7.7 ps           +3.2 ps
+Worst data-net transition, slow corner         not measured      115.7 ps, 1 pin
+Hold buffers, share of cell area               1,870, 2.23%      1,875, 2.20%
+ECO's own hold buffers                         -                 5 (0.4 um2)
+Cells added and resized                        -                 1,077 added, 132 resized
+Instances moved, of A0's 40,202                -                 69 (0.172%), all resized
+Equivalence with A0's netlist                  -                 proved
+=============================================  ================  ================
+
+The B0 sign-off run S15 (commit b02b95b, on E13, 8 jobs, recorded) gives SIGNOFF FAIL with 28 checks passed,
+frozen, equiv, slack, LVS and DRC among them, and the one pin in its electrical check::
+
+    FAIL  electrical   7 of 13 items passed, 136 s
+            fail slew/func/SS: 1 pins over; worst g_bank[0].u_bank.u_high.u_macro/wdata_in[19] 0.1157 ns (at most 0.09)
+
+Setup is +11.4 ps, hold +3.2 ps and power 65.1 mW there.

@@ -951,6 +951,116 @@ for runs past the clock tree, which use propagated clocks, and sign-off runs, wh
      - 0
      - +4.2 fast (10 ps uncertainty)
      - -
-     - 0 router violations, 2 pins over 90 ps (1.1 ps over)
+     - 0 router violations, 2 pins over 90 ps (worst 102.6 ps)
      - 1,875 hold buffers
      - `B0 ECO on the slice <b0-slice.rst>`_
+   * - R28 (detail)
+     - ca522b0, 12 threads
+     - top
+     - detailed routing, stopped for memory in iteration 1
+     - -
+     - -
+     - -
+     - -
+     - 62,324 router violations after iteration 0 (R27: 79,537)
+     - -
+     - `Top repaired on global-route wires with hold last <top-route-repair.rst>`_
+   * - R31
+     - 7fa9dec's order, outside the flow, 3 threads
+     - top
+     - global routing, slew and setup repair, hold repair last
+     - -10.4
+     - -0.04
+     - +9.2 SS, +1.9 FF
+     - 0
+     - 11 pins over 120 ps, all on clock nets
+     - 82,618 instances, 4,475 hold buffers (3.08%)
+     - `Top repaired on global-route wires with hold last <top-route-repair.rst>`_
+   * - C14
+     - 7fa9dec, 12 threads
+     - top
+     - clock tree, write-data macro buffers on a driver of their own
+     - -69.6
+     - -0.12
+     - -31.9 SS, -30.4 FF (repaired at global routing)
+     - -
+     - 0 pins over 120 ps
+     - 79,860 instances, 3,982 hold buffers
+     - `Top repaired on global-route wires with hold last <top-route-repair.rst>`_
+   * - E10
+     - 7fa9dec, 12 threads, S13's parasitics
+     - slice
+     - B0 ECO, three rounds, changed nets estimated from placement
+     - +3.5
+     - 0
+     - +4.2 fast (10 ps uncertainty)
+     - -
+     - 0 router violations, 5 pins over 90 ps (worst 98.2 ps)
+     - 1,876 hold buffers
+     - `B0 ECO on the slice <b0-slice.rst>`_
+   * - E11
+     - 7fa9dec with no routing capacity held back, 12 threads
+     - slice
+     - B0 ECO, E10's third round again, stopped in detailed routing (DRT-1231)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `B0 ECO on the slice <b0-slice.rst>`_
+   * - E12
+     - 7fa9dec, 12 threads
+     - slice
+     - B0 ECO, E10 and a fourth round
+     - +2.9
+     - 0
+     - +4.3 fast (10 ps uncertainty)
+     - -
+     - 0 router violations, the same 5 pins over 90 ps
+     - 1,877 hold buffers
+     - `B0 ECO on the slice <b0-slice.rst>`_
+   * - R32
+     - 7fa9dec, 12 threads
+     - top
+     - global routing of C14, slew and setup repair, hold repair last (48 minutes)
+     - -16.4
+     - -0.03
+     - +19.9 SS, +3.5 FF
+     - 0
+     - 3 pins over 120 ps
+     - 82,080 instances, 4,144 hold buffers (2.90%)
+     - `Top repaired on global-route wires with hold last <top-route-repair.rst>`_
+   * - E13
+     - b02b95b, 12 threads, S13's parasitics
+     - slice
+     - B0 ECO, three rounds, drivers of slew misses sized up first
+     - +3.1
+     - 0
+     - +3.2 fast (10 ps uncertainty)
+     - -
+     - 0 router violations, 1 pin over 90 ps (115.7 ps)
+     - 1,875 hold buffers (2.20%), 69 instances moved (0.172%)
+     - `B0 ECO on the slice <b0-slice.rst>`_
+   * - S15
+     - b02b95b, on E13, 8 jobs
+     - slice
+     - B0 sign-off run, SIGNOFF FAIL: 28 checks pass, electrical fails on 1 pin over 90 ps (recorded)
+     - +11.4
+     - 0
+     - +3.2 fast (10 ps uncertainty)
+     - -
+     - DRC and LVS pass
+     - 65.1 mW
+     - `B0 ECO on the slice <b0-slice.rst>`_
+   * - R32 (detail)
+     - 7fa9dec, 12 threads
+     - top
+     - detailed routing, stopped in iteration 1 at the end of the session
+     - -
+     - -
+     - -
+     - -
+     - 60,536 router violations after iteration 0 (R28: 62,324)
+     - -
+     - `Top repaired on global-route wires with hold last <top-route-repair.rst>`_

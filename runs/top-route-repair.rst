@@ -1,0 +1,110 @@
+Top repaired on global-route wires with hold last
+=================================================
+
+Run R28 left the top at -163.9 ps of setup and 302 pins over the slew limit on its global-route wires,
+because the top mended hold alone there. Its detailed routing was started, and this record also covers the
+repair order that replaced hold-alone repair and a clock fix for the write-data buffer's macros.
+
+Detailed routing of R28
+-----------------------
+
+R28's detailed routing (commit ca522b0's scripts, 12 threads) ended its iteration 0 after 32 minutes with
+62,324 violations, against R27's 79,537 after the same iteration::
+
+    [INFO DRT-0199]   Number of violations = 62324.
+    [INFO DRT-0267] cpu time = 05:19:11, elapsed time = 00:32:25, memory = 22559.82 (MB), peak = 26239.25 (MB)
+
+The kernel then stopped it for memory in iteration 1, when the slice's B0 ECO (run E10) routed beside it
+on the same 47 GB machine::
+
+    Out of memory: Killed process 29959 (openroad.bin) total-vm:27719864kB, anon-rss:26940568kB
+
+R28 is not routed further, since R32 replaces its global routing.
+
+Trial R31
+---------
+
+R31 read C13's database and ran the global-route stage outside the flow (3 threads, 84 minutes) in a new
+order: slew, setup and slew repair, the port buffers and legalization, up to three slew rounds on the
+routed wires, and hold repair with the kit's hold buffers last. In R29 hold was repaired before the last
+slew repair, as the slice does, and the hold buffers had to be marked dont-touch, which stopped the repair.
+
+=================================  =======================  =======================
+Figure, global-route wires         R28 (hold alone)         R31 (hold last)
+=================================  =======================  =======================
+Setup WNS, slow corner             -163.9 ps                -10.4 ps
+Setup TNS                          -2.44 ns                 -0.04 ns
+Hold WNS, slow and fast corner     +5.5 ps, -16.1 ps        +9.2 ps, +1.9 ps
+Pins over the slew limit           302                      11, all on clock nets
+Hold buffers, share of cell area   4,336, 3.06%             4,475, 3.08%
+Instances                          80,356                   82,618
+=================================  =======================  =======================
+
+The first slew repair found 1,258 violations and inserted 1,891 buffers in 1,121 nets, and setup repair
+took the worst path from -103.6 ps to -8.7 ps. The three slew rounds on the routed wires found 10, 20 and
+10 pins. Every pin left over the limit is on the clock tree, and the worst are the write-data buffer's
+macro clock buffers::
+
+    Pin clkbuf_macro_u_write_buffer_g_macro_0_u_sram_u_macro/A ^ (corner slow)   slew 221.06
+    Pin clkbuf_macro_u_write_buffer_g_macro_1_u_sram_u_macro/A ^ (corner slow)   slew 217.15
+    Pin u_arbiter/g_boundary[0].u_gate.u_cell/CLK ^ (corner slow)                  slew 142.83
+    Pin u_descriptor_table.u_table.u_macro/wclk ^ (corner slow)                    slew 124.76
+
+One clock gate (``u_write_buffer.u_stage_gate``) writes all eight write-data macros, and the clock stage
+hangs each macro's buffer on the gate's input net. That net, ``clknet_leaf_14_clkbuf_trunk_east_clk``, is
+driven by one ``BUFx8`` and reaches 12 pins over 205 um of the macro column, so the macro buffers, two
+clock gates and two balance buffers on it all see a slow edge. The clock stage now gives the macro buffers of
+one gate a driver of their own at their middle when they lie more than 100 um apart
+(``MACRO_CLOCK_GROUP_SPAN``), and the top's global-route stage repairs in R31's order
+(``GLOBAL_ROUTE_REPAIR = hold_last``). The slice keeps its settings.
+
+Runs C14 and R32
+----------------
+
+C14 rebuilt the clock tree from P19's placement with the macro group driver::
+
+    8 macro buffers on clknet_leaf_14_clkbuf_trunk_east_clk driven by clkbuf_macro_group_clknet_leaf_14_clkbuf_trunk_east_clk, 204.96 um apart
+
+=================================  =======================  =======================
+Figure, placement estimates        C13                      C14
+=================================  =======================  =======================
+Setup WNS, slow corner             -61.1 ps                 -69.6 ps
+Hold WNS, slow and fast corner     -32.8 ps, -31.1 ps       -31.9 ps, -30.4 ps
+Clock latency, slow corner         335.3 to 790.7 ps        335.3 to 755.0 ps
+Pins over the slew limit           7 (worst 1.78 times)     0
+Hold buffers                       4,094                    3,982
+=================================  =======================  =======================
+
+The clock latency here counts the slices' clock pins, which the tree feeds early by their insertion delay,
+so its low end is not a register's. The hold misses at this stage are left for the global-route stage,
+which repairs hold last.
+
+R32 (commit 7fa9dec, 12 threads, ``make``) routed C14 globally and repaired in the new order in 48 minutes. It
+ends with no overflow:
+
+=================================  =======================  =======================  =======================
+Figure, global-route wires         R28                      R31 (trial)              R32
+=================================  =======================  =======================  =======================
+Setup WNS, slow corner             -163.9 ps                -10.4 ps                 -16.4 ps
+Setup TNS                          -2.44 ns                 -0.04 ns                 -0.03 ns
+Hold WNS, slow and fast corner     +5.5 ps, -16.1 ps        +9.2 ps, +1.9 ps         +19.9 ps, +3.5 ps
+Pins over the slew limit           302                      11                       3
+Clock latency, slow corner         357.9 to 813.5 ps        340.2 to 810.1 ps        354.1 to 747.1 ps
+Hold buffers, share of cell area   4,336, 3.06%             4,475, 3.08%             4,144, 2.90%
+Instances                          80,356                   82,618                   82,080
+=================================  =======================  =======================  =======================
+
+Setup repair ended at +10.2 ps, and the slew rounds on the routed wires then found 3 pins in each round and
+took setup back to -16.4 ps. The worst path runs from ``restart_valid[3]`` into ``u_slice3``: the launching
+register is clocked at 742.8 ps, while the slice's pin, fed early by its insertion delay, is clocked at
+352.2 ps, so the top's late tree takes about 390 ps of the path's period before its wire starts. The
+west-edge tiles where R27's router violations stood (y = 200 to 260 um) hold 214 to 263 hold buffers each, at
+67 to 74% of their area, about as in R28.
+
+R32's detailed routing (12 threads) ended its iteration 0 after 33 minutes with 60,536 violations, against
+R28's 62,324, and was stopped in iteration 1 at the end of the session, so where they stand was not read::
+
+    [INFO DRT-0199]   Number of violations = 60536.
+
+.. image:: images/rqc_global_route_R32.png
+   :width: 400

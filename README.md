@@ -21,37 +21,38 @@ SIGNOFF PASS with 28 checks, setup +8.9 ps at SS, hold +7.7 ps at FF, IR drop 0.
 65.0 mW and the die-area goal met at 14,119 um2. Its hold buffers are 1,870, 2.23% of its cell area, and the
 project's floorplan, scan shift and clock checks pass on it.
 
-B0 of the slice (run E7, built by `make slice-b0` from the A0 slice and S13's parasitics) meets setup (+13.9 ps)
-and hold with 10 ps of uncertainty (+3.3 ps), holds 1,873 hold buffers (2.23% of cell area, 3 of them the
-ECO's own), moved 7 of 40,202 instances and is proved equivalent to A0's netlist. One data pin stands at
-91.8 ps against 90 ps, so its sign-off run S14 (commit 705face, recorded) gives SIGNOFF FAIL on that pin
-alone, with 28 checks passed. The ECO now runs each round in a session of its own (run E8 passed the third
-round that had stopped in one session), but that pin stayed at 92.1 ps through three rounds, because the slew
-repair estimates its wire within its margin, and a fourth round stopped on a router fault (RSZ-0074). With a
-20% slew margin and three rounds (run E9), two pins end at most 1.1 ps over the limit, with setup +2.6 ps and
-hold +4.2 ps (runs/b0-slice.rst).
+B0 of the slice (run E13, built by `make slice-b0` from the A0 slice and S13's parasitics, commit b02b95b)
+meets setup (+11.4 ps in sign-off) and hold with 10 ps of uncertainty (+3.2 ps), holds 1,875 hold buffers
+(2.20% of cell area, 5 of them the ECO's own), moved 69 of 40,202 instances (0.172%) and is proved equivalent
+to A0's netlist. One staging macro's data pin stands at 115.7 ps against 90 ps, so its sign-off run S15
+(recorded) gives SIGNOFF FAIL on that pin alone, with 28 checks passed. The ECO had timed every net that its
+repairs changed with no wire (EST-0027); it now estimates them from placement, and sizes up the drivers of the
+pins that miss on the extracted wires. The pins left in runs E9 to E13 all sit behind nets that routing takes
+far out of their way in one area of the A0 slice, and the resized driver's net was routed again there. The
+earlier run E7 (S14) ended with one pin at 91.8 ps. Run E9 was first reported as 1.1 ps over, but the figure was
+a ratio, and E9's worst pin is at 102.6 ps (runs/b0-slice.rst).
 
-The top was rebuilt from synthesis (runs P19, C13, R28; runs/top-hold-cells.rst) with the committed scan-port
-and `flush_req` changes and with hold repaired by the kit's hold buffers (`HB1xp67` to `HB4xp67`), one cell per
-ingress input where three to six `BUFx2` had stood. Its hold buffers fell from 7,887 (4.17% of cell area, R26)
-to 4,336 (3.06%, R28), and the west-edge tiles that held R27's router violations now hold 219 to 283 hold
-buffers each against 509 to 782. On global-route wires (R28) the scan ports and `flush_req` meet setup, the
-worst setup is -163.9 ps on a 505 ps wire into `u_slice3` (TNS -2.44 ns), hold is +5.5 ps at SS and -16.1 ps at
-FF on the slices' line outputs, and 302 pins exceed the slew limit, since the top repairs hold alone on these
-wires. A full repair there (trial R29) stopped on dont-touch marks that it needs taken out. The clock tree
-arrives at 719.5 to 748.1 ps, above the specification's 700 ps. R28 was not routed in detail in this session,
-so the last routed top is R27 (11,766 router violations, commit 602bf6a). The top has not been signed off on
+The top was rebuilt from synthesis with hold repaired by the kit's hold buffers (runs P19, C13, R28;
+runs/top-hold-cells.rst). It now repairs slew and setup on its global-route wires and hold last, and the clock
+stage gives the write-data buffer's eight macro clock buffers a driver of their own, where they had loaded one
+leaf net along 205 um of the macro column (runs C14 and R32, commit 7fa9dec; runs/top-route-repair.rst). On
+global-route wires R32 reaches setup -16.4 ps (TNS -0.03 ns) against R28's -163.9 ps, hold +19.9 ps at SS and
++3.5 ps at FF, 3 pins over the slew limit against 302, and 4,144 hold buffers (2.90% of cell area), with no
+overflow. The registers' clock arrives at up to 747.1 ps, above the specification's 700 ps, and the worst setup
+path loses about 390 ps to that late tree against the slices' early pins. R28's detailed routing ended its
+iteration 0 with 62,324 violations (R27: 79,537) and was then stopped for memory, and R32's ended it with
+60,536 and was stopped at the end of the session, so the last routed top is R27 (11,766 router violations, commit 602bf6a). The top has not been signed off on
 the rebuilt slice. Its last sign-off run is S9 (commit e8db3f4, on run R20's database): SIGNOFF FAIL, with each
 miss in `signoff/pending`.
 
 Closure of the A0 design and the B0 ECO, hand-off and release both stay open; `make handoff` and the integration
-notes are in place, and no release has been made. The top's figures above come from commit ca522b0 (P19, C13,
-R28) and 602bf6a (R27), the slice's B0 from 705face (E7, S14) and ca522b0 (E8, E9), and the slice's A0 from
-8da8c5d (S13).
+notes are in place, and no release has been made. The top's figures above come from commit 7fa9dec (C14, R32),
+ca522b0 (P19, R28) and 602bf6a (R27), the slice's B0 from b02b95b (E13, S15) and 705face (E7, S14), and the
+slice's A0 from 8da8c5d (S13).
 
 Every stage runs on 12 threads (`flow/platform.mk`), and every run recorded since R21 used that count, but
 for the clock trials C9 and C10, the repair trial G1, the hold repair trials I1 and I2 and two B0 ECO runs of
-the slice (E4, E5), which ran on 4 threads beside other runs for memory.
+the slice (E4, E5), which ran on 4 threads beside other runs for memory, and the global-route trial R31 on 3.
 
 ![routed top](runs/images/rqc_routed_R27.png)
 
@@ -78,24 +79,24 @@ spans are cut back. Flops are dark blue, other cells light blue and clock gates 
 | scan shift through every slice chain | pass | 14 chains pass, final netlist | R23 |
 | top setup at placement, ideal clocks | 0 ps or better | +8.5 ps | P19 |
 | top logic in channel rows, floorplan check | none | none; check passes on the placed and routed top | P18, R27 |
-| top clock tree, slow corner | at most 700 ps, skew 90 ps | 719.5 to 748.1 ps on placement estimates | C13 |
-| top global routing | no overflow | 0 | R28 |
-| top setup, global routing | 0 ps or better | -163.9 ps (restart_valid[3] to u_slice3), TNS -2.44 ns | R28 |
-| top setup at the scan ports, functional mode | 0 ps or better | met | R28 |
-| top hold, global routing | 0 ps or better | +5.5 ps SS, -16.1 ps FF (TNS -1.92 ns) | R28 |
-| top transition, global routing | at most 120 ps | 302 pins over | R28 |
-| top hold buffers, share of cell area | B0 under 8% | 4,336, 3.06% of 13,585 um2 (global routing) | R28 |
+| top clock tree, slow corner | at most 700 ps, skew 90 ps | up to 755.0 ps on placement estimates, 747.1 ps on global-route wires | C14, R32 |
+| top global routing | no overflow | 0 | R32 |
+| top setup, global routing | 0 ps or better | -16.4 ps (restart_valid[3] to u_slice3), TNS -0.03 ns | R32 |
+| top setup at the scan ports, functional mode | 0 ps or better | met | R28, R32 |
+| top hold, global routing | 0 ps or better | +19.9 ps SS, +3.5 ps FF | R32 |
+| top transition, global routing | at most 120 ps | 3 pins over | R32 |
+| top hold buffers, share of cell area | B0 under 8% | 4,144, 2.90% of 13,792 um2 (global routing) | R32 |
 | top detailed routing | no violations | 11,766 after iterations 0 to 4 (R20: 906) | R27 |
 | top setup and hold, finish stage | 0 ps or better | -161.5 ps, hold -30.1 ps SS, -54.0 ps FF, on wires with open violations | R27 |
 | top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 22 checks pass (R20's database) | S9 |
 | top IR drop | at most 1.5% | 1.72% VDD, 1.93% VSS (R20's database) | S9 |
 | top flat timing | 0 ps or better | setup -199.9 ps, hold -39.1 ps SS, -32.8 ps FF (R20's database) | S9 |
-| B0 slice: setup, hold at 10 ps | 0 ps or better | +13.9 ps SS, +3.3 ps FF | E7, S14 |
-| B0 slice: transition on data nets | at most 90 ps | 91.8 ps, 1 pin over (E8: 92.1 ps; E9: 2 pins, 1.1 ps over) | E7, S14, E8, E9 |
-| B0 slice: hold buffers, A0's included | under 8% of cell area | 1,873, 2.23% (ECO's own: 3) | E7 |
-| B0 slice: instances moved | at most 2% | 7 of 40,202 (0.017%), 129 added, 20 resized | E7 |
-| B0 slice: equivalence with A0's netlist | proved | proved | E7 |
-| B0 slice sign-off | SIGNOFF PASS | SIGNOFF FAIL, 28 checks pass, electrical fails | S14 |
+| B0 slice: setup, hold at 10 ps | 0 ps or better | +11.4 ps SS, +3.2 ps FF | E13, S15 |
+| B0 slice: transition on data nets | at most 90 ps | 115.7 ps, 1 pin over (E7: 91.8 ps, 1 pin) | E13, S15 |
+| B0 slice: hold buffers, A0's included | under 8% of cell area | 1,875, 2.20% (ECO's own: 5) | E13 |
+| B0 slice: instances moved | at most 2% | 69 of 40,202 (0.172%), 1,077 added, 132 resized | E13 |
+| B0 slice: equivalence with A0's netlist | proved | proved | E13 |
+| B0 slice sign-off | SIGNOFF PASS | SIGNOFF FAIL, 28 checks pass, electrical fails | S15 |
 
 The run names refer to `runs/runs.rst`, which gives each run's commit and record.
 
