@@ -193,7 +193,8 @@ if {!$met} {
     }
   }
   utl::report "round $round: [dict size $upsized] buffers sized up to BUFx8 for slew on the extracted wires"
-  # the resized drivers' nets keep their wires, so the estimate is made again and the extracted parasitics read over it
+  # A resize outside the repairs leaves the estimate stale, which the next repair refuses (EST-0104), so it is made
+  # again and the extracted parasitics are read over it.
   if {[dict size $upsized]} {
     estimate_parasitics -placement
     read_round_parasitics $round
