@@ -8,7 +8,7 @@ found five more cases, entered as DR12 to DR16. DR17 and DR18 were entered
 for two later changes to the architecture, the write index in the descriptor
 table and 8 queues per slice, and DR19 and DR20 for faults that the
 four-state check and the top's placement found, DR21 to DR26 for the
-changes of runs R21 to C11, and DR27 to DR30 for those of runs P18 to R26. Each finding was fixed in the plan or in
+changes of runs R21 to C11, DR27 to DR30 for those of runs P18 to R26, and DR31 and DR32 for the clock change of run C14. Each finding was fixed in the plan or in
 *Hagfish-RQC Specification* except where the table says otherwise. The
 testbench runs named in the last column are described in *Hagfish-RQC
 Specification*, section Verification; each of them passed in the bench check
@@ -347,13 +347,37 @@ runs table.
      - low
      - Fixed: the port budget table has the row, and the run is recorded.
      - reading the table against the constraints
+   * - DR31
+     - The driver that the clock stage now puts at the middle of the
+       write-data buffer's eight macro clock buffers reaches the farthest two
+       at 91.5 ps at SS (R32's database, placement estimates). That passes
+       A0's 120 ps, but B0's 90 ps applies to every pin and the B0 ECO
+       freezes the tree, so B0 cannot mend it.
+     - medium
+     - Open. A ``BUFx16f`` or ``BUFx24`` driver gives 83.3 or 80.0 ps, and
+       the clock stage should judge this net against 90 ps.
+     - not yet covered; the top's B0 sign-off will judge it
+   * - DR32
+     - With the group driver the write-data macros are clocked 37 ps ahead
+       of their writing flops at SS, not about 100 ps, and 34 ps after them
+       at FF. Hold at the write pins is met by the flops' clock-to-output
+       and wire alone, 9.8 ps at least with A0's uncertainty and 4.8 ps with
+       B0's, and the read address of macro 7 keeps 18.0 ps.
+     - low
+     - The specification gives the measured lead. Feeding the group driver
+       from the input of the leaf buffer above it would win back about
+       48 ps, which the write paths' setup slack of at least 244 ps allows.
+       Open.
+     - the top's sign-off and flat timing at FF once it is routed
 
 Findings DR21 to DR26 come from a review of the changed plan (slice pins at
 the south end of the west edge, the slice's hold budgets, channel rows for
 repeaters, the keep-out bands beside the slice pins, the clock trunk and the
 split IR limit) against the requirements alone. Findings DR27 to DR30 come
 from a review of the next changes (scan pins that follow the top's chains,
-repeater-only channels and the ECO's legalization).
+repeater-only channels and the ECO's legalization). Findings DR31 and DR32
+come from a review of the driver for a group of macro clock buffers, timed
+on the database of run R32.
 
 The review also counted about 5,800 flops in a slice, which needs about nine
 scan chains of at most 700. Each level's chain count is taken from its

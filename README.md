@@ -39,7 +39,9 @@ leaf net along 205 um of the macro column (runs C14 and R32, commit 7fa9dec; run
 global-route wires R32 reaches setup -16.4 ps (TNS -0.03 ns) against R28's -163.9 ps, hold +19.9 ps at SS and
 +3.5 ps at FF, 3 pins over the slew limit against 302, and 4,144 hold buffers (2.90% of cell area), with no
 overflow. The registers' clock arrives at up to 747.1 ps, above the specification's 700 ps, and the worst setup
-path loses about 390 ps to that late tree against the slices' early pins. R28's detailed routing ended its
+path loses about 390 ps to that late tree against the slices' early pins. A review of the macro group driver
+(doc/design_review.rst, DR31 and DR32) found its two farthest loads at 91.5 ps, over B0's 90 ps, and the
+write-data macros clocked 34 ps after their writing flops at FF, where the plan had them ahead; both are open. R28's detailed routing ended its
 iteration 0 with 62,324 violations (R27: 79,537) and was then stopped for memory, and R32's ended it with
 60,536 and was stopped at the end of the session, so the last routed top is R27 (11,766 router violations, commit 602bf6a). The top has not been signed off on
 the rebuilt slice. Its last sign-off run is S9 (commit e8db3f4, on run R20's database): SIGNOFF FAIL, with each
