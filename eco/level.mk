@@ -30,9 +30,10 @@ $(BUILD_DIR)/a0_signoff/parasitics/SS%spef $(BUILD_DIR)/a0_signoff/parasitics/FF
 	test -s $(@D)/SS.spef && test -s $(@D)/FF.spef
 
 # B0 repair settings, against the limits in eco/b0.sdc
-# The slew repair estimates a wire from its global route: at a 10% margin one pin stayed at 92.1 ps on its
-# extracted wire through three rounds (run E8), and at 20% two stay at most 1.1 ps over (run E9).
-export ECO_SLEW_MARGIN = 20
+# Unchanged nets are timed on their extracted wires, so the slew margin only covers the placement estimate of the
+# nets that a round makes. At 20% the slice's first round changed 717 nets that already met 90 ps and routed 1,918
+# again, and global routing took nets across the bank macros up to 93 um out of their way. At 5% it changes 33.
+export ECO_SLEW_MARGIN = 5
 export ECO_CAP_MARGIN = 10
 export ECO_SETUP_MARGIN = 10
 export ECO_HOLD_MARGIN = 3
@@ -43,6 +44,12 @@ ECO_ROUNDS = 3
 ECO_MAX_WIRE_LENGTH_rqc_slice = 100
 ECO_MAX_WIRE_LENGTH_rqc = 100
 export ECO_MAX_WIRE_LENGTH = $(ECO_MAX_WIRE_LENGTH_$(LEVEL))
+# The slice's routes across the macro columns run on M5 and M6, where A0's detailed routes already use the tracks
+# that the flow's global route holds back. The rounds route with their full capacity, which took the nets routed
+# 20 um or more out of their way from 16 to 5 (trial T1).
+ifeq ($(LEVEL),rqc_slice)
+export ROUTING_ADJUSTMENTS = M2 0.30 M3 0.20 M4 0.10 M5 0 M6 0
+endif
 
 # The top's database keeps the A0 slice's abstract, so the B0 slice's pins and outline must be A0's. Its timing is
 # read from the B0 slice's Liberty views through SLICE_DIR.
@@ -53,7 +60,7 @@ lef_pins = sed -n -e '/^ *SIZE /p' -e '/^  PIN /,/^  END /p' $(1)
 endif
 
 # Each round runs in a session of its own, and the rounds stop at the first that finds every limit met.
-$(BUILD_DIR)/final.odb: $(BASE_DIR)/final.odb $(ECO_SPEF_SLOW) $(ECO_SPEF_FAST) eco/eco.tcl eco/finish.tcl eco/b0.sdc \
+$(BUILD_DIR)/final.odb: $(BASE_DIR)/final.odb $(ECO_SPEF_SLOW) $(ECO_SPEF_FAST) eco/level.mk eco/eco.tcl eco/finish.tcl eco/b0.sdc \
   scripts/unannotated.tcl flow/channels.tcl $(SLICE_VIEWS)
 	mkdir -p $(LOGS)
 ifeq ($(LEVEL),rqc)
