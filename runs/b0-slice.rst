@@ -219,3 +219,61 @@ frozen, equiv, slack, LVS and DRC among them, and the one pin in its electrical 
             fail slew/func/SS: 1 pins over; worst g_bank[0].u_bank.u_high.u_macro/wdata_in[19] 0.1157 ns (at most 0.09)
 
 Setup is +11.4 ps, hold +3.2 ps and power 65.1 mW there.
+
+Trial T1: where the detours come from
+-------------------------------------
+
+T1 ran E13's first round from a copy of ``eco/eco.tcl`` that stops after the global route (commit 52ba306,
+2 threads), with the settings below given on the command line. For each net that the round routes again it
+measured the length of the global-route guides beyond the half perimeter of the net's pins.
+
+=========  ===========  ==================================  =========  ===========  ===========  ==========
+Slew       M5 and M6    Slew repair                         Nets       Nets 20 um   Nets 40 um   Longest
+margin     adjustment                                       routed     out of       out of       excess
+                                                            again      their way    their way
+=========  ===========  ==================================  =========  ===========  ===========  ==========
+20%        0.10         717 found, 1,002 buffers, 97 sized  1,918      96           25           93.1 um
+20%        0            as above                            1,918      50           12           57.3 um
+10%        0            101 found, 112 buffers, 3 sized     258        5            0            35.6 um
+5%         0.10         33 found, 35 buffers                113        16           0            35.6 um
+5%         0            33 found, 35 buffers                113        5            0            35.6 um
+0%         0            3 found, 3 buffers                  52         5            0            35.6 um
+=========  ===========  ==================================  =========  ===========  ===========  ==========
+
+The first row is E13. Its worst net, ``net6566``, is 32.7 um long in A0 and crosses the two abutted bank
+macros at x = 33.8 to 50.5 um on M6 from ``place6566`` at x = 59.4 um, in the channel beyond them. In E13's
+first round its guides run south of the macros to y = 41 um and back, 119.1 um in all. Every unchanged net is
+timed on its extracted wire, so the slew margin only covers the placement estimate of the nets that a round
+makes. At 20% the slew repair changed 717 nets whose pins stood between 72 and 90 ps, and the 1,918 nets then
+routed again competed for the same M6 tracks over the macros. The ECO now repairs slew with a 5% margin, and the
+slice's rounds route with the full capacity of M5 and M6, since A0's detailed routes there already use the
+tracks that the flow's global route holds back.
+
+Trial T2
+--------
+
+T2 ran ``make -f eco/level.mk LEVEL=rqc_slice b0 timing checks`` at commit 19e8352 on S13's parasitics, with
+3 threads beside the top's detailed routing, so it is not the record of a full build. The first round sized up
+19 drivers, added 35 buffers for slew and 3 for hold, and routed 113 nets again with no router violation left.
+The second round found every limit met and ended the ECO. ``place6566`` was not changed and keeps its A0 wire.
+
+=============================================  ================  ================  ================
+Figure                                         A0 (R23, S13)     B0 (E13)          B0 (T2)
+=============================================  ================  ================  ================
+Setup WNS, slow corner, functional             +8.9 ps           +10.7 ps          +15.9 ps
+Hold WNS, fast corner (5 ps and 10 ps)         +7.7 ps           +3.2 ps           +3.6 ps
+Worst data-pin transition, slow corner         not measured      115.7 ps          85.2 ps
+Pins over 90 ps, both corners                  not measured      1                 0
+Hold buffers, share of cell area               1,870, 2.23%      1,875, 2.20%      1,873, 2.23%
+ECO's own hold buffers                         -                 5                 3
+Cells added and resized                        -                 1,077 and 132     38 and 20
+Instances moved, of A0's 40,202                -                 69 (0.172%)       15 (0.037%)
+Equivalence with A0's netlist                  -                 proved            proved
+=============================================  ================  ================  ================
+
+The T2 figures come from the ECO's own timing in OpenROAD. T2 was not signed off.
+
+The slice's placement still drives 122 of the macros' 1,168 input pins from more than 20 um away, most of them
+across a bank's macro pair from the next channel (the read addresses of bank 0's low macro from x = 51.7 um,
+for example). A0 meets 120 ps on them, and T2 meets 90 ps, but a later ECO that changes those nets depends on
+the M6 tracks over the macros.

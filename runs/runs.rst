@@ -1064,3 +1064,25 @@ for runs past the clock tree, which use propagated clocks, and sign-off runs, wh
      - 60,536 router violations after iteration 0 (R28: 62,324)
      - -
      - `Top repaired on global-route wires with hold last <top-route-repair.rst>`_
+   * - T1
+     - 52ba306, a copy of the ECO stopped after global routing, 2 threads
+     - slice
+     - B0 ECO first round at six slew margins and M5, M6 adjustments, global route only
+     - -
+     - -
+     - -
+     - -
+     - detoured nets: 96 over 20 um at E13's settings, 5 at a 5% margin and full M5, M6 capacity
+     - -
+     - `B0 ECO on the slice <b0-slice.rst>`_
+   * - T2
+     - 19e8352, 3 threads, S13's parasitics
+     - slice
+     - B0 ECO trial, two rounds, the second finds every limit met
+     - +15.9
+     - 0
+     - +3.6 fast (10 ps uncertainty)
+     - -
+     - 0 router violations, 0 pins over 90 ps (worst 85.2 ps)
+     - 1,873 hold buffers (2.23%), 15 instances moved (0.037%)
+     - `B0 ECO on the slice <b0-slice.rst>`_
