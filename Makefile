@@ -44,10 +44,11 @@ SLICE_CHAINS = $(call package_size,SLICE_SCAN_CHAINS)
 TOP_SCAN_CLOCKS = core_clk reg_clk
 step = ( $(2) ) > build/signoff/$(1).log 2>&1; echo "$(1) $$([ $$? -eq 0 ] && echo PASS || echo FAIL)" >> $(SUMMARY)
 
-# flat timing of one revision at both corners: its name, the top's and the slice's sign-off runs, and any SDC added
+# flat timing of one revision at both corners: its name, the top and slice levels (their netlists from the flow, their
+# parasitics from their sign-off runs, which write no netlist), and any SDC added
 flat_timing = $(foreach corner,slow fast,$(call step,flat_timing_$(1)_$(corner),CORNER=$(corner) \
-  REPORT_DIR=build/signoff/flat_timing_$(1) TOP_NETLIST=build/signoff/$(2)/layout/final.v \
-  SLICE_NETLIST=build/signoff/$(3)/layout/final.v TOP_SPEF=build/signoff/$(2)/parasitics/$(SIGNOFF_CORNER_$(corner)).spef \
+  REPORT_DIR=build/signoff/flat_timing_$(1) TOP_NETLIST=build/$(2)/final.v \
+  SLICE_NETLIST=build/$(3)/final.v TOP_SPEF=build/signoff/$(2)/parasitics/$(SIGNOFF_CORNER_$(corner)).spef \
   SLICE_SPEF=build/signoff/$(3)/parasitics/$(SIGNOFF_CORNER_$(corner)).spef $(4) $(FLAT_TIMING))$(newline))
 
 signoff:

@@ -277,3 +277,38 @@ The slice's placement still drives 122 of the macros' 1,168 input pins from more
 across a bank's macro pair from the next channel (the read addresses of bank 0's low macro from x = 51.7 um,
 for example). A0 meets 120 ps on them, and T2 meets 90 ps, but a later ECO that changes those nets depends on
 the M6 tracks over the macros.
+
+Run E14 and sign-off run S16
+----------------------------
+
+E14 is the B0 slice of the flow: ``make slice-b0 slice-b0-checks`` at commit 19e8352 with S13's parasitics, on
+12 threads (under ``nice``, beside the top's detailed routing). It gave T2's figures to the last digit: one
+round of repair, 113 nets routed again with no router violation left, and a second round that found every
+limit met.
+
+Its sign-off run S16 (commit d793eba, 8 jobs, recorded) gives SIGNOFF PASS with 29 checks passed::
+
+    PASS  electrical   13 of 13 items passed, 107 s
+    PASS  frozen       6 of 6 items passed, 141 s
+    PASS  lvs          7 of 7 items passed, 185 s
+    SIGNOFF PASS rqc_slice_b0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+=============================================  ================  ================  ================
+Figure                                         A0 (R23, S13)     B0 (E13, S15)     B0 (E14, S16)
+=============================================  ================  ================  ================
+Setup WNS, slow corner, sign-off               +8.9 ps           +11.4 ps          +15.6 ps
+Hold WNS, fast corner, sign-off (5 and 10 ps)  +7.7 ps           +3.2 ps           +3.6 ps
+Worst data-pin transition, SS / TT / FF        not measured      115.7 ps at SS    85.2 / 73.1 / 72.7 ps
+Pins over 90 ps                                -                 1                 0
+Hold buffers, share of cell area               1,870, 2.23%      1,875, 2.20%      1,873, 2.23%
+ECO's own hold buffers                         -                 5                 3 (0.2 um2)
+Cells added and resized                        -                 1,077 and 132     38 and 20
+Instances moved, of A0's 40,202                -                 69 (0.172%)       15 (0.037%)
+Equivalence with A0's netlist                  -                 proved            proved
+Power                                          65.0 mW           65.1 mW           65.0 mW
+Sign-off                                       PASS              FAIL              PASS
+=============================================  ================  ================  ================
+
+The 15 moved instances are the buffers sized up to ``BUFx8``. The hold-buffer share counts every hold buffer in
+the B0 netlist over the slice's standard-cell area (6,113.8 um2 in the flow's count), with the ECO's own beside
+it. Survivors of the mutation check and the DRC markers in rules that stock blocks break are as in S13.

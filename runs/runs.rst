@@ -1086,3 +1086,25 @@ for runs past the clock tree, which use propagated clocks, and sign-off runs, wh
      - 0 router violations, 0 pins over 90 ps (worst 85.2 ps)
      - 1,873 hold buffers (2.23%), 15 instances moved (0.037%)
      - `B0 ECO on the slice <b0-slice.rst>`_
+   * - E14
+     - 19e8352, 12 threads, S13's parasitics
+     - slice
+     - B0 ECO of the flow (make slice-b0), two rounds, the second finds every limit met
+     - +15.9
+     - 0
+     - +3.6 fast (10 ps uncertainty)
+     - -
+     - 0 router violations, 0 pins over 90 ps (worst 85.2 ps)
+     - 1,873 hold buffers (2.23%, 3 the ECO's own), 15 instances moved (0.037%)
+     - `B0 ECO on the slice <b0-slice.rst>`_
+   * - S16
+     - d793eba, on E14, 8 jobs
+     - slice
+     - B0 sign-off run, SIGNOFF PASS with 29 checks (recorded)
+     - +15.6
+     - 0
+     - +3.6 fast (10 ps uncertainty)
+     - -
+     - DRC and LVS pass
+     - 65.0 mW
+     - `B0 ECO on the slice <b0-slice.rst>`_

@@ -42,15 +42,15 @@ rqc_slice_b0,bench_single_port_lines_per_cycle,0.65
 rqc_slice_b0,bench_single_port_records_per_cycle,2.599
 rqc_slice_b0,bench_single_tag_lines_per_cycle,1
 rqc_slice_b0,bench_single_tag_records_per_cycle,4
-rqc_slice_b0,cell_area_um2,6165.39
+rqc_slice_b0,cell_area_um2,6057.71
 rqc_slice_b0,core_area_um2,13580.7
 rqc_slice_b0,die_area_um2,14118.9
 rqc_slice_b0,excepted_endpoints,0
 rqc_slice_b0,exceptions,2
-rqc_slice_b0,hold_slack_ns,0.003236
+rqc_slice_b0,hold_slack_ns,0.003593
 rqc_slice_b0,period_ns,0.943
-rqc_slice_b0,power_mw,65.0566
-rqc_slice_b0,setup_slack_ns,0.011395
+rqc_slice_b0,power_mw,65.021
+rqc_slice_b0,setup_slack_ns,0.015619
 rqc_slice_b0,synth_cells,30526
 rqc_slice_b0,timed_endpoints,35292
-rqc_slice_b0,wire_length_um,293996
+rqc_slice_b0,wire_length_um,292019

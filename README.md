@@ -21,16 +21,15 @@ SIGNOFF PASS with 28 checks, setup +8.9 ps at SS, hold +7.7 ps at FF, IR drop 0.
 65.0 mW and the die-area goal met at 14,119 um2. Its hold buffers are 1,870, 2.23% of its cell area, and the
 project's floorplan, scan shift and clock checks pass on it.
 
-B0 of the slice (run E13, built by `make slice-b0` from the A0 slice and S13's parasitics, commit b02b95b)
-meets setup (+11.4 ps in sign-off) and hold with 10 ps of uncertainty (+3.2 ps), holds 1,875 hold buffers
-(2.20% of cell area, 5 of them the ECO's own), moved 69 of 40,202 instances (0.172%) and is proved equivalent
-to A0's netlist. One staging macro's data pin stands at 115.7 ps against 90 ps, so its sign-off run S15
-(recorded) gives SIGNOFF FAIL on that pin alone, with 28 checks passed. The ECO had timed every net that its
-repairs changed with no wire (EST-0027); it now estimates them from placement, and sizes up the drivers of the
-pins that miss on the extracted wires. The pins left in runs E9 to E13 all sit behind nets that routing takes
-far out of their way in one area of the A0 slice, and the resized driver's net was routed again there. The
-earlier run E7 (S14) ended with one pin at 91.8 ps. Run E9 was first reported as 1.1 ps over, but the figure was
-a ratio, and E9's worst pin is at 102.6 ps (runs/b0-slice.rst).
+B0 of the slice is signed off. Run E14 (`make slice-b0` from the A0 slice and S13's parasitics, commit
+19e8352) and its sign-off run S16 (commit d793eba, recorded) give SIGNOFF PASS with 29 checks: the worst data
+pin at 85.2 ps against 90 ps, setup +15.6 ps and hold +3.6 ps with 10 ps of uncertainty, 1,873 hold buffers
+(2.23% of cell area, 3 of them the ECO's own), 15 of 40,202 instances moved (0.037%), 38 cells added and 20
+resized, and the netlist proved equivalent to A0's. The earlier runs E7 to E13 each left one or more pins over
+90 ps (E13: 115.7 ps). From E9 the ECO repaired slew with a 20% margin, which made it route 1,918 nets again in
+its first round, and global routing took nets across the bank macros up to 93 um out of their way. It now
+repairs with a 5% margin on the extracted wires and routes the slice's changed nets with the full capacity of
+M5 and M6 (trial T1, runs/b0-slice.rst).
 
 The top was rebuilt from synthesis with hold repaired by the kit's hold buffers (runs P19, C13, R28;
 runs/top-hold-cells.rst). It now repairs slew and setup on its global-route wires and hold last, and the clock
@@ -49,8 +48,7 @@ miss in `signoff/pending`.
 
 Closure of the A0 design and the B0 ECO, hand-off and release both stay open; `make handoff` and the integration
 notes are in place, and no release has been made. The top's figures above come from commit 7fa9dec (C14, R32),
-ca522b0 (P19, R28) and 602bf6a (R27), the slice's B0 from b02b95b (E13, S15) and 705face (E7, S14), and the
-slice's A0 from 8da8c5d (S13).
+ca522b0 (P19, R28) and 602bf6a (R27), the slice's B0 from 19e8352 (E14) and d793eba (S16), and the slice's A0 from 8da8c5d (S13).
 
 Every stage runs on 12 threads (`flow/platform.mk`), and every run recorded since R21 used that count, but
 for the clock trials C9 and C10, the repair trial G1, the hold repair trials I1 and I2 and two B0 ECO runs of
@@ -93,12 +91,12 @@ spans are cut back. Flops are dark blue, other cells light blue and clock gates 
 | top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 22 checks pass (R20's database) | S9 |
 | top IR drop | at most 1.5% | 1.72% VDD, 1.93% VSS (R20's database) | S9 |
 | top flat timing | 0 ps or better | setup -199.9 ps, hold -39.1 ps SS, -32.8 ps FF (R20's database) | S9 |
-| B0 slice: setup, hold at 10 ps | 0 ps or better | +11.4 ps SS, +3.2 ps FF | E13, S15 |
-| B0 slice: transition on data nets | at most 90 ps | 115.7 ps, 1 pin over (E7: 91.8 ps, 1 pin) | E13, S15 |
-| B0 slice: hold buffers, A0's included | under 8% of cell area | 1,875, 2.20% (ECO's own: 5) | E13 |
-| B0 slice: instances moved | at most 2% | 69 of 40,202 (0.172%), 1,077 added, 132 resized | E13 |
-| B0 slice: equivalence with A0's netlist | proved | proved | E13 |
-| B0 slice sign-off | SIGNOFF PASS | SIGNOFF FAIL, 28 checks pass, electrical fails | S15 |
+| B0 slice: setup, hold at 10 ps | 0 ps or better | +15.6 ps SS, +3.6 ps FF | E14, S16 |
+| B0 slice: transition on data nets | at most 90 ps | 85.2 ps SS, 73.1 ps TT, 72.7 ps FF | E14, S16 |
+| B0 slice: hold buffers, A0's included | under 8% of cell area | 1,873, 2.23% (ECO's own: 3) | E14 |
+| B0 slice: instances moved | at most 2% | 15 of 40,202 (0.037%), 38 added, 20 resized | E14 |
+| B0 slice: equivalence with A0's netlist | proved | proved | E14, S16 |
+| B0 slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | S16 |
 
 The run names refer to `runs/runs.rst`, which gives each run's commit and record.
 
