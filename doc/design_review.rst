@@ -354,9 +354,9 @@ runs table.
        A0's 120 ps, but B0's 90 ps applies to every pin and the B0 ECO
        freezes the tree, so B0 cannot mend it.
      - medium
-     - Open. A ``BUFx16f`` or ``BUFx24`` driver gives 83.3 or 80.0 ps, and
-       the clock stage should judge this net against 90 ps.
-     - not yet covered; the top's B0 sign-off will judge it
+     - Fixed in the flow, not yet built: the group driver is a ``BUFx16f``,
+       83.5 ps at most at the clock stage (trial T3).
+     - trial T3 at the clock stage; the top's B0 sign-off will judge it
    * - DR32
      - With the group driver the write-data macros are clocked 37 ps ahead
        of their writing flops at SS, not about 100 ps, and 34 ps after them
@@ -364,11 +364,12 @@ runs table.
        and wire alone, 9.8 ps at least with A0's uncertainty and 4.8 ps with
        B0's, and the read address of macro 7 keeps 18.0 ps.
      - low
-     - The specification gives the measured lead. Feeding the group driver
-       from the input of the leaf buffer above it would win back about
-       48 ps, which the write paths' setup slack of at least 244 ps allows.
-       Open.
-     - the top's sign-off and flat timing at FF once it is routed
+     - Fixed in the flow, not yet built: the group driver takes the input
+       of the leaf buffer above it, and the macros lead their flops by
+       112.6 to 138.1 ps at SS and 48.7 to 67.7 ps at FF at the clock stage
+       (trial T3), within the write paths' setup slack of at least 244 ps.
+     - trial T3 at the clock stage; the top's sign-off and flat timing at FF
+       once it is routed
 
 Findings DR21 to DR26 come from a review of the changed plan (slice pins at
 the south end of the west edge, the slice's hold budgets, channel rows for

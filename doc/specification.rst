@@ -511,11 +511,13 @@ The staging and write-data macros are clocked from the
 free-running net ahead of the clock gate of the flops that write them, so that
 they see their clock before those flops. Each macro has a buffer of its own
 beside its clock pins. Where one gate's macro buffers lie more than 100 um
-apart, as the write-data buffer's eight do along its macro column, one more
-buffer at their middle drives them from that net. That stage takes most of
-the lead at the write-data buffer: on the top of run R32 its macros are
-clocked 37 ps before their writing flops at SS and 34 ps after them at FF,
-and hold at their write pins rests on the flops' clock-to-output and wire.
+apart, as the write-data buffer's eight do along its macro column, a
+``BUFx16f`` at their middle drives them from the input of the leaf buffer
+above that net, so that the extra stage does not cost the lead. At the clock
+stage (trial T3) the write-data macros are then clocked 112.6 to 138.1 ps
+before their writing flops at SS and 48.7 to 67.7 ps before them at FF. The
+routed top of run R32 was built with a ``BUFx12`` on the leaf net, which
+clocked them 37 ps before the flops at SS and 34 ps after them at FF.
 
 The top's registers are balanced to the slices' flops, so their insertion
 delay is at least the clock arrival at the farthest slice pin plus the

@@ -151,16 +151,27 @@ foreach macro [lsort -unique [lmap iterm $macro_clocks {$iterm getInst}]] {
 # One clock gate writes all eight macros of the top's write-data buffer, so their buffers hung on one leaf net
 # along the whole macro column, 205 um, and the farthest saw 221 ps of slew on global-route wires (run R31). Where
 # a gate's macro buffers lie further apart than MACRO_CLOCK_GROUP_SPAN, they get a driver of their own at their
-# middle.
+# middle. It takes the input of the leaf buffer above them, since a driver on the leaf net added a stage and left
+# the macros 34 ps behind their writing flops at the fast corner (trial T3).
 if {$::env(MACRO_CLOCK_GROUP_SPAN) ne ""} {
   set group_span [ord::microns_to_dbu $::env(MACRO_CLOCK_GROUP_SPAN)]
+  set group_master [[ord::get_db] findMaster $::env(MACRO_CLOCK_GROUP_BUFFER)]
   dict for {parent_name buffers} $macro_groups {
     set xs [lmap buffer $buffers {lindex [$buffer getLocation] 0}]
     set ys [lmap buffer $buffers {lindex [$buffer getLocation] 1}]
-    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set x_min [tcl::mathfunc::min {*}$xs]
+    set x_max [tcl::mathfunc::max {*}$xs]
+    set y_min [tcl::mathfunc::min {*}$ys]
+    set y_max [tcl::mathfunc::max {*}$ys]
+    set span [expr {$x_max - $x_min + $y_max - $y_min}]
     if {$span <= $group_span} continue
+
     set parent [$block findNet $parent_name]
-    set driver [odb::dbInst_create $block $macro_buffer clkbuf_macro_group_[regsub -all {[^A-Za-z0-9]+} $parent_name _]]
+    set leaf_buffer [[$parent getFirstOutput] getInst]
+    if {[regexp {^BUF} [[$leaf_buffer getMaster] getName]]} {
+      set parent [[$leaf_buffer findITerm A] getNet]
+    }
+    set driver [odb::dbInst_create $block $group_master clkbuf_macro_group_[regsub -all {[^A-Za-z0-9]+} $parent_name _]]
     set net [odb::dbNet_create $block [$driver getName]_clk]
     $net setSigType CLOCK
     [$driver findITerm A] connect $parent
@@ -168,11 +179,10 @@ if {$::env(MACRO_CLOCK_GROUP_SPAN) ne ""} {
     foreach buffer $buffers {
       [$buffer findITerm A] connect $net
     }
-    set x [expr {([tcl::mathfunc::max {*}$xs] + [tcl::mathfunc::min {*}$xs]) / 2}]
-    set y [expr {([tcl::mathfunc::max {*}$ys] + [tcl::mathfunc::min {*}$ys]) / 2}]
-    $driver setLocation $x $y
+    $driver setLocation [expr {($x_min + $x_max) / 2}] [expr {($y_min + $y_max) / 2}]
     $driver setPlacementStatus PLACED
-    utl::report "[llength $buffers] macro buffers on $parent_name driven by [$driver getName], [ord::dbu_to_microns $span] um apart"
+    utl::report "[llength $buffers] macro buffers on $parent_name driven by [$driver getName] from [$parent getName],\
+      [ord::dbu_to_microns $span] um apart"
   }
 }
 global_connect

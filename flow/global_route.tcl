@@ -24,7 +24,7 @@ report_worst_slack -min
 # Repair on routed wires, then the moved cells' nets again. A level that sets GLOBAL_ROUTE_REPAIR = hold mends hold
 # alone. With hold_last, hold is mended after the slew rounds, since a slew repair that follows hold repair gives
 # much of its delay back (run C13, at the tree stage: hold from +10.0 ps to -32.8 ps). At the top the whole repair
-# takes about 85 minutes (run R31).
+# takes about 50 minutes on 12 threads (run R32).
 set repair $::env(GLOBAL_ROUTE_REPAIR)
 source flow/hold_repair.tcl
 if {$repair eq "hold"} {

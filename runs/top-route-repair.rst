@@ -108,3 +108,24 @@ R28's 62,324, and was stopped in iteration 1 at the end of the session, so where
 
 .. image:: images/rqc_global_route_R32.png
    :width: 400
+
+Trial T3: the macro group driver
+--------------------------------
+
+The review entries DR31 and DR32 found the group driver too weak for its 205 um net and one stage too late.
+T3 ran a copy of ``flow/cts.tcl`` at commit e939c2c (3 threads) from P19's placement up to the finished tree,
+without the repairs that follow it, in two versions, and read the write-data macros' clock arrivals on placement
+estimates against the writing flops' (``write_data[0]`` of each macro):
+
+================================================  ==========================  ==========================
+Figure, placement estimates, eight macros          BUFx12 on the leaf net      BUFx16f on the leaf
+                                                   (C14)                       buffer's input
+================================================  ==========================  ==========================
+Macro clock ahead of the writing flop, SS          29.4 to 59.0 ps             112.6 to 138.1 ps
+Macro clock ahead of the writing flop, FF          10.2 to 30.0 ps             48.7 to 67.7 ps
+Slew at the macro buffers' inputs, SS              67.1 to 91.4 ps             56.4 to 83.5 ps
+================================================  ==========================  ==========================
+
+The clock stage now gives the group a ``BUFx16f`` (``MACRO_CLOCK_GROUP_BUFFER``) fed from the input of the
+leaf buffer above it, so the write-data macros lead their flops as the slice's do. The routed top of this
+record predates the change, whose effect on global-route wires and on the tree's length has not been measured.

@@ -68,8 +68,11 @@ export CLOCK_ROOT_BUFFER = BUFx12_ASAP7_75t_L
 export EARLY_CLOCK_MASTERS = fakeregfile_64x64
 export MACRO_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
 export MACRO_WRITE_PIN = wdata_in[0]
-# the write-data buffer's eight macro buffers, 205 um apart, get a driver of their own
+# The write-data buffer's eight macro buffers, 205 um apart, get a driver of their own. A BUFx12 there gave its
+# two farthest loads 91.5 ps of slew at SS on global-route wires (over B0's 90 ps), and a BUFx16f 83.5 ps at the
+# clock stage (trial T3).
 export MACRO_CLOCK_GROUP_SPAN = 100
+export MACRO_CLOCK_GROUP_BUFFER = BUFx16f_ASAP7_75t_L
 export CLOCK_WIRE_LAYER = M5
 # The slices' clock pins get branches of their own, balanced against the insertion delay in the routed
 # slice's slow Liberty view (flow/slice_clock.tcl).
