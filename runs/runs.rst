@@ -1056,13 +1056,13 @@ for runs past the clock tree, which use propagated clocks, and sign-off runs, wh
    * - R32 (detail)
      - 7fa9dec, 12 threads
      - top
-     - detailed routing, stopped in iteration 1 at the end of the session
+     - detailed routing, iterations 0 to 4 (2 h 35 min), and finish
+     - -60.5 (finish, flow extraction)
+     - -1.65
+     - -13.9 SS, -24.2 FF
      - -
-     - -
-     - -
-     - -
-     - 60,536 router violations after iteration 0 (R28: 62,324)
-     - -
+     - 1,045 router violations (60,536 after iteration 0)
+     - 9 pins over 120 ps
      - `Top repaired on global-route wires with hold last <top-route-repair.rst>`_
    * - T1
      - 52ba306, a copy of the ECO stopped after global routing, 2 threads
@@ -1108,3 +1108,36 @@ for runs past the clock tree, which use propagated clocks, and sign-off runs, wh
      - DRC and LVS pass
      - 65.0 mW
      - `B0 ECO on the slice <b0-slice.rst>`_
+   * - T3
+     - e939c2c, a copy of the clock stage, 3 threads
+     - top
+     - clock stage to the finished tree, two macro group drivers
+     - -
+     - -
+     - -
+     - -
+     - macro buffer input slew at most 91.4 ps (BUFx12) and 83.5 ps (BUFx16f)
+     - lead over the writing flops 10.2 to 30.0 ps and 48.7 to 67.7 ps at FF
+     - `Top repaired on global-route wires with hold last <top-route-repair.rst>`_
+   * - C15
+     - b66c37a, 12 threads
+     - top
+     - clock tree with the BUFx16f group driver on the leaf buffer's input
+     - -60.6
+     - -
+     - -40.4 SS, -28.5 FF (left for global routing)
+     - -
+     - 0 pins over the slew limit
+     - 3,831 hold buffers, clock latency up to 766.0 ps
+     - `Top repaired on global-route wires with hold last <top-route-repair.rst>`_
+   * - R33
+     - b66c37a, 12 threads
+     - top
+     - global routing of C15, slew and setup repair, hold repair last
+     - -8.5
+     - -0.03
+     - +12.0 SS, +3.0 FF
+     - 0
+     - 3 pins over 120 ps
+     - 82,040 instances, 4,075 hold buffers (2.83%)
+     - `Top repaired on global-route wires with hold last <top-route-repair.rst>`_

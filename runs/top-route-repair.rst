@@ -101,10 +101,19 @@ register is clocked at 742.8 ps, while the slice's pin, fed early by its inserti
 west-edge tiles where R27's router violations stood (y = 200 to 260 um) hold 214 to 263 hold buffers each, at
 67 to 74% of their area, about as in R28.
 
-R32's detailed routing (12 threads) ended its iteration 0 after 33 minutes with 60,536 violations, against
-R28's 62,324, and was stopped in iteration 1 at the end of the session, so where they stand was not read::
+R32's detailed routing (12 threads, 2 h 35 min, at most 29.7 GB) ran its iterations 0 to 4, as the top's
+settings cap it, and left 1,045 violations (R27: 11,766; R20: 906)::
 
     [INFO DRT-0199]   Number of violations = 60536.
+    [INFO DRT-0199]   Number of violations = 20466.
+    [INFO DRT-0199]   Number of violations = 18714.
+    [INFO DRT-0199]   Number of violations = 2495.
+    [INFO DRT-0199]   Number of violations = 1045.
+
+They stand in a few 20 um tiles (``scripts/route_violation_tiles.py``): 381 at x = 20 to 40 um, y = 220 to
+240 um among the ingress hold buffers of the west strip, and the rest along the slices' east edge (x = 220 to
+240 um) and in the east strip. Metal spacing on M3 (128) and M6 (101), end-of-line keep-outs on M2 and M3 and
+shorts on M3 and M4 (77 and 64) lead.
 
 .. image:: images/rqc_global_route_R32.png
    :width: 400
@@ -129,3 +138,27 @@ Slew at the macro buffers' inputs, SS              67.1 to 91.4 ps             5
 The clock stage now gives the group a ``BUFx16f`` (``MACRO_CLOCK_GROUP_BUFFER``) fed from the input of the
 leaf buffer above it, so the write-data macros lead their flops as the slice's do. The routed top of this
 record predates the change, whose effect on global-route wires and on the tree's length has not been measured.
+
+Runs C15 and R33
+----------------
+
+C15 and R33 (commit b66c37a, 12 threads, ``make -f flow/level.mk LEVEL=rqc global_route``, beside sign-off
+run S17) rebuilt the clock and global-route stages from P19's placement with the new group driver:
+
+=================================  =======================  =======================
+Figure                             C14, R32                 C15, R33
+=================================  =======================  =======================
+Setup WNS, clock stage             -69.6 ps                 -60.6 ps
+Hold buffers, clock stage          3,982                    3,831
+Setup WNS, global-route wires      -16.4 ps                 -8.5 ps
+Setup TNS, global-route wires      -0.03 ns                 -0.03 ns
+Hold WNS, slow and fast corner     +19.9 ps, +3.5 ps        +12.0 ps, +3.0 ps
+Pins over the slew limit           3                        3 (worst 135 ps)
+Clock latency, slow corner         354.1 to 747.1 ps        345.2 to 773.3 ps
+Hold buffers, share of cell area   4,144, 2.90%             4,075, 2.83%
+Overflow                           0                        0
+=================================  =======================  =======================
+
+The worst path runs from ``command_queue[3]`` into ``u_slice0``, whose launching register is clocked at
+758.7 ps against the slice pin's 288.2 ps. A separate session that routed R33's database globally again from
+scratch gave the group driver's loads 58.6 to 88.3 ps of slew at SS. R33 has not been routed in detail.
