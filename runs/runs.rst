@@ -1141,3 +1141,25 @@ for runs past the clock tree, which use propagated clocks, and sign-off runs, wh
      - 3 pins over 120 ps
      - 82,040 instances, 4,075 hold buffers (2.83%)
      - `Top repaired on global-route wires with hold last <top-route-repair.rst>`_
+   * - S17
+     - b66c37a, on R32, 8 jobs
+     - top
+     - sign-off run, SIGNOFF FAIL: 21 checks pass; levels fails, routing, IR, DRC, LVS, slack, clocks, electrical open (recorded)
+     - -60.5
+     - -1.66
+     - met SS, -8.5 TT, -15.2 FF
+     - -
+     - 66 LVS shorts, 39 DRC markers, 9 pins over 120 ps
+     - 337.6 mW, IR 1.71% VDD, 1.92% VSS
+     - `Top repaired on global-route wires with hold last <top-route-repair.rst>`_
+   * - S18
+     - b66c37a, on R23, 8 jobs
+     - slice
+     - A0 sign-off run again after the top's RTL change, SIGNOFF PASS with 28 checks (recorded)
+     - +8.9
+     - 0
+     - +7.7 fast
+     - -
+     - DRC and LVS pass
+     - 65.0 mW
+     - `Top repaired on global-route wires with hold last <top-route-repair.rst>`_

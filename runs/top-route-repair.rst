@@ -162,3 +162,45 @@ Overflow                           0                        0
 The worst path runs from ``command_queue[3]`` into ``u_slice0``, whose launching register is clocked at
 758.7 ps against the slice pin's 288.2 ps. A separate session that routed R33's database globally again from
 scratch gave the group driver's loads 58.6 to 88.3 ps of slew at SS. R33 has not been routed in detail.
+
+Sign-off run S17 and flat timing
+--------------------------------
+
+S17 (commit b66c37a, 8 jobs, recorded) signed off R32's routed top, whose clock stage is C14's, not the
+changed one of C15. It gives SIGNOFF FAIL with 21 checks passed::
+
+    SIGNOFF FAIL rqc (not signed off): 21 passed; failed: levels; open: routing, ir, drc, lvs, slack, clocks, electrical
+
+=================================  ======================================  ======================================
+Check                              S9 (R20, commit e8db3f4)                S17 (R32)
+=================================  ======================================  ======================================
+Setup, SS                          -186.0 ps, 277 endpoints                -60.5 ps, 97 of 36,162, TNS -1.66 ns
+Hold, SS / TT / FF                 -54.1 / -48.7 / -44.1 ps                met / -8.5 / -15.2 ps (105 at FF)
+Pins over 120 ps, SS               1,591 (worst 1.074 ns)                  9 (worst 215.1 ps)
+Port registers beyond the window   47 of 1,772 (51.8 ps)                   273 of 1,777 (57.4 ps, window 47.2 ps)
+Register clock pins over 60 ps     11 at TT (77.4 ps)                      9 at TT (80.0 ps)
+IR drop, VDD / VSS                 1.72% / 1.93%                           1.71% / 1.92%
+LVS shorts                         79                                      66
+DRC markers judged (227 windows)   32 in 9 rules                           39 in 8 rules
+Power                              -                                       337.6 mW
+=================================  ======================================  ======================================
+
+Every DRC marker, LVS short and routing-check item stands at one of the router's 1,045 open violations,
+mostly at x = 21 to 40 um, y = 206 to 236 um among the ingress hold buffers and at x = 227 to 255 um beside the
+slices' east edge. The worst setup path runs from ``u_ingress0/read_select[4]`` to
+``u_distributor/rec_data[440]``, and its wires take 137 ps, 72 ps and 95 ps at three hops through that west
+area. The hold misses are ingress inputs (``ingress0_hit_distance[98]`` to ``u_ingress0/e0_record[436]``,
+-15.2 ps at FF), whose registers are clocked about 80 ps after the port reference at FF on the routed wires. The
+worst slew pin is the input of ``clkbuf_u_slice1_1``, a slice branch buffer. The levels check fails because
+the slice's sign-off run S13 predates a change to ``rtl/rqc.sv`` (commit c49860c), which the slice's bench
+reads through the top. The slice's sign-off ran again after S17 on the same database (run S18, commit
+b66c37a, recorded) and gives SIGNOFF PASS with 28 checks, setup +8.9 ps and hold +7.7 ps, as S13 did.
+
+The project's own checks on R32's database: the floorplan check passes; the clock report gives registers at
+664.9 to 777.3 ps and skew 112.5 ps at SS (fails against 90 ps) and 67.1 ps at FF (passes), port registers
+within 100.6 ps at SS, and an SLVT share of 2.1% at the top and 1.2% flat. Flat timing on S17's and S13's
+parasitics gives functional setup -60.5 ps at SS and +206.9 ps at FF, functional hold met at SS and -16.0 ps
+at FF, and shift hold -56.1 ps at SS and -39.9 ps at FF on ``scan_en`` into ``u_reset.core_sync``.
+
+.. image:: images/rqc_routed_R32.png
+   :width: 400

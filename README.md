@@ -16,7 +16,7 @@ the east edge. The scan pins stand at the south end of the west edge.
 ## Status
 
 Revision A0 is not signed off. B0 is built by `make` after A0 and signed off by `make signoff`, and its ECO has
-run on the slice only. The slice (run R23) is signed off: its sign-off run S13 (commit 8da8c5d, recorded) gives
+run on the slice only. The slice (run R23) is signed off: its sign-off runs S13 (commit 8da8c5d) and S18 (commit b66c37a, both recorded) give
 SIGNOFF PASS with 28 checks, setup +8.9 ps at SS, hold +7.7 ps at FF, IR drop 0.56% against the slice's 1.0%,
 65.0 mW and the die-area goal met at 14,119 um2. Its hold buffers are 1,870, 2.23% of its cell area, and the
 project's floorplan, scan shift and clock checks pass on it.
@@ -32,31 +32,34 @@ repairs with a 5% margin on the extracted wires and routes the slice's changed n
 M5 and M6 (trial T1, runs/b0-slice.rst).
 
 The top was rebuilt from synthesis with hold repaired by the kit's hold buffers (runs P19, C13, R28;
-runs/top-hold-cells.rst). It now repairs slew and setup on its global-route wires and hold last, and the clock
-stage gives the write-data buffer's eight macro clock buffers a driver of their own, where they had loaded one
-leaf net along 205 um of the macro column (runs C14 and R32, commit 7fa9dec; runs/top-route-repair.rst). On
-global-route wires R32 reaches setup -16.4 ps (TNS -0.03 ns) against R28's -163.9 ps, hold +19.9 ps at SS and
-+3.5 ps at FF, 3 pins over the slew limit against 302, and 4,144 hold buffers (2.90% of cell area), with no
-overflow. The registers' clock arrives at up to 747.1 ps, above the specification's 700 ps, and the worst setup
-path loses about 390 ps to that late tree against the slices' early pins. A review of the macro group driver
-(doc/design_review.rst, DR31 and DR32) found its two farthest loads at 91.5 ps, over B0's 90 ps, and the
-write-data macros clocked 34 ps after their writing flops at FF, where the plan had them ahead; both are open. R28's detailed routing ended its
-iteration 0 with 62,324 violations (R27: 79,537) and was then stopped for memory, and R32's ended it with
-60,536 and was stopped at the end of the session, so the last routed top is R27 (11,766 router violations, commit 602bf6a). The top has not been signed off on
-the rebuilt slice. Its last sign-off run is S9 (commit e8db3f4, on run R20's database): SIGNOFF FAIL, with each
-miss in `signoff/pending`.
+runs/top-hold-cells.rst). It repairs slew and setup on its global-route wires and hold last, and the clock stage
+gives the write-data buffer's eight macro clock buffers a driver of their own (runs C14 and R32, commit 7fa9dec;
+runs/top-route-repair.rst). R32 routed globally with no overflow and setup -16.4 ps, and its detailed routing
+(iterations 0 to 4, 2 h 35 min) left 1,045 violations, against R27's 11,766, in the west strip's ingress area
+and beside the slices' east edge. Its sign-off run S17 (commit b66c37a, recorded) gives SIGNOFF FAIL with 21
+checks passed: setup -60.5 ps at SS, hold -15.2 ps at FF on ingress inputs, 9 pins over 120 ps (1,591 in S9),
+66 LVS shorts and 39 DRC markers at the open router violations, IR drop 1.71% and 1.92% against 1.5%, and the
+port-register window and clock slew missed. The levels check fails because the slice's sign-off run predates a
+change to the top's RTL, and the slice was signed off again after it (run S18). Flat timing gives setup
+-60.5 ps, hold -16.0 ps at FF and shift hold -56.1 ps on `scan_en` into the core reset synchronizer. The
+registers' clock arrives at up to 777.3 ps on R32's routed wires, with 112.5 ps of skew at SS, above the
+specification's 700 ps and 90 ps.
+
+The clock stage now gives the macro group a `BUFx16f` fed from the input of the leaf buffer above it (review
+entries DR31 and DR32, trial T3). That top (runs C15 and R33, commit b66c37a) routes globally with no overflow,
+setup -8.5 ps and hold +3.0 ps at FF, and has not been routed in detail. Every miss is in `signoff/pending`.
 
 Closure of the A0 design and the B0 ECO, hand-off and release both stay open; `make handoff` and the integration
-notes are in place, and no release has been made. The top's figures above come from commit 7fa9dec (C14, R32),
+notes are in place, and no release has been made. The top's figures above come from commit b66c37a (S17, C15, R33), 7fa9dec (C14, R32),
 ca522b0 (P19, R28) and 602bf6a (R27), the slice's B0 from 19e8352 (E14) and d793eba (S16), and the slice's A0 from 8da8c5d (S13).
 
 Every stage runs on 12 threads (`flow/platform.mk`), and every run recorded since R21 used that count, but
 for the clock trials C9 and C10, the repair trial G1, the hold repair trials I1 and I2 and two B0 ECO runs of
-the slice (E4, E5), which ran on 4 threads beside other runs for memory, and the global-route trial R31 on 3.
+the slice (E4, E5), which ran on 4 threads beside other runs for memory, the global-route trial R31 on 3, and the B0 trials T1 (2 threads) and T2 and the clock trial T3 (3 threads).
 
-![routed top](runs/images/rqc_routed_R27.png)
+![routed top](runs/images/rqc_routed_R32.png)
 
-The routed top (run R27, cells drawn from its database, wires not drawn): the four slices stand in a column
+The routed top (run R32, cells drawn from its database, wires not drawn): the four slices stand in a column
 between the west strip on the ingress side and the east strip on the AXI side, beside the column of nine
 write-data macros. Repeaters stand in the channels between the slices, and the rows beside the slices' pin
 spans are cut back. Flops are dark blue, other cells light blue and clock gates red.
@@ -78,19 +81,20 @@ spans are cut back. Flops are dark blue, other cells light blue and clock gates 
 | slice insertion delay and skew, own report | at most 400 ps and 90 ps | 299.3 to 381.7 ps, 82.4 ps | R23 |
 | scan shift through every slice chain | pass | 14 chains pass, final netlist | R23 |
 | top setup at placement, ideal clocks | 0 ps or better | +8.5 ps | P19 |
-| top logic in channel rows, floorplan check | none | none; check passes on the placed and routed top | P18, R27 |
-| top clock tree, slow corner | at most 700 ps, skew 90 ps | up to 755.0 ps on placement estimates, 747.1 ps on global-route wires | C14, R32 |
-| top global routing | no overflow | 0 | R32 |
-| top setup, global routing | 0 ps or better | -16.4 ps (restart_valid[3] to u_slice3), TNS -0.03 ns | R32 |
+| top logic in channel rows, floorplan check | none | none; check passes on the placed and routed top | P18, R27, R32 |
+| top clock tree, slow corner | at most 700 ps, skew 90 ps | 664.9 to 777.3 ps, skew 112.5 ps on routed wires (R32); up to 773.3 ps on global-route wires (R33) | R32, R33 |
+| top global routing | no overflow | 0 | R32, R33 |
+| top setup, global routing | 0 ps or better | -8.5 ps (command_queue[3] to u_slice0), TNS -0.03 ns (R32: -16.4 ps) | R33 |
 | top setup at the scan ports, functional mode | 0 ps or better | met | R28, R32 |
-| top hold, global routing | 0 ps or better | +19.9 ps SS, +3.5 ps FF | R32 |
-| top transition, global routing | at most 120 ps | 3 pins over | R32 |
-| top hold buffers, share of cell area | B0 under 8% | 4,144, 2.90% of 13,792 um2 (global routing) | R32 |
-| top detailed routing | no violations | 11,766 after iterations 0 to 4 (R20: 906) | R27 |
-| top setup and hold, finish stage | 0 ps or better | -161.5 ps, hold -30.1 ps SS, -54.0 ps FF, on wires with open violations | R27 |
-| top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 22 checks pass (R20's database) | S9 |
-| top IR drop | at most 1.5% | 1.72% VDD, 1.93% VSS (R20's database) | S9 |
-| top flat timing | 0 ps or better | setup -199.9 ps, hold -39.1 ps SS, -32.8 ps FF (R20's database) | S9 |
+| top hold, global routing | 0 ps or better | +12.0 ps SS, +3.0 ps FF | R33 |
+| top transition, global routing | at most 120 ps | 3 pins over | R33 |
+| top hold buffers, share of cell area | B0 under 8% | 4,075, 2.83% of 13,783 um2 (global routing) | R33 |
+| top detailed routing | no violations | 1,045 after iterations 0 to 4 (R27: 11,766) | R32 |
+| top setup and hold, sign-off | 0 ps or better | -60.5 ps, hold met SS, -8.5 ps TT, -15.2 ps FF | S17 |
+| top transition, sign-off | at most 120 ps | 9 pins over (worst 215.1 ps) | S17 |
+| top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 21 checks pass (R32's database) | S17 |
+| top IR drop | at most 1.5% | 1.71% VDD, 1.92% VSS | S17 |
+| top flat timing | 0 ps or better | setup -60.5 ps, hold -16.0 ps FF, shift hold -56.1 ps SS | S17, S13 |
 | B0 slice: setup, hold at 10 ps | 0 ps or better | +15.6 ps SS, +3.6 ps FF | E14, S16 |
 | B0 slice: transition on data nets | at most 90 ps | 85.2 ps SS, 73.1 ps TT, 72.7 ps FF | E14, S16 |
 | B0 slice: hold buffers, A0's included | under 8% of cell area | 1,873, 2.23% (ECO's own: 3) | E14 |
@@ -119,9 +123,8 @@ is read in place from `$FLOW_HOME/platforms/asap7`.
 | `make -f flow/level.mk LEVEL=rqc paths STAGE=global_place` | worst setup paths of one stage's database |
 
 Every stage runs on 12 threads (`THREADS` in `flow/platform.mk`), since global placement and detailed routing
-repeat exactly only at one count. The top's detailed routing took 1 h 44 min on 14 threads in run R20 and 3 h 10 min on 12
-threads in run R27, and holds up to 31 GB, so nothing large may run beside it on a 47 GB machine; `make signoff` then took 1 h 41 min (run
-S9). The slice builds in about an hour and its sign-off takes 7 to 20 minutes.
+repeat exactly only at one count. The top's detailed routing took 3 h 10 min on 12 threads in run R27 and 2 h 35 min in run
+R32, and holds up to 30 GB, so nothing large may run beside it on a 47 GB machine; the top's sign-off run took about 2 h 15 min beside other runs (S17). The slice builds in about an hour and its sign-off takes 7 to 20 minutes.
 
 `make slice-b0` and `make top-b0` run the B0 ECO (`eco/eco.tcl`) on each level's routed A0 database, and
 `make slice-b0-checks` and `make top-b0-checks` time B0 with its limits (`eco/b0.sdc`), prove its netlist
@@ -172,6 +175,11 @@ settings. Because they are compared when make runs, `make -n` lists every stage 
   estimates only (DR23). On R26's wires two flops of one unit are clocked 97.5 ps apart at FF, and a shift path
   between them misses hold by 35.3 ps. A tree this long also asks for hold delay on every ingress input, which
   crowds the west edge (run R27).
+- The slice's placement drives 122 of its macros' 1,168 input pins from more than 20 um away, most across a
+  bank's macro pair from the next channel. A0 and B0 meet their limits there, but an ECO that changes those
+  nets depends on the M6 tracks over the macros (trial T1).
+- The top's detailed routing stops after iteration 4 by its settings, with 1,045 violations in R32, and the
+  sign-off misses of routing, DRC and LVS all stand at them.
 - The second legalization that keeps logic out of the channel rows moves cells by up to 33 um (29 cells in run
   P18), some of them flops of the slice status reports that the placer had put in the middle of a channel.
 - The slice's 20 ps hold budget on register-fed inputs assumes the top's launching register and the slice pin
