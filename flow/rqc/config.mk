@@ -114,9 +114,10 @@ export ANTENNA_ITERATIONS = 5
 
 # Detailed routing in one run: started again on a database of its first three iterations, the router kept the
 # same 18,360 violations through its next two iterations (run R18), so it goes on from global routing. It stops
-# after its iterations 0 to 4 (counted from 0), since from the sixth iteration on run R14's violations fell by
-# only about 150 an iteration with a few threads busy. What it leaves stands as a miss of sign-off's DRC.
-export ROUTE_END_ITERATION = 4
+# after its iterations 0 to 7 (counted from 0). Run R32 still fell from 2,495 to 1,045 violations in its
+# iteration 4, in 21 minutes, while run R14 fell by only about 150 an iteration from its sixth on, so three more
+# iterations are about an hour for what they can still repair. What it leaves stands as a miss of sign-off's DRC.
+export ROUTE_END_ITERATION = 7
 
 # finish, with the routed slice's layout merged in
 export FILL_CELLS = $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
