@@ -59,6 +59,7 @@ signoff:
 	  $(MAKE) --no-print-directory top-final top-abstract; status=$$?; wait $$slice; exit $$status
 	{ $(call step,signoff_rqc,signoff run signoff/rqc.toml -j $(SIGNOFF_JOBS) --record); } & top=$$!; \
 	  $(MAKE) --no-print-directory signoff-own-checks signoff-slice-b0; status=$$?; wait $$top; exit $$status
+	$(call step,ir_rqc,$(LEVEL_MAKE) LEVEL=rqc ir_check SIGNOFF_DIR=build/signoff/rqc SLICE_SIGNOFF_DIR=build/signoff/rqc_slice)
 	$(MAKE) --no-print-directory signoff-top-b0
 	$(call flat_timing,a0,rqc,rqc_slice)
 	$(call flat_timing,b0,rqc_b0,rqc_slice_b0,EXTRA_SDC=eco/b0.sdc)
@@ -75,6 +76,8 @@ signoff-top-b0:
 	$(call step,b0_rqc,$(MAKE) --no-print-directory top-b0 top-b0-checks A0_PARASITICS=build/signoff/rqc/parasitics)
 	{ $(call step,signoff_rqc_b0,signoff run signoff/rqc_b0.toml -j $(SIGNOFF_JOBS) --record); } & top=$$!; \
 	  $(MAKE) --no-print-directory signoff-b0-own-checks; status=$$?; wait $$top; exit $$status
+	$(call step,ir_rqc_b0,$(LEVEL_MAKE) LEVEL=rqc ir_check BUILD_DIR=build/rqc_b0 SLICE_DIR=build/rqc_slice_b0 \
+	  SIGNOFF_DIR=build/signoff/rqc_b0 SLICE_SIGNOFF_DIR=build/signoff/rqc_slice_b0)
 
 # The project's checks that read only the routed databases, run beside the top's sign-off run; the flat timing
 # reads the sign-off run's extracted parasitics and waits for it.

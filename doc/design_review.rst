@@ -263,12 +263,15 @@ runs table.
        top's straps. With the slice's 0.57% the two levels use the whole
        2.5%.
      - high
-     - Open. Where the drop arises is to be read from sign-off's voltage
-       and current tables before the grid is changed (wider or more slice
-       M6 stripes, or M7 straps at 4.32 um over the slices). If it is an
-       artefact of how the check applies a hardened block's current, it
-       becomes a ``tool:`` row with a case.
-     - the ir check of both levels in one ``make signoff``
+     - Analysed, no grid change (trial T5). Sign-off joins each slice's
+       whole current to the middle of each M6 supply stripe, and 11.0 of
+       its 12.0 mV fall in the 2.39 um of stripe between there and the
+       nearest M7 strap, which the slice's grid never carries. The item is
+       a ``tool:`` row, and the project's own analysis, with the stripes
+       cut at the slice's 4.32 um strap pitch, gives 1.05% at the
+       write-data macros and 0.04% at the slices.
+     - ``scripts/ir_block_pins.tcl`` in ``make signoff`` (``ir_rqc``);
+       with the stripes whole it gives sign-off's 1.71% and fails
    * - DR23
      - The tree is balanced on placement estimates in 28 ps steps and then
        frozen, and nothing balances it again on routed wires. The same

@@ -646,6 +646,14 @@ every slice, about 480 mA at the 337.5 mW of the first sign-off (run S9),
 while each slice grid carries only its own, about 93 mA. That run measured
 0.57% in the slice.
 
+The slice's drop is judged with its M6 pins as ideal supplies, and the top's
+from its M7 pins to the slices' M6 pins. A slice takes its current off every
+M6 stripe at each of its M5 straps, one every 4.32 um, so the top's share is
+computed with each slice's current drawn along its stripes at that pitch.
+Sign-off's own analysis joins a hardened block's whole current to the middle
+of each stripe instead, which adds about 11 mV that neither level carries,
+and so the project's analysis stands in for it at the top.
+
 Sizes and margins
 -----------------
 

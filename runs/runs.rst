@@ -1163,3 +1163,14 @@ for runs past the clock tree, which use propagated clocks, and sign-off runs, wh
      - DRC and LVS pass
      - 65.0 mW
      - `Top repaired on global-route wires with hold last <top-route-repair.rst>`_
+   * - T5
+     - own IR check on R32 with S17's power, 1 thread a net
+     - top
+     - static IR drop with the slices' supply stripes whole and cut at 4.32 um
+     - -
+     - -
+     - -
+     - -
+     - -
+     - whole: 1.710% VDD, 1.919% VSS at the slices (as S17); cut: 1.050% VDD, 0.936% VSS at the write-data macros
+     - `Top IR drop at the slices <top-ir.rst>`_
