@@ -119,7 +119,9 @@ export ANTENNA_ITERATIONS = 5
 # iterations are about an hour for what they can still repair. What it leaves stands as a miss of sign-off's DRC.
 export ROUTE_END_ITERATION = 7
 
-# finish, with the routed slice's layout merged in
+# finish, with the routed slice's layout merged in, then setup and hold mended on the extracted wires by threshold
+# voltage swaps, which change no wire (trial T4 met R32's setup mostly by such swaps)
+export FINISH_REPAIR = flow/finish_repair.tcl
 export FILL_CELLS = $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 export GDS_ALLOW_EMPTY = fake.*
 export CELL_GDS = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(SLICE_DIR)/final.gds
