@@ -6,16 +6,8 @@ set out $::env(BUILD_DIR)
 # the finish stage extracted, and is not routed again.
 read_db $out/final.odb
 source flow/corners.tcl
-set_dont_use $::env(DONT_USE)
 set ::clock_tree_built 1
 source flow/constraints.tcl
-# The repair re-estimates the nets of each cell that it changes, so placement estimates are made first and the
-# extracted wires are read over them. A swap also marks its nets for global routing, which crashed with no
-# incremental route open (GlobalRouter::addDirtyNet). One is opened and never closed, since no net is routed.
-source $::env(RC_SETTINGS)
-set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_ROUTING_LAYERS)
-global_route -start_incremental
-estimate_parasitics -placement
 proc read_extracted {} {
   foreach corner {slow fast} {
     read_spef -corner $corner $::out/final.spef
@@ -24,8 +16,12 @@ proc read_extracted {} {
 read_extracted
 set block [ord::get_db_block]
 set masters {}
+set wired {}
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} { lappend wired $net }
 }
 proc report_slack {label} {
   utl::report [format "%s: setup %.1f ps, hold %.1f ps" $label \
@@ -33,38 +29,64 @@ proc report_slack {label} {
 }
 report_slack "routed"
 
-# setup by faster cells
-repair_timing -setup -sequence vt_swap -setup_margin 0 -skip_pin_swap -skip_gate_cloning -skip_buffering \
-  -skip_buffer_removal -skip_size_down -skip_last_gasp
-report_slack "after setup swaps"
+# The swaps are made in the database alone. OpenROAD's own repair opens an incremental global route for the
+# cells that it changes, which on a routed database crashed or took the wires off their nets (490 nets in one
+# trial). A swapped cell's nets lose their parasitics in the timer, so the extracted wires are read again after
+# every pass.
+proc swap {inst cell} {
+  [sta::sta_to_db_inst $inst] swapMaster [[ord::get_db] findMaster $cell]
+}
 
-# Hold by slower cells: on each failing hold path, the data cell with the most setup slack at its output takes
-# the next slower threshold voltage, as long as that slack stays above the margin that the slower cell can cost.
-set slower {SL L L R}
-set hold_setup_margin 25.0
-set swapped 0
-for {set pass 1} {$pass <= 20} {incr pass} {
-  set ends [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 -slack_max 0]
-  if {![llength $ends]} break
-  # Every path is read before any slack is asked for, since a timing update leaves the paths stale.
-  set candidates {}
-  foreach end $ends {
-    set cells {}
+# Data cells on the worst path of each failing endpoint, with the threshold voltage that each would take. Every
+# path is read before any slack is asked for, since a timing update leaves the paths stale.
+proc path_cells {check next} {
+  set cells {}
+  foreach end [find_timing_paths -path_delay $check -group_path_count 5000 -endpoint_path_count 1 -slack_max 0] {
+    set path_cells {}
     foreach pin [[$end path] pins] {
       if {[get_property $pin direction] ne "output"} continue
       set inst [get_cells -of_objects $pin]
-      if {![regexp {^(.*_ASAP7_75t_)(SL|L)$} [get_property $inst ref_name] -> base vt]} continue
+      if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} [get_property $inst ref_name] -> base vt]} continue
+      if {![dict exists $next $vt]} continue
       set db_inst [sta::sta_to_db_inst $inst]
       if {[[$db_inst getMaster] isSequential] || [$db_inst isDoNotTouch]} continue
-      lappend cells [list $pin $inst $base[dict get $slower $vt]]
+      lappend path_cells [list $pin $inst $base[dict get $next $vt]]
     }
-    lappend candidates $cells
+    lappend cells $path_cells
   }
+  return $cells
+}
+
+# Setup: every cell of a failing path that keeps 10 ps of hold slack takes the next faster threshold voltage.
+set faster {R L L SL}
+set setup_swaps 0
+for {set pass 1} {$pass <= 5} {incr pass} {
   set swaps {}
-  foreach cells $candidates {
+  foreach path_cells [path_cells max $faster] {
+    foreach candidate $path_cells {
+      lassign $candidate pin inst cell
+      if {[sta::time_sta_ui [get_property $pin slack_min]] > 10.0} {
+        dict set swaps $inst $cell
+      }
+    }
+  }
+  if {![dict size $swaps]} break
+  dict for {inst cell} $swaps { swap $inst $cell }
+  incr setup_swaps [dict size $swaps]
+  read_extracted
+  report_slack "setup pass $pass, [dict size $swaps] faster cells"
+}
+
+# Hold: on each failing path, the cell with the most setup slack at its output, at least the 25 ps that a slower
+# cell can cost, takes the next slower threshold voltage.
+set slower {SL L L R}
+set hold_swaps 0
+for {set pass 1} {$pass <= 10} {incr pass} {
+  set swaps {}
+  foreach path_cells [path_cells min $slower] {
     set best ""
-    set best_slack $hold_setup_margin
-    foreach candidate $cells {
+    set best_slack 25.0
+    foreach candidate $path_cells {
       lassign $candidate pin inst cell
       set slack [sta::time_sta_ui [get_property $pin slack_max]]
       if {$slack > $best_slack} {
@@ -76,35 +98,32 @@ for {set pass 1} {$pass <= 20} {incr pass} {
       dict set swaps {*}$best
     }
   }
-  dict for {inst cell} $swaps {
-    replace_cell $inst $cell
-  }
-  set changed [dict size $swaps]
-  incr swapped $changed
-  if {!$changed} break
+  if {![dict size $swaps]} break
+  dict for {inst cell} $swaps { swap $inst $cell }
+  incr hold_swaps [dict size $swaps]
+  read_extracted
+  report_slack "hold pass $pass, [dict size $swaps] slower cells"
 }
-utl::report "hold: $swapped cells given a slower threshold voltage"
-report_slack "after hold swaps"
 
-# every change is a threshold voltage
-set count 0
+# every change is a threshold voltage, and every routed net keeps its wire
+set vt_swaps 0
 foreach inst [$block getInsts] {
   set was [dict get $masters [$inst getName]]
   set now [[$inst getMaster] getName]
   if {$was eq $now} continue
-  if {[regsub {_(L|R|SL)$} $was {} ] ne [regsub {_(L|R|SL)$} $now {}]} {
+  if {[regsub {_(L|R|SL)$} $was {}] ne [regsub {_(L|R|SL)$} $now {}]} {
     utl::error FLW 70 "[$inst getName] changed from $was to $now"
   }
-  incr count
+  incr vt_swaps
 }
 if {[llength [$block getInsts]] != [dict size $masters]} {
   utl::error FLW 71 "the repair changed the instance count"
 }
-utl::report "threshold voltage swaps: $count"
-
-# the swaps change no wire, so every net is timed on its extracted wires again
-read_extracted
-report_slack "on the extracted wires"
+set unwired [lmap net $wired {expr {[$net getWire] eq "NULL" ? [$net getName] : [continue]}}]
+if {[llength $unwired]} {
+  utl::error FLW 72 "[llength $unwired] nets lost their wires, such as [lrange $unwired 0 4]"
+}
+utl::report "threshold voltage swaps: $setup_swaps faster, $hold_swaps slower, $vt_swaps cells changed"
 
 write_db $out/final.odb
 write_def $out/final.def
@@ -112,5 +131,5 @@ write_verilog $out/final.v
 source flow/report.tcl
 source flow/corner_report.tcl
 set summary [open $out/${stage}_summary.txt a]
-puts $summary "threshold_voltage_swaps $count"
+puts $summary "threshold_voltage_swaps $vt_swaps"
 close $summary
