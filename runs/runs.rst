@@ -1174,3 +1174,36 @@ for runs past the clock tree, which use propagated clocks, and sign-off runs, wh
      - -
      - whole: 1.710% VDD, 1.919% VSS at the slices (as S17); cut: 1.050% VDD, 0.936% VSS at the write-data macros
      - `Top IR drop at the slices <top-ir.rst>`_
+   * - T4
+     - b66c37a's B0 round, a copy stopped before detailed routing, 3 threads
+     - top
+     - B0 round 1 on R32 with S17's parasitics, to the incremental global route, which ran over 2 hours and was stopped
+     - +10.1 (estimate)
+     - -
+     - +3.0 (estimate)
+     - not ended
+     - -
+     - 738 sized up, 793 slew buffers, 478 hold buffers, 122 resized for setup, 4,147 nets to route again
+     - `Top B0 trial on a routed top <top-b0.rst>`_
+   * - T7
+     - 3e79634's finish repair, 3 threads
+     - top
+     - threshold-voltage swaps on R32's routed top, flow extraction; the incremental global route that the repair needed took the wires off 490 nets, so the database was discarded
+     - +0.2
+     - 0
+     - -21.1 fast
+     - -
+     - 490 nets unrouted
+     - 239 faster and 288 slower cells
+     - `Top routed to iteration 7 and mended by threshold-voltage swaps <top-route-r34.rst>`_
+   * - R34
+     - be9fa14 (detailed routing), 5219415 (finish and its repair), 12 threads
+     - top
+     - detailed routing of R33 to iteration 7 (2 h 56 min, 29.6 GB), finish, threshold-voltage repair
+     - -1.4 (-63.5 before the repair)
+     - -0.00
+     - -4.8 SS, -20.6 FF
+     - 0
+     - 388 router violations (R32: 1,045)
+     - 1,190 faster and 310 slower cells; 82,040 instances, 4,075 hold buffers
+     - `Top routed to iteration 7 and mended by threshold-voltage swaps <top-route-r34.rst>`_
