@@ -357,9 +357,12 @@ runs table.
        A0's 120 ps, but B0's 90 ps applies to every pin and the B0 ECO
        freezes the tree, so B0 cannot mend it.
      - medium
-     - Fixed in the flow, not yet built: the group driver is a ``BUFx16f``,
-       83.5 ps at most at the clock stage (trial T3).
-     - trial T3 at the clock stage; the top's B0 sign-off will judge it
+     - Fixed: the group driver is a ``BUFx16f``, 83.5 ps at most at the
+       clock stage (trial T3). Built in C15 and routed in R34, where every
+       write-data macro clock pin stands under 90 ps at SS on the
+       extracted wires.
+     - trial T3 at the clock stage, R34's extracted wires; the top's B0
+       sign-off has not run
    * - DR32
      - With the group driver the write-data macros are clocked 37 ps ahead
        of their writing flops at SS, not about 100 ps, and 34 ps after them
@@ -367,12 +370,12 @@ runs table.
        and wire alone, 9.8 ps at least with A0's uncertainty and 4.8 ps with
        B0's, and the read address of macro 7 keeps 18.0 ps.
      - low
-     - Fixed in the flow, not yet built: the group driver takes the input
-       of the leaf buffer above it, and the macros lead their flops by
-       112.6 to 138.1 ps at SS and 48.7 to 67.7 ps at FF at the clock stage
-       (trial T3), within the write paths' setup slack of at least 244 ps.
-     - trial T3 at the clock stage; the top's sign-off and flat timing at FF
-       once it is routed
+     - Fixed: the group driver takes the input of the leaf buffer above
+       it, and the macros lead their flops by 112.6 to 138.1 ps at SS and
+       48.7 to 67.7 ps at FF at the clock stage (trial T3), within the write
+       paths' setup slack of at least 244 ps. Built in C15 and routed in R34.
+     - trial T3 at the clock stage; sign-off run S19 and flat timing on R34,
+       whose worst setup and hold paths do not reach the write-data macros
 
 Findings DR21 to DR26 come from a review of the changed plan (slice pins at
 the south end of the west edge, the slice's hold budgets, channel rows for

@@ -193,6 +193,13 @@ cluster's grid and package above the M7 pins are outside that limit and need
 a budget of their own. At the 337.5 mW of run S9 the block draws about
 0.54 A at 0.63 V.
 
+On the routed top of run R34, at the workload power of its sign-off run S19,
+the top's worst static drop from its M7 pins is 1.05% on VDD and 0.94% on VSS,
+at the write-data macros, with each slice's current drawn along its supply
+stripes (``scripts/ir_block_pins.tcl``). Sign-off's own figure at the slices
+joins a slice's whole current to the middle of each stripe and is higher by
+about 11 mV (*Hagfish-RQC Specification*, section Power grid).
+
 Hand-off views
 --------------
 

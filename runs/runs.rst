@@ -1207,3 +1207,14 @@ for runs past the clock tree, which use propagated clocks, and sign-off runs, wh
      - 388 router violations (R32: 1,045)
      - 1,190 faster and 310 slower cells; 82,040 instances, 4,075 hold buffers
      - `Top routed to iteration 7 and mended by threshold-voltage swaps <top-route-r34.rst>`_
+   * - S19
+     - 5219415, on R34, 8 jobs
+     - top
+     - sign-off run, SIGNOFF FAIL: 21 checks pass; levels fails on a stale pending row, routing, IR, DRC, LVS, slack, clocks, electrical open (recorded)
+     - -1.4
+     - -0.00
+     - +13.0 SS, +1.6 TT, -8.7 FF
+     - -
+     - 361 router markers, 11 LVS shorts, 7 DRC markers, 2 pins over 120 ps
+     - 337.6 mW, IR 1.71% VDD, 1.92% VSS (own check with the slices' current along their stripes: 1.05%, 0.94%)
+     - `Top routed to iteration 7 and mended by threshold-voltage swaps <top-route-r34.rst>`_

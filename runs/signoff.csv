@@ -5,19 +5,19 @@ rqc,bench_single_port_lines_per_cycle,0.65
 rqc,bench_single_port_records_per_cycle,2.599
 rqc,bench_single_tag_lines_per_cycle,1
 rqc,bench_single_tag_records_per_cycle,4
-rqc,cell_area_um2,13496.6
+rqc,cell_area_um2,13488
 rqc,core_area_um2,108656
 rqc,die_area_um2,110099
 rqc,excepted_endpoints,316
 rqc,exceptions,16
-rqc,hold_slack_ns,-0.015228
+rqc,hold_slack_ns,-0.008718
 rqc,max_delays_ns,15.943
 rqc,period_ns,0.943
-rqc,power_mw,337.545
-rqc,setup_slack_ns,-0.06048
+rqc,power_mw,337.606
+rqc,setup_slack_ns,-0.001438
 rqc,synth_cells,53912
 rqc,timed_endpoints,73800
-rqc,wire_length_um,1.19001e+06
+rqc,wire_length_um,1.19059e+06
 rqc_slice,bench_lines_per_cycle,1
 rqc_slice,bench_records_per_cycle,4
 rqc_slice,bench_single_port_lines_per_cycle,0.65

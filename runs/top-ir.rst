@@ -53,7 +53,9 @@ VDD at the top's cells       0.55%           0.553%                0.553%
 VSS at the top's cells       0.63%           0.627%                0.627%
 ===========================  ==============  ====================  =======================
 
-The sign-off column is read from S17's voltage tables. With the slices' current drawn along their stripes,
+The sign-off column is read from S17's voltage tables. On R34 with S19's power (337.6 mW), the check gives
+1.050% on VDD and 0.936% on VSS at the write-data macros, 0.011% and 0.041% at the slices, and 0.556% and
+0.620% at the top's cells. With the slices' current drawn along their stripes,
 the top's worst drop is 1.05% at a write-data macro, within its 1.5%, and with the slice's 0.56% the two levels
 take 1.6% of the 2.5% per rail. The 64x64 macros' own supply pins are stripes too, so their figure rests on the
 same lumped model and is high rather than low. No grid change followed.

@@ -79,3 +79,42 @@ The worst hold paths that remain run from an ingress port through a hold buffer 
 register, both already of the slowest threshold voltage, and the register is clocked about 80 ps after the
 port's reference register at FF (R32: ``ingress0_hit_distance[98]`` into ``u_ingress0/e0_record[436]``,
 -21.1 ps). A swap cannot mend those, and the B0 ECO's hold buffers or a shorter tree must.
+
+Sign-off run S19
+----------------
+
+S19 (commit 5219415, 8 jobs, 2 h 12 min with other runs beside it, recorded) signed off R34 after its repair:
+SIGNOFF FAIL with 21 checks passed. The levels check failed only because the pending list still held its row
+from S17 (the slice's sign-off record now postdates the top's RTL), and the row is removed.
+
+================================  ======================  ======================
+Figure, sign-off                  S17 (R32)               S19 (R34)
+================================  ======================  ======================
+Setup, SS                         -60.5 ps, 97 endpoints  -1.4 ps, 1 endpoint
+Hold, SS / TT / FF                met / -8.5 / -15.2 ps   +13.0 / +1.6 / -8.7 ps
+Hold endpoints missing at FF      105                     42 (TNS -0.14 ns)
+Pins over 120 ps, SS              9 (worst 215.1 ps)      2 (worst 139.3 ps)
+Routing check                     29 of 33 items fail     22 of 26 items fail, 361 markers
+LVS shorts                        66                      11
+DRC markers                       39 in 8 rules           7 in 2 rules
+Port registers beyond the window  273 (57.4 ps)           369 (59.3 ps)
+Clock pins over 60 ps, TT         9                       9
+IR drop, VDD / VSS                1.71% / 1.92%           1.71% / 1.92%
+Power                             337.6 mW                337.6 mW
+================================  ======================  ======================
+
+Most of the 361 markers stand at x = 227.7 um, the slices' east edge::
+
+    rules/Metal_Spacing/M6 100: VSS and line_data[1029] at 227.685 131.600 um, ...
+    rules/Lef58SpacingEndOfLine/M6 30: VSS and line_data[1083] at 227.709 131.728 um, ...
+    rules/Metal_Spacing/M4 32: inst:u_slice0 and line_data[198] at 227.635 325.980 um, ...
+    rules/Short/M4 41: ..., inst:u_slice0 and line_data[199] at 227.611 326.124 um, ...
+
+The slice's M6 supply stripes end 1.08 um inside its outline, and its line-bus pins leave its east edge on
+M4 and M6 at the same heights, so the top's wires into the M6 pins pass within spacing of the stripes' ends,
+and those into the M4 pins within spacing of the slice's obstructions at its edge. The next slice build
+should stop its M6 stripes short of the east-edge pins or keep those pins off M6; the keep-out band in the
+top does not reach inside the slice.
+
+Excerpts: ``runs/excerpts/S19_top_signoff.txt`` (verdict of each check) and
+``runs/excerpts/S19_top_signoff_paths.txt`` (worst paths).

@@ -25,41 +25,49 @@ B0 of the slice is signed off. Run E14 (`make slice-b0` from the A0 slice and S1
 19e8352) and its sign-off run S16 (commit d793eba, recorded) give SIGNOFF PASS with 29 checks: the worst data
 pin at 85.2 ps against 90 ps, setup +15.6 ps and hold +3.6 ps with 10 ps of uncertainty, 1,873 hold buffers
 (2.23% of cell area, 3 of them the ECO's own), 15 of 40,202 instances moved (0.037%), 38 cells added and 20
-resized, and the netlist proved equivalent to A0's. The earlier runs E7 to E13 each left one or more pins over
-90 ps (E13: 115.7 ps). From E9 the ECO repaired slew with a 20% margin, which made it route 1,918 nets again in
-its first round, and global routing took nets across the bank macros up to 93 um out of their way. It now
-repairs with a 5% margin on the extracted wires and routes the slice's changed nets with the full capacity of
-M5 and M6 (trial T1, runs/b0-slice.rst).
+resized, and the netlist proved equivalent to A0's.
 
-The top was rebuilt from synthesis with hold repaired by the kit's hold buffers (runs P19, C13, R28;
-runs/top-hold-cells.rst). It repairs slew and setup on its global-route wires and hold last, and the clock stage
-gives the write-data buffer's eight macro clock buffers a driver of their own (runs C14 and R32, commit 7fa9dec;
-runs/top-route-repair.rst). R32 routed globally with no overflow and setup -16.4 ps, and its detailed routing
-(iterations 0 to 4, 2 h 35 min) left 1,045 violations, against R27's 11,766, in the west strip's ingress area
-and beside the slices' east edge. Its sign-off run S17 (commit b66c37a, recorded) gives SIGNOFF FAIL with 21
-checks passed: setup -60.5 ps at SS, hold -15.2 ps at FF on ingress inputs, 9 pins over 120 ps (1,591 in S9),
-66 LVS shorts and 39 DRC markers at the open router violations, IR drop 1.71% and 1.92% against 1.5%, and the
-port-register window and clock slew missed. The levels check fails because the slice's sign-off run predates a
-change to the top's RTL, and the slice was signed off again after it (run S18). Flat timing gives setup
--60.5 ps, hold -16.0 ps at FF and shift hold -56.1 ps on `scan_en` into the core reset synchronizer. The
-registers' clock arrives at up to 777.3 ps on R32's routed wires, with 112.5 ps of skew at SS, above the
-specification's 700 ps and 90 ps.
+The top of run R34 is the best routed top. Its global route (R33) gives the write-data macros' clock group a
+`BUFx16f` driver, its detailed routing ran to iteration 7 (commit be9fa14, 2 h 56 min) and left 388 router
+violations (R32: 1,045), most beside the slices' east edge where the line-bus pins leave them, and its finish
+stage now mends setup and hold on the extracted wires by threshold-voltage swaps, which change no wire (commit
+5219415; 1,190 faster and 310 slower cells). Its sign-off run S19 (commit 5219415, recorded) gives SIGNOFF FAIL with 21 checks passed:
+setup -1.4 ps at SS on one endpoint, hold -8.7 ps at FF on 42 ingress inputs, 2 pins over 120 ps, 11 LVS shorts
+and 7 DRC markers at the open router violations, 361 router markers in the routing check, 369 port registers
+beyond the window at SS (59.3 ps against 47.2 ps) and 9 register clock pins over 60 ps at TT. Hold is met at SS
+and TT (+13.0 and +1.6 ps). The levels check failed only because the pending list still held its row from S17,
+which the check asks to remove (removed). Most router markers stand at x = 227.7 um, where the top's wires to
+the slices' M4 and M6 line-bus pins come within spacing of the slice's own M6 supply stripes' ends and its
+edge obstructions.
 
-The clock stage now gives the macro group a `BUFx16f` fed from the input of the leaf buffer above it (review
-entries DR31 and DR32, trial T3). That top (runs C15 and R33, commit b66c37a) routes globally with no overflow,
-setup -8.5 ps and hold +3.0 ps at FF, and has not been routed in detail. Every miss is in `signoff/pending`.
+Sign-off reads the top's IR drop at 1.71% on VDD and 1.92% on VSS (S19, as S17), but it joins each slice's whole current to the middle of each of its
+M6 supply stripes, and 11 of its 12 mV fall in 2.4 um of stripe that the slice never carries (trial T5, run record
+Top IR drop at the slices). That item therefore stays open as a `tool:` row in `signoff/pending`, and the project's own
+check `scripts/ir_block_pins.tcl` stands in: with each slice's current drawn along its stripes at its 4.32 um
+strap pitch it gives 1.05% on VDD and 0.94% on VSS on R34 (S19's power), at the write-data macros, within the
+top's 1.5%.
 
-Closure of the A0 design and the B0 ECO, hand-off and release both stay open; `make handoff` and the integration
-notes are in place, and no release has been made. The top's figures above come from commit b66c37a (S17, C15, R33), 7fa9dec (C14, R32),
-ca522b0 (P19, R28) and 602bf6a (R27), the slice's B0 from 19e8352 (E14) and d793eba (S16), and the slice's A0 from 8da8c5d (S13).
+The project's own checks on R34: the floorplan check passes; the clock report gives skew 101.9 ps at SS against
+90 ps (registers at 687.3 to 789.2 ps) and 51.5 ps at FF; flat timing gives setup -11.1 ps at SS (flush_req into
+u_slice0), hold -19.8 ps at FF and shift hold -46.7 ps at SS on `scan_en` into the core reset synchronizer,
+whose paths the flow marks false. The top's hold buffers are 4,075, 2.83% of its cell area.
+
+The top's B0 has not run. Trial T4 ran its first round on R32 to its incremental global route, which did not end
+within 2 hours, since a database read from disk carries no global routes (run record Top B0 trial on a routed top). Closure of the A0
+design and the B0 ECO, hand-off and release stay open; `make handoff` and the integration notes are in place,
+and no release has been made. The top's figures above come from commits be9fa14 and 5219415 (R34, S19), 3e79634 (T7), 25c47a0
+(T5), and b66c37a (C15, R33, S17, T4), the slice's B0 from 19e8352 (E14) and d793eba (S16), and the slice's A0 from
+8da8c5d (S13).
 
 Every stage runs on 12 threads (`flow/platform.mk`), and every run recorded since R21 used that count, but
 for the clock trials C9 and C10, the repair trial G1, the hold repair trials I1 and I2 and two B0 ECO runs of
-the slice (E4, E5), which ran on 4 threads beside other runs for memory, the global-route trial R31 on 3, and the B0 trials T1 (2 threads) and T2 and the clock trial T3 (3 threads).
+the slice (E4, E5), which ran on 4 threads beside other runs for memory, the global-route trial R31 on 3, the
+B0 trials T1 (2 threads), T2 and T4 and the clock trial T3 (3 threads), the repair trial T7 (3 threads) and the
+IR check T5 (1 thread, which the solver uses alone).
 
-![routed top](runs/images/rqc_routed_R32.png)
+![routed top](runs/images/rqc_routed_R34.png)
 
-The routed top (run R32, cells drawn from its database, wires not drawn): the four slices stand in a column
+The routed top (run R34, cells drawn from its database, wires not drawn): the four slices stand in a column
 between the west strip on the ingress side and the east strip on the AXI side, beside the column of nine
 write-data macros. Repeaters stand in the channels between the slices, and the rows beside the slices' pin
 spans are cut back. Flops are dark blue, other cells light blue and clock gates red.
@@ -81,20 +89,21 @@ spans are cut back. Flops are dark blue, other cells light blue and clock gates 
 | slice insertion delay and skew, own report | at most 400 ps and 90 ps | 299.3 to 381.7 ps, 82.4 ps | R23 |
 | scan shift through every slice chain | pass | 14 chains pass, final netlist | R23 |
 | top setup at placement, ideal clocks | 0 ps or better | +8.5 ps | P19 |
-| top logic in channel rows, floorplan check | none | none; check passes on the placed and routed top | P18, R27, R32 |
-| top clock tree, slow corner | at most 700 ps, skew 90 ps | 664.9 to 777.3 ps, skew 112.5 ps on routed wires (R32); up to 773.3 ps on global-route wires (R33) | R32, R33 |
+| top logic in channel rows, floorplan check | none | none; check passes on the placed and routed top | P18, R32, R34 |
+| top clock tree, slow corner | at most 700 ps, skew 90 ps | 687.3 to 789.2 ps, skew 101.9 ps on routed wires; FF 51.5 ps | R34 |
 | top global routing | no overflow | 0 | R32, R33 |
 | top setup, global routing | 0 ps or better | -8.5 ps (command_queue[3] to u_slice0), TNS -0.03 ns (R32: -16.4 ps) | R33 |
 | top setup at the scan ports, functional mode | 0 ps or better | met | R28, R32 |
 | top hold, global routing | 0 ps or better | +12.0 ps SS, +3.0 ps FF | R33 |
 | top transition, global routing | at most 120 ps | 3 pins over | R33 |
-| top hold buffers, share of cell area | B0 under 8% | 4,075, 2.83% of 13,783 um2 (global routing) | R33 |
-| top detailed routing | no violations | 1,045 after iterations 0 to 4 (R27: 11,766) | R32 |
-| top setup and hold, sign-off | 0 ps or better | -60.5 ps, hold met SS, -8.5 ps TT, -15.2 ps FF | S17 |
-| top transition, sign-off | at most 120 ps | 9 pins over (worst 215.1 ps) | S17 |
-| top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 21 checks pass (R32's database) | S17 |
-| top IR drop | at most 1.5% | 1.71% VDD, 1.92% VSS | S17 |
-| top flat timing | 0 ps or better | setup -60.5 ps, hold -16.0 ps FF, shift hold -56.1 ps SS | S17, S13 |
+| top hold buffers, share of cell area | B0 under 8% | 4,075, 2.83% of 13,783 um2 | R34 |
+| top detailed routing | no violations | 388 after iterations 0 to 7 (R32: 1,045 after 0 to 4) | R34 |
+| top setup and hold, sign-off | 0 ps or better | -1.4 ps SS (one endpoint), hold +13.0 ps SS, +1.6 ps TT, -8.7 ps FF (42 endpoints) | S19 |
+| top transition, sign-off | at most 120 ps | 2 pins over (worst 139.3 ps, a clock trunk buffer input) | S19 |
+| top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 21 checks pass (R34's database); routing, DRC, LVS, slack, clocks, electrical and IR open | S19 |
+| top IR drop, sign-off | at most 1.5% | 1.71% VDD, 1.92% VSS, with each slice's current at the middle of its stripes (a `tool:` row) | S19 |
+| top IR drop, own check with the slices' current along their stripes | at most 1.5% | 1.05% VDD, 0.94% VSS (write-data macros) | R34, S19 |
+| top flat timing | 0 ps or better | setup -11.1 ps SS, hold -19.8 ps FF, shift hold -46.7 ps SS | S19, S13 |
 | B0 slice: setup, hold at 10 ps | 0 ps or better | +15.6 ps SS, +3.6 ps FF | E14, S16 |
 | B0 slice: transition on data nets | at most 90 ps | 85.2 ps SS, 73.1 ps TT, 72.7 ps FF | E14, S16 |
 | B0 slice: hold buffers, A0's included | under 8% of cell area | 1,873, 2.23% (ECO's own: 3) | E14 |
@@ -115,7 +124,7 @@ is read in place from `$FLOW_HOME/platforms/asap7`.
 | `.ci/run` | the test command: `make -j4 ci` after a tool check |
 | `make ci` | function checks (lock, design, bench, mutants) of both levels, the slice to placement with its stage, floorplan and scan checks, the four-state check, and the early sign-off runs of both levels |
 | `make` | A0 of both levels to GDS (the slice first, then the top on the routed slice's views), then B0 of both |
-| `make signoff` | A0 of both levels, then `signoff run` in full on the slice (beside the top's last stages) and on the top (beside the project's own checks of the routed databases: floorplan, clocks and SLVT share, scan shift through every chain of both levels, the four-state check, and the slice's B0 ECO from its A0 sign-off run's parasitics with its sign-off); then the top's B0 with its sign-off and the B0 floorplan and scan checks; then flat timing of each revision at both corners on the sign-off runs' parasitics; `build/signoff/summary.txt` lists each with its verdict |
+| `make signoff` | A0 of both levels, then `signoff run` in full on the slice (beside the top's last stages) and on the top (beside the project's own checks of the routed databases: floorplan, clocks and SLVT share, scan shift through every chain of both levels, the four-state check, and the slice's B0 ECO from its A0 sign-off run's parasitics with its sign-off); then the top's IR check with each slice's current drawn along its supply stripes (`make -f flow/level.mk LEVEL=rqc ir_check`); then the top's B0 with its sign-off and the B0 floorplan and scan checks; then flat timing of each revision at both corners on the sign-off runs' parasitics; `build/signoff/summary.txt` lists each with its verdict |
 | `make handoff` | the hand-off views of A0 and B0 at both levels in `build/handoff/NAME` (integration notes, section Hand-off views), with each level's pin order from `scripts/pin_order.py` |
 | `make slice-STAGE`, `make top-STAGE` | one level up to a stage: `synth`, `floorplan`, `pdn`, `global-place`, `resize`, `place`, `cts`, `global-route`, `detail-route-start` (the first iterations of detailed routing as a stage of their own, which no level uses now), `detail-route`, `final` (database and GDS) or `abstract` (LEF and one Liberty view a corner) |
 | `make scan-check-slice` | the scan shift simulation through every chain of the placed slice |
@@ -123,8 +132,8 @@ is read in place from `$FLOW_HOME/platforms/asap7`.
 | `make -f flow/level.mk LEVEL=rqc paths STAGE=global_place` | worst setup paths of one stage's database |
 
 Every stage runs on 12 threads (`THREADS` in `flow/platform.mk`), since global placement and detailed routing
-repeat exactly only at one count. The top's detailed routing took 3 h 10 min on 12 threads in run R27 and 2 h 35 min in run
-R32, and holds up to 30 GB, so nothing large may run beside it on a 47 GB machine; the top's sign-off run took about 2 h 15 min beside other runs (S17). The slice builds in about an hour and its sign-off takes 7 to 20 minutes.
+repeat exactly only at one count. The top's detailed routing took 2 h 35 min to iteration 4 on 12 threads in run R32 and 2 h 56 min to
+iteration 7 in run R34, and holds up to 30 GB, so nothing large may run beside it on a 47 GB machine; the top's sign-off run took about 2 h 15 min beside other runs (S17). The slice builds in about an hour and its sign-off takes 7 to 20 minutes.
 
 `make slice-b0` and `make top-b0` run the B0 ECO (`eco/eco.tcl`) on each level's routed A0 database, and
 `make slice-b0-checks` and `make top-b0-checks` time B0 with its limits (`eco/b0.sdc`), prove its netlist
@@ -178,8 +187,9 @@ settings. Because they are compared when make runs, `make -n` lists every stage 
 - The slice's placement drives 122 of its macros' 1,168 input pins from more than 20 um away, most across a
   bank's macro pair from the next channel. A0 and B0 meet their limits there, but an ECO that changes those
   nets depends on the M6 tracks over the macros (trial T1).
-- The top's detailed routing stops after iteration 4 by its settings, with 1,045 violations in R32, and the
-  sign-off misses of routing, DRC and LVS all stand at them.
+- The top's detailed routing stops after iteration 7 by its settings, with 388 violations in R34, most beside
+  the slices' east edge where the line-bus pins leave on M4 and M6, and the sign-off misses of routing, DRC and
+  LVS all stand at them.
 - The second legalization that keeps logic out of the channel rows moves cells by up to 33 um (29 cells in run
   P18), some of them flops of the slice status reports that the placer had put in the middle of a channel.
 - The slice's 20 ps hold budget on register-fed inputs assumes the top's launching register and the slice pin
@@ -192,21 +202,22 @@ settings. Because they are compared when make runs, `make -n` lists every stage 
   of the period by up to 280.2 ps on global-route wires (run R26). The committed change that puts those pins
   below their chain ends was tried only on P18's database, not through a build, and the pins' positions then
   change with every placement (DR29).
-- The top's detailed routing (run R27) leaves 11,766 violations, 9,217 of them in three tiles at the west edge
-  where the ingress inputs' hold buffers crowd beside the ingress pins; why the northern tiles fail and the
-  equally full southern ones route has not been read from the router's logs.
 - The command unit now reads the west strip's emptiness through a register (RTL after freeze, for run R26's
   -86.8 ps); the top's bench passes on it, and its timing effect has not been through a build.
 - The slice's stages were kept, not rebuilt, when later script changes touched only the top's code (channel
   legalization, the global-route hold repair and the scan pins, all guarded by settings the slice does not
   use): its stamps were brought up to date by hand. A clean checkout rebuilds both from the committed scripts.
-- Sign-off reads the top's IR drop at the slices' centres, each slice counting as one instance of 65.05 mW,
-  and the top's 1.72% and 1.93% (run S9) exceed the new 1.5%; where the drop arises between the top's M7
-  straps and the slices' M6 pins has not been analysed (DR22).
-- The B0 ECO's third round stops on an incomplete global route of an earlier round's new net (RSZ-0074, runs
-  E3 to E6), so it runs two rounds, which leave one pin over 90 ps on the slice. The 90 ps limit cannot be set
-  in the B0 sign-off configurations beside the locked 120 ps, so it is carried by `eco/b0.sdc`, and the
-  moved-instance count and the hold-buffer share are the project's own scripts. The ECO now reads sign-off's
+- Sign-off joins each slice's whole current to the middle of each of its M6 supply stripes, so its IR figure
+  at the top is high by about 11 mV (trial T5). The project's own check that stands in cuts the stripes at the
+  slice's strap pitch and ties the pieces together as the solver ties an instance's pins, so it treats each
+  stripe as one node per 4.32 um; the drop within a piece is not modelled (about 0.4 mV by hand). The 64x64
+  macros' figure rests on the same lumped model and is high.
+- The B0 ECO runs each round in a session of its own, since a third round in one session stopped on an
+  incomplete global route of an earlier round's new net (RSZ-0074, runs E3 to E6). On the top its incremental
+  global route did not end within 2 hours (trial T4), because a database read from disk carries no global
+  routes, so the top's B0 needs the round's global route started from the other nets' routes first. The 90 ps
+  limit cannot be set in the B0 sign-off configurations beside the locked 120 ps, so it is carried by
+  `eco/b0.sdc`, and the moved-instance count and the hold-buffer share are the project's own scripts. The ECO now reads sign-off's
   parasitics with the clock tree's slashed names escaped and stops if any net is left unannotated; whether
   sign-off's own timing annotates those 791 nets has not been checked.
 - A router started on a routed database kept its violations unchanged through two iterations (run R18), so a
@@ -214,3 +225,9 @@ settings. Because they are compared when make runs, `make -n` lists every stage 
   machine it was killed for memory (run R19).
 - The layout pictures are drawn by `flow/layout_image.py` from the database, because the GUI image writer does not
   run headless here.
+- The finish stage's threshold-voltage repair can cost setup with its hold swaps, since two cells of one path may
+  take a slower threshold voltage in the same pass (R34: -1.4 ps on one endpoint), and it cannot mend the
+  ingress hold paths whose hold and port buffers already have the slowest threshold voltage.
+- The flow marks `scan_en`'s own paths false, so their hold is never repaired, and flat timing in the shift mode
+  misses hold into the core reset synchronizer's first flop (-46.7 ps on R34). Timing them in the flow would
+  change `flow/constraints.tcl`, which both levels read, and so rebuild the slice too.
