@@ -100,7 +100,7 @@ spans are cut back. Flops are dark blue, other cells light blue and clock gates 
 | top detailed routing | no violations | 388 after iterations 0 to 7 (R32: 1,045 after 0 to 4) | R34 |
 | top setup and hold, sign-off | 0 ps or better | -1.4 ps SS (one endpoint), hold +13.0 ps SS, +1.6 ps TT, -8.7 ps FF (42 endpoints) | S19 |
 | top transition, sign-off | at most 120 ps | 2 pins over (worst 139.3 ps, a clock trunk buffer input) | S19 |
-| top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 21 checks pass (R34's database); routing, DRC, LVS, slack, clocks, electrical and IR open | S19 |
+| top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 21 checks pass (R34's database); routing, DRC, LVS, slack, clocks, electrical and IR open, levels failed on a stale pending row (removed) | S19 |
 | top IR drop, sign-off | at most 1.5% | 1.71% VDD, 1.92% VSS, with each slice's current at the middle of its stripes (a `tool:` row) | S19 |
 | top IR drop, own check with the slices' current along their stripes | at most 1.5% | 1.05% VDD, 0.94% VSS (write-data macros) | R34, S19 |
 | top flat timing | 0 ps or better | setup -11.1 ps SS, hold -19.8 ps FF, shift hold -46.7 ps SS | S19, S13 |
