@@ -167,12 +167,13 @@ paths:
 ifeq ($(LEVEL),rqc)
 SLICE_STRAP_PITCH = $(shell sed -n 's/^export GRID_M5_PITCH = //p' flow/rqc_slice/config.mk)
 IR_LIMIT_PCT = $(shell sed -n 's/^ir_drop_pct = //p' signoff/rqc.limits.toml)
+MACRO_POWER_MW = $(shell sed -n '/^\[power.macro_mw\]/,/^\[/s/^\([A-Za-z0-9_]*\) = \([0-9.]*\)$$/\1 \2/p' signoff/rqc.limits.toml)
 slice_power_mw = python3 -c 'import json; import sys; print(json.load(open(sys.argv[1]))["checks"]["power"]["figures"]["power_mw"]["value"])'
 ir_check: $(BUILD_DIR)/final.def scripts/ir_block_pins.tcl
 	status=0; slice_mw=$$($(slice_power_mw) $(SLICE_SIGNOFF_DIR)/report.json) || exit 1; \
 	for net in VDD VSS; do \
 	  NET=$$net DEF=$(BUILD_DIR)/final.def LEFS="$(TECH_LEF) $(CELL_LEFS) $(SRAM_64_LEF)" BLOCK_LEF=$(SLICE_DIR)/rqc_slice.lef \
-	  BLOCK_MW="rqc_slice $$slice_mw" MACRO_MW="fakeregfile_64x64 0.8" POWER_REPORT=$(SIGNOFF_DIR)/power/instances.tsv \
+	  BLOCK_MW="rqc_slice $$slice_mw" MACRO_MW="$(MACRO_POWER_MW)" POWER_REPORT=$(SIGNOFF_DIR)/power/instances.tsv \
 	  SUPPLY_V=0.7 LIMIT_PCT=$(IR_LIMIT_PCT) PIECE_UM=$(SLICE_STRAP_PITCH) REPORT_DIR=$(SIGNOFF_DIR)_ir \
 	  $(OPENROAD) -log $(LOGS)/ir_$$net.log scripts/ir_block_pins.tcl || status=1; \
 	done; exit $$status
