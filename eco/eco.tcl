@@ -75,12 +75,20 @@ proc read_corner_parasitics {corner spef} {
   read_spef -corner $corner $out/eco_a0_$corner.spef
   file delete $out/eco_a0_$corner.spef
 }
+# The slice's rounds route their changed nets by an incremental global route. On the top that route did not end
+# in trial T4: after the round's changes FastRoute's maze routing ran over 2 hours on one thread. A plain global
+# route leaves every net with a wire as it is and routes the others alone: with the wires taken off 4,149 of R34's
+# nets it routed them in 2.5 minutes (trial T8).
+set incremental [expr {$::env(ECO_GLOBAL_ROUTE) eq "incremental"}]
+if {$incremental} {
+  global_route -start_incremental
+}
+
 # The repairs estimate each net that they change, and with no estimate made first they fall back on wire load
 # models, which the kit does not have, so the nets that a round made were sized with no wire (EST-0027 in runs E7
 # to E9). They estimate from placement, since a tree built from the global routes stopped on a scan enable net
 # (RSZ-0074, a route to 22 of net9895's 23 pins). The extracted parasitics then replace the estimate of every net
 # that they annotate.
-global_route -start_incremental
 estimate_parasitics -placement
 
 # The first round reads A0's sign-off parasitics and every later one those of the last round's wires.
@@ -257,8 +265,46 @@ if {!$met} {
       odb::dbWire_destroy [$net getWire]
     }
   }
+  # At the top, the supply stripes that start beside the slices' M6 line-bus pins are cut back from the slices'
+  # edges (eco/supply_clearance.tcl), and the nets of the pins beside them are routed again.
+  if {$::env(ECO_SUPPLY_CLEARANCE) ne ""} {
+    source eco/supply_clearance.tcl
+    lassign $::env(ECO_SUPPLY_CLEARANCE) layer clearance reach
+    set rows [clear_supply_beside_blocks $::env(SLICES) $layer $clearance]
+    set beside [nets_of_pins_beside $::env(SLICES) $layer $rows $reach]
+    utl::report "round $round: [llength $beside] nets of $layer pins beside the cleared stripes"
+    foreach name $beside {
+      set net [$block findNet $name]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      dict set touched $name 1
+    }
+  }
   utl::report "round $round: [dict size $touched] nets to route again"
-  global_route -end_incremental -congestion_report_file $reports/eco_congestion_$round.rpt
+  if {$incremental} {
+    global_route -end_incremental -congestion_report_file $reports/eco_congestion_$round.rpt
+  } else {
+    # At the top it ends with a few overflows where R34's routing is densest, which the detailed router is left to
+    # settle: 55, in the west strip at y = 224 to 229 um, after all 50 extra iterations in both of run E15's first
+    # two attempts, so it stops after 10.
+    global_route -congestion_report_file $reports/eco_congestion_$round.rpt -verbose -allow_congestion \
+      -congestion_iterations 10
+  }
+  # At the top the detailed router stopped 12 minutes into its first iteration on a pin of a net that the round had
+  # not changed (DRT-1231, no access point for u_ingress1/entry[251]/SE, run E15's second attempt), a stop that the
+  # sign-off tool's closing notes (asap7, at 20,000 cells and more) report after ECOs on routed blocks, mended by
+  # routing those nets again. Which pins it meets is known only when it stops, so there every wire is taken off and
+  # the whole top routed again on its guides: A0's for the nets that the round did not change, new ones for the rest.
+  if {$::env(ECO_REROUTE) eq "all"} {
+    set rerouted 0
+    foreach net [$block getNets] {
+      if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+      odb::dbWire_destroy [$net getWire]
+      incr rerouted
+    }
+    utl::report "round $round: wires taken off all $rerouted other routed nets"
+  }
   detailed_route -output_drc $reports/eco_route_drc_$round.rpt -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
 }
 set fh [open $out/eco_round_$round.txt w]

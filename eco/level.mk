@@ -38,7 +38,21 @@ export ECO_CAP_MARGIN = 10
 export ECO_SETUP_MARGIN = 10
 export ECO_HOLD_MARGIN = 3
 export ECO_HOLD_BUFFER_PCT = 5
-ECO_ROUNDS = 3
+# The slice's rounds stop at the first that finds every limit met, three at most. A top round routes the whole top
+# again, about 3 hours (run R34), so the top runs one round.
+ECO_ROUNDS_rqc_slice = 3
+ECO_ROUNDS_rqc = 1
+ECO_ROUNDS = $(ECO_ROUNDS_$(LEVEL))
+# The global route of a round's changed nets (eco/eco.tcl): incremental in the slice, a plain route of the nets
+# without wires at the top.
+ECO_GLOBAL_ROUTE_rqc_slice = incremental
+ECO_GLOBAL_ROUTE_rqc = unwired
+export ECO_GLOBAL_ROUTE = $(ECO_GLOBAL_ROUTE_$(LEVEL))
+# What the detailed router routes: the changed nets in the slice, every net at the top (eco/eco.tcl). It stops at
+# its level's flow's last iteration.
+ECO_REROUTE_rqc_slice = changed
+ECO_REROUTE_rqc = all
+export ECO_REROUTE = $(ECO_REROUTE_$(LEVEL))
 # A bound on wire length buffers long wires whose routed slew the placement estimate misses: the slice's scan
 # outputs to its west edge, and at the top the nets that cross the slice column through the channels' repeater rows.
 ECO_MAX_WIRE_LENGTH_rqc_slice = 100
@@ -51,6 +65,19 @@ ifeq ($(LEVEL),rqc_slice)
 export ROUTING_ADJUSTMENTS = M2 0.30 M3 0.20 M4 0.10 M5 0 M6 0
 endif
 
+# Supply stripes kept clear of the slices' edges, with the nets of the slice pins beside them routed again: the
+# layer, the clearance and the pins' reach in y, in um (eco/supply_clearance.tcl). The slice has no block inside.
+ECO_SUPPLY_CLEARANCE_rqc_slice =
+ECO_SUPPLY_CLEARANCE_rqc = M6 0.25 0.15
+export ECO_SUPPLY_CLEARANCE = $(ECO_SUPPLY_CLEARANCE_$(LEVEL))
+
+# The top's round leaves what its placement estimates missed, and its routing is too long for a second round, so
+# the finished top is mended as A0's is, by threshold-voltage swaps on its extracted wires, which change no wire
+# (flow/finish_repair.tcl), against the B0 limits.
+ECO_FINISH_REPAIR_rqc_slice =
+ECO_FINISH_REPAIR_rqc = flow/finish_repair.tcl
+ECO_FINISH_REPAIR = $(ECO_FINISH_REPAIR_$(LEVEL))
+
 # The top's database keeps the A0 slice's abstract, so the B0 slice's pins and outline must be A0's. Its timing is
 # read from the B0 slice's Liberty views through SLICE_DIR.
 ifeq ($(LEVEL),rqc)
@@ -60,7 +87,7 @@ lef_pins = sed -n -e '/^ *SIZE /p' -e '/^  PIN /,/^  END /p' $(1)
 endif
 
 # Each round runs in a session of its own, and the rounds stop at the first that finds every limit met.
-$(BUILD_DIR)/final.odb: $(BASE_DIR)/final.odb $(ECO_SPEF_SLOW) $(ECO_SPEF_FAST) eco/level.mk eco/eco.tcl eco/finish.tcl eco/b0.sdc \
+$(BUILD_DIR)/final.odb: $(BASE_DIR)/final.odb $(ECO_SPEF_SLOW) $(ECO_SPEF_FAST) eco/level.mk eco/eco.tcl eco/supply_clearance.tcl eco/finish.tcl $(ECO_FINISH_REPAIR) eco/b0.sdc \
   scripts/unannotated.tcl flow/channels.tcl $(SLICE_VIEWS)
 	mkdir -p $(LOGS)
 ifeq ($(LEVEL),rqc)
@@ -73,6 +100,9 @@ endif
 	  if grep -qx met $(BUILD_DIR)/eco_round_$$round.txt; then break; fi; \
 	done
 	$(OPENROAD) -log $(LOGS)/eco_finish.log eco/finish.tcl
+ifneq ($(ECO_FINISH_REPAIR),)
+	EXTRA_SDC=eco/b0.sdc $(OPENROAD) -log $(LOGS)/finish_repair.log $(ECO_FINISH_REPAIR)
+endif
 	cat $(BUILD_DIR)/eco_final_summary.txt
 
 $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v $(BUILD_DIR)/final.spef: $(BUILD_DIR)/final.odb

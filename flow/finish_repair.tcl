@@ -8,6 +8,10 @@ read_db $out/final.odb
 source flow/corners.tcl
 set ::clock_tree_built 1
 source flow/constraints.tcl
+# The B0 ECO repairs its routed level with its own limits as well (eco/level.mk).
+if {[info exists ::env(EXTRA_SDC)] && $::env(EXTRA_SDC) ne ""} {
+  read_sdc $::env(EXTRA_SDC)
+}
 proc read_extracted {} {
   foreach corner {slow fast} {
     read_spef -corner $corner $::out/final.spef

@@ -47,6 +47,8 @@ export GRID_TOP_LAYER = M7
 export GRID_M5_PITCH = 4.32
 export GRID_M6_PITCH = 4.32
 export GRID_M7_PITCH = 8.64
+# the core grid's clearance from the slices, left, bottom, right and top in um (flow/rqc/pdn.tcl)
+export SLICE_GRID_HALO = 0.25 0 0.25 0
 
 # placement
 # every input port reaches a buffer, even one that meets a flop, as sign-off asks of the reset pins (trial S8)

@@ -21,6 +21,11 @@ define_pdn_grid -name sram -voltage_domains Core -macro -cells fakeregfile_64x64
   -halo [lrepeat 4 $::env(MACRO_HALO)]
 add_pdn_connect -grid sram -layers {M4 M5}
 
-# slices join from the M7 straps down to their M6 pins
-define_pdn_grid -name slice -voltage_domains Core -macro -cells rqc_slice
+# Slices join from the M7 straps down to their M6 pins. The core grid's M6 stripes stop short of the slices' east
+# and west edges by the halo: with none, the vias under a VSS M7 strap that straddles the east edge started the
+# east strip's M6 VSS stripes 0.104 um outside the slices, and the slices' M6 line-bus pins beside those stripes
+# could only be left at the edge by vias down to M5 and M4, against the slices' obstructions (283 of run R34's 388
+# router violations, trial T9). With 0.25 um they start at least 0.32 um out, every shape still connected (trial
+# T10).
+define_pdn_grid -name slice -voltage_domains Core -macro -cells rqc_slice -halo $::env(SLICE_GRID_HALO)
 add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch {0.078 0.078}
