@@ -126,11 +126,18 @@ proc ports {patterns} {
   return $names
 }
 # The ingress pins gather at the middle of the west edge, so that the ingress registers, the skid buffers and the
-# distributor stay within one cycle of each other and of every slice's record pins.
+# distributor stay within one cycle of each other and of every slice's record pins. Each port takes a half of the
+# span of its own, port 0 the north one and port 1 the south one, as the placer puts their units: with the span
+# shared, the pin placer mixed the two ports, and in R34 about 200 more port-to-register wires crossed the west
+# strip at y = 226.5 um than at the mirror height, where 51 of the router's 58 west-strip violations stand
+# (trial T11). A port's 544 pins need about 60 um of the half's 100 um at four tracks apart.
 set die_height [expr {$height + 2 * $margin}]
 set ingress_half [expr {$::env(INGRESS_PIN_SPAN) / 2.0}]
-set_io_pin_constraint -pin_names [ports {ingress*}] \
-  -region [format "left:%.3f-%.3f" [expr {$die_height / 2 - $ingress_half}] [expr {$die_height / 2 + $ingress_half}]]
+set middle [expr {$die_height / 2}]
+set_io_pin_constraint -pin_names [ports {ingress0_*}] \
+  -region [format "left:%.3f-%.3f" $middle [expr {$middle + $ingress_half}]]
+set_io_pin_constraint -pin_names [ports {ingress1_*}] \
+  -region [format "left:%.3f-%.3f" [expr {$middle - $ingress_half}] $middle]
 # Each write-data macro holds 64 bits of the line, so its W data and strobe pins stand level with it and the
 # read data crosses the strip without running along it. The AW and B channels go below the column.
 set line_pins {}
