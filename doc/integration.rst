@@ -245,4 +245,7 @@ The write-data buffer, descriptor table and staging macros have a typical
 Liberty view only, with 10% derates at the slow and fast corners, so every
 timing and power figure through a macro is an estimate. B0 is the same design
 as A0, with hold buffers and resized data-path cells, and its pins, outline
-and clock tree are A0's.
+and clock tree are A0's. In the top's B0 the east strip's 76 M6 VSS stripes
+beside the slices' east edges start 0.25 um outside the slices, where A0's
+start 0.104 um out, without their vias to the M7 strap that straddles that
+edge, and every wire of the top is routed again; its supply pins are A0's.

@@ -1184,7 +1184,7 @@ for runs past the clock tree, which use propagated clocks, and sign-off runs, wh
      - not ended
      - -
      - 738 sized up, 793 slew buffers, 478 hold buffers, 122 resized for setup, 4,147 nets to route again
-     - `Top B0 trial on a routed top <top-b0.rst>`_
+     - `Top B0 on a routed top <top-b0.rst>`_
    * - T7
      - 3e79634's finish repair, 3 threads
      - top
@@ -1218,3 +1218,80 @@ for runs past the clock tree, which use propagated clocks, and sign-off runs, wh
      - 361 router markers, 11 LVS shorts, 7 DRC markers, 2 pins over 120 ps
      - 337.6 mW, IR 1.71% VDD, 1.92% VSS (own check with the slices' current along their stripes: 1.05%, 0.94%)
      - `Top routed to iteration 7 and mended by threshold-voltage swaps <top-route-r34.rst>`_
+   * - S20
+     - 6118f06, on R34, 2 jobs
+     - top
+     - sign-off's IR check alone again (signoff 1.6d, --only ir), as the tool's notes ask of every tool: row
+     - -
+     - -
+     - -
+     - -
+     - -
+     - IR 1.71% VDD, 1.92% VSS at u_slice3, as S19: the tool: row stands
+     - `Top IR drop at the slices <top-ir.rst>`_
+   * - T8
+     - 6118f06, 2 threads
+     - top
+     - global routes timed on R34's routed database: plain, incremental, and with the wires taken off 4,149 nets
+     - -
+     - -
+     - -
+     - 0 after 18 extra iterations
+     - -
+     - plain route of the 4,149 unwired nets in 2 min 26 s; an incremental route leaves them on their old guides
+     - `Top B0 on a routed top <top-b0.rst>`_
+   * - T9
+     - 6118f06, shapes read from R34 and S19, 1 thread
+     - top
+     - the shapes at R34's router violations beside the slices' east edge
+     - -
+     - -
+     - -
+     - -
+     - 283 of 388 within 2 um of the edge, all on 101 M6 pins beside the top's VSS M6 stripes, which start 0.104 um outside the slices
+     - -
+     - `Top B0 on a routed top <top-b0.rst>`_
+   * - T10
+     - 6118f06's grid with a 0.25 um halo on the slices, R34's floorplan, 2 threads
+     - top
+     - power grid only
+     - -
+     - -
+     - -
+     - -
+     - VSS M6 stripes start at least 0.32 um outside the slices; all shapes connected
+     - -
+     - `Top B0 on a routed top <top-b0.rst>`_
+   * - T11
+     - 55677c5, R34's DEF and router report read, 1 thread
+     - top
+     - the west strip's 58 router violations and what crosses it
+     - -
+     - -
+     - -
+     - -
+     - 51 of 58 in a 1 by 2 um patch of u_ingress0's second-level clock buffers; 2,802 vertical wires at y = 226.5 um against 2,306 at the mirror height
+     - -
+     - `Top routed to iteration 7 and mended by threshold-voltage swaps <top-route-r34.rst>`_
+   * - T12
+     - the floorplan with the ingress ports in halves (committed with this record), A0's synthesis, 12 threads
+     - top
+     - floorplan to detailed placement, then a global route to count the west strip's crossings
+     - -6.6
+     - -0.01
+     - -
+     - -
+     - guides across the west strip at y = 226.5 um: 2,444 against R34's placement's 3,075
+     - 70,258 instances placed (R34's placement: 71,591)
+     - `Top routed to iteration 7 and mended by threshold-voltage swaps <top-route-r34.rst>`_
+   * - E15
+     - 55677c5, 12 threads, S19's parasitics, the B0 slice's views (E14)
+     - top
+     - B0 ECO, one round on R34 (the whole top routed again on its guides, 3 h 20 min, 35.4 GB), finish, threshold-voltage repair (third attempt; the first stopped on global-route overflow, the second on DRT-1231)
+     - -0.1
+     - -0.00
+     - +10.4 SS, -1.0 FF (10 ps uncertainty, function mode)
+     - 214 after 10 iterations
+     - 443 router violations, 433 in the west strip's dense band (east edge: 4); 1,279 data pins over 90 ps (worst 330.8 ps)
+     - 4,397 hold buffers (2.95%, 322 the ECO's own), 1,135 added, 1,318 resized, 466 moved (0.506%)
+     - `Top B0 on a routed top <top-b0.rst>`_

@@ -63,3 +63,11 @@ same lumped model and is high rather than low. No grid change followed.
 Not checked: current density (ASAP7's technology LEF has no limits), and the drop along a stripe between two
 of the slice's M5 straps, which neither level's check models (about 0.4 mV by hand, for 0.26 mA spread over
 8.64 um of stripe between two M7 crossings).
+
+Sign-off's IR check again (run S20)
+-----------------------------------
+
+The tool's notes ask for every ``tool:`` row to be tried again. Run S20 ran sign-off's IR check alone on R34
+(``signoff run signoff/rqc.toml --only ir``, signoff 1.6d, the version of S19): 1.7117% on VDD (12.0 mV) and
+1.9213% on VSS (13.4 mV), both at u_slice3, with the same 33 M7 pin shapes a net as sources. The figures are
+S19's to the digit, with the worst point again inside a slice, so the row stays as it was.

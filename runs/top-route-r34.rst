@@ -118,3 +118,47 @@ top does not reach inside the slice.
 
 Excerpts: ``runs/excerpts/S19_top_signoff.txt`` (verdict of each check) and
 ``runs/excerpts/S19_top_signoff_paths.txt`` (worst paths).
+
+The west strip at y = 220 to 240 um (trial T11)
+-----------------------------------------------
+
+Trial T11 read R34's routed DEF and its router report for the 58 violations left in the west strip. 51 of them
+stand in a patch of about 1 by 2 um at x = 22.2 to 23.5 um, y = 222.3 to 224.5 um, among eight BUFx12 clock
+buffers: the second-level buffers of u_ingress0's gated clocks, whose root nets carry the tree's non-default
+rule. u_ingress0's 24 clock gates stand at y = 245 to 254 um, but each drives flops spread over y = 190 to
+300 um, so the tree builder put all 48 second-level buffers at y = 217 to 229 um, x = 3 to 33 um: 138 BUFx12 in
+the band against 26 to 75 per 10 um elsewhere. The sign-off DRC marker V4.S.1-2-3 at (22.76, 222.66) um is this
+patch.
+
+The band is also crossed by more wires than any other height of the strip. The pin placer mixed the two
+ingress ports over their shared 200 um span: 200 of ingress1's pins stand north of the edge's middle, all 128
+``ingress1_primitive_index`` pins among them at y = 227 to 252 um, while u_ingress1's cells have their median at
+y = 121 um and u_ingress0's at 248 um. At y = 226.5 um 2,802 vertical wires cross the strip (M3 1,180, M5 945,
+M7 677) against 2,306 at the mirror height y = 140.5 um, 367 of them from ports to their registers against 166.
+R34 had filled every track there (15 of 15 on M3, 11 of 11 on M5, 8 of 8 on M7 in the column x = 21.66 to
+22.23 um), which is where the B0 round's global route overflowed (run E15). Placement density (65.6%) and pin
+density (16.6 per um2 against 15.0) are only a little above the strip's average, and the power grid, macros,
+reset cells and channel rows are not the cause.
+
+The top's floorplan now gives each ingress port a half of the span of its own (``flow/rqc/floorplan.tcl``),
+port 0 the north half and port 1 the south, as the placer puts their units; 544 pins a port need about 60 um
+of the half's 100 um at four tracks apart. The clock buffers' cluster is not mended by it; padding the clock
+buffers or spreading the tree's second level was not tried.
+
+Trial T12 placed the top again with the ingress ports in halves of their own (floorplan to detailed placement
+of the committed flow on A0's synthesis, 12 threads beside the B0 routing of run E15), and a global route of
+that placement and of R34's own placed database counted the guides that cross the west strip (x below 60 um) on
+the vertical layers:
+
+==================  ==========================  ==========================
+Height              R34's placement             ports in halves (T12)
+==================  ==========================  ==========================
+y = 226.5 um        3,075 (M3 1,468, M5 987,    2,444 (M3 1,331, M5 731,
+                    M7 620)                     M7 382)
+y = 190.0 um        2,340                       2,112
+y = 140.5 um        2,584                       2,700
+==================  ==========================  ==========================
+
+The crossings at the dense band fall by 631 (21%), and the strip's three heights come within 600 of each other.
+Setup at detailed placement is -6.6 ps (TNS -7.3 ps) against R34's +8.5 ps, on the path from command_queue[3]
+into u_slice0 that global routing also found worst in R33; the top has not been built further with it.

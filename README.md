@@ -15,8 +15,8 @@ the east edge. The scan pins stand at the south end of the west edge.
 
 ## Status
 
-Revision A0 is not signed off. B0 is built by `make` after A0 and signed off by `make signoff`, and its ECO has
-run on the slice only. The slice (run R23) is signed off: its sign-off runs S13 (commit 8da8c5d) and S18 (commit b66c37a, both recorded) give
+Revision A0 is not signed off. B0 is built by `make` after A0 and signed off by `make signoff`; its ECO has run
+on both levels, and the top's B0 (run E15) has not been signed off. The slice (run R23) is signed off: its sign-off runs S13 (commit 8da8c5d) and S18 (commit b66c37a, both recorded) give
 SIGNOFF PASS with 28 checks, setup +8.9 ps at SS, hold +7.7 ps at FF, IR drop 0.56% against the slice's 1.0%,
 65.0 mW and the die-area goal met at 14,119 um2. Its hold buffers are 1,870, 2.23% of its cell area, and the
 project's floorplan, scan shift and clock checks pass on it.
@@ -52,18 +52,38 @@ The project's own checks on R34: the floorplan check passes; the clock report gi
 u_slice0), hold -19.8 ps at FF and shift hold -46.7 ps at SS on `scan_en` into the core reset synchronizer,
 whose paths the flow marks false. The top's hold buffers are 4,075, 2.83% of its cell area.
 
-The top's B0 has not run. Trial T4 ran its first round on R32 to its incremental global route, which did not end
-within 2 hours, since a database read from disk carries no global routes (run record Top B0 trial on a routed top). Closure of the A0
-design and the B0 ECO, hand-off and release stay open; `make handoff` and the integration notes are in place,
-and no release has been made. The top's figures above come from commits be9fa14 and 5219415 (R34, S19), 3e79634 (T7), 25c47a0
-(T5), and b66c37a (C15, R33, S17, T4), the slice's B0 from 19e8352 (E14) and d793eba (S16), and the slice's A0 from
-8da8c5d (S13).
+The top's B0 has run once (run E15, commit 55677c5, record Top B0 on a routed top): one round on R34 with
+S19's parasitics and the B0 slice's views. Its round routes the changed nets by a plain global route (the
+incremental one did not end in trial T4), cuts the top's M6 VSS stripes back to 0.25 um from the slices' east
+edges, and, after the router stopped on a pin of an unchanged net (DRT-1231), routes the whole top again on its
+guides (3 h 20 min). It leaves 443 router violations against R34's 388: the slices' east edge is clean (4 against
+330), and 425 stand in one 20 um tile of the west strip at u_ingress0's second-level clock buffers, where R34 had
+51. Those detours lengthen other nets: on the finish stage's extraction 1,279 data pins stand over B0's 90 ps
+(worst 330.8 ps), and after its threshold-voltage repair setup is -0.1 ps at SS and hold with 10 ps of
+uncertainty -1.0 ps at FF. It keeps its hold buffers at 2.95% of cell area (322 its own) and moved 466
+instances (0.506%).
+
+Trial T9 found the cause of R34's east-edge violations: the top's own M6 VSS stripes, which pdngen started
+0.104 um outside the slices under a VSS M7 strap that straddles their east edge, block the slices' M6 line-bus
+pins beside them. The top's grid now keeps a 0.25 um halo from the slices (trial T10), and each ingress port now
+takes a half of the west edge's pin span (trials T11 and T12: 21% fewer guides across the west strip's dense
+band at placement); the top has not been built with either. Sign-off's IR check, run again alone as its notes
+ask of every `tool:` row (run S20), gives the same 1.71% and 1.92%. `make handoff-rqc` built the top's A0
+hand-off views from R34 and S19, which is not signed off.
+
+Closure of the A0 design, the top's B0 sign-off, `make signoff` with B0, and the release stay open, and no
+release has been made: a clean `make signoff` rebuilds both levels and signs off four configurations, which
+takes longer than a working session (the top's detailed routing alone about 3 hours, each top sign-off run about
+2 h 15 min). The top's figures above come from commits be9fa14 and 5219415 (R34, S19), 3e79634 (T7), 25c47a0
+(T5), b66c37a (C15, R33, S17, T4), 6118f06 (S20, T8, T9, T10), 55677c5 (E15, T11) and b465682 (T12), the
+slice's B0 from 19e8352 (E14) and d793eba (S16), and the slice's A0 from 8da8c5d (S13).
 
 Every stage runs on 12 threads (`flow/platform.mk`), and every run recorded since R21 used that count, but
 for the clock trials C9 and C10, the repair trial G1, the hold repair trials I1 and I2 and two B0 ECO runs of
 the slice (E4, E5), which ran on 4 threads beside other runs for memory, the global-route trial R31 on 3, the
 B0 trials T1 (2 threads), T2 and T4 and the clock trial T3 (3 threads), the repair trial T7 (3 threads) and the
-IR check T5 (1 thread, which the solver uses alone).
+IR check T5 (1 thread, which the solver uses alone), the global-route and grid trials T8 and T10 (2 threads) and
+the IR check S20 (2 jobs).
 
 ![routed top](runs/images/rqc_routed_R34.png)
 
@@ -110,6 +130,12 @@ spans are cut back. Flops are dark blue, other cells light blue and clock gates 
 | B0 slice: instances moved | at most 2% | 15 of 40,202 (0.037%), 38 added, 20 resized | E14 |
 | B0 slice: equivalence with A0's netlist | proved | proved | E14, S16 |
 | B0 slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | S16 |
+| B0 top: setup, hold at 10 ps | 0 ps or better | -0.1 ps SS, hold +10.4 ps SS, -1.0 ps FF (function mode, finish extraction) | E15 |
+| B0 top: transition on data nets | at most 90 ps | 1,279 pins over at SS, worst 330.8 ps | E15 |
+| B0 top: hold buffers, A0's included | under 8% of cell area | 4,397, 2.95% (ECO's own: 322) | E15 |
+| B0 top: instances moved | at most 2% | 466 of 92,180 (0.506%), 1,135 added, 1,318 resized | E15 |
+| B0 top: detailed routing | no violations | 443, 433 of them in the west strip's dense band | E15 |
+| B0 top sign-off | SIGNOFF PASS | not run | - |
 
 The run names refer to `runs/runs.rst`, which gives each run's commit and record.
 
@@ -187,9 +213,13 @@ settings. Because they are compared when make runs, `make -n` lists every stage 
 - The slice's placement drives 122 of its macros' 1,168 input pins from more than 20 um away, most across a
   bank's macro pair from the next channel. A0 and B0 meet their limits there, but an ECO that changes those
   nets depends on the M6 tracks over the macros (trial T1).
-- The top's detailed routing stops after iteration 7 by its settings, with 388 violations in R34, most beside
-  the slices' east edge where the line-bus pins leave on M4 and M6, and the sign-off misses of routing, DRC and
-  LVS all stand at them.
+- The top's detailed routing stops after iteration 7 by its settings, with 388 violations in R34, and the
+  sign-off misses of routing, DRC and LVS all stand at them. 283 of them lie at the slices' east edge, on the
+  nets of the 101 M6 line-bus pins beside the top's own M6 VSS stripes, which pdngen started 0.104 um outside
+  the slices (trial T9). The top's grid now keeps a 0.25 um halo from the slices (trial T10), but the top has not
+  been built with it; B0 cuts the same stripes back by script instead (`eco/supply_clearance.tcl`). 58 more
+  stand in the west strip at y = 220 to 240 um, where a later global route of the B0 round's nets also
+  overflowed.
 - The second legalization that keeps logic out of the channel rows moves cells by up to 33 um (29 cells in run
   P18), some of them flops of the slice status reports that the placer had put in the middle of a channel.
 - The slice's 20 ps hold budget on register-fed inputs assumes the top's launching register and the slice pin
@@ -214,8 +244,11 @@ settings. Because they are compared when make runs, `make -n` lists every stage 
   macros' figure rests on the same lumped model and is high.
 - The B0 ECO runs each round in a session of its own, since a third round in one session stopped on an
   incomplete global route of an earlier round's new net (RSZ-0074, runs E3 to E6). On the top its incremental
-  global route did not end within 2 hours (trial T4), because a database read from disk carries no global
-  routes, so the top's B0 needs the round's global route started from the other nets' routes first. The 90 ps
+  global route did not end within 2 hours (trial T4), so the top's round routes its changed nets by a plain
+  global route, which leaves every net that has a wire alone (trial T8), and its detailed routing stopped on a
+  pin of an unchanged net (DRT-1231) until every wire was taken off and the whole top routed again on its
+  guides (run E15). The top's B0 is therefore a full detailed routing of about 3 hours, one round only, with
+  its last misses mended by threshold-voltage swaps. The 90 ps
   limit cannot be set in the B0 sign-off configurations beside the locked 120 ps, so it is carried by
   `eco/b0.sdc`, and the moved-instance count and the hold-buffer share are the project's own scripts. The ECO now reads sign-off's
   parasitics with the clock tree's slashed names escaped and stops if any net is left unannotated; whether
