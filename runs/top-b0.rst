@@ -191,11 +191,12 @@ Instances                         92,180 in A0, 93,315 in B0: 1,135 added, 1,318
 Moved                             466 (0.506%, limit 2%), all of them resized cells; no macro or slice
 ================================  ===============================================
 
-The slew misses come from the whole top's second routing, not from the repair: the round repaired slew on
+The slew misses point to the whole top's second routing rather than the repair: the round repaired slew on
 S19's extracted wires and on placement estimates for its new nets, but every net then got a new route, and
-where the west strip's dense band made the router go round, a net's wire grew long. The worst,
-``u_distributor/net30737``, runs from a BUFx8 at (48, 253) um to two loads at y = 189 and 196 um, about 64 um
-apart, with 36.5 fF of wire. 588 data pins stand over A0's 120 ps too. A round that routes only the changed nets
+where the west strip's dense band made the router go round, a net's wire can grow long. Only the worst was
+read: ``u_distributor/net30737`` runs from a BUFx8 at (48, 253) um to two loads at y = 189 and 196 um, about 64 um
+apart, with 36.5 fF of wire. 586 data pins stand over A0's 120 ps too (SS,
+counted by OpenSTA's slew check on the same extraction). A round that routes only the changed nets
 would keep R34's wires, but the router stopped on an unchanged net's pin that way; which nets it has to take
 along is the open question for the next B0 run, together with the west strip's band, which the A0 floorplan now
 relieves (trials T11 and T12).
