@@ -43,6 +43,9 @@ SLICE_CHAINS = $(call package_size,SLICE_SCAN_CHAINS)
 # the top's chain 0 shifts on reg_clk (SCAN_CLOCK_CHAINS), so the shift simulation clocks both
 TOP_SCAN_CLOCKS = core_clk reg_clk
 step = ( $(2) ) > build/signoff/$(1).log 2>&1; echo "$(1) $$([ $$? -eq 0 ] && echo PASS || echo FAIL)" >> $(SUMMARY)
+# A sign-off run is recorded by its verdict line, because SIGNOFF OPEN and SIGNOFF PARTIAL also exit with 0.
+signoff_step = ( $(2) ) > build/signoff/$(1).log 2>&1; verdict=$$(tail -n 1 build/signoff/$(1).log); \
+  echo "$(1) $$([ "$$verdict" = "SIGNOFF PASS" ] && echo PASS || echo "FAIL ($$verdict)")" >> $(SUMMARY)
 
 # flat timing of one revision at both corners: its name, the top and slice levels (their netlists from the flow, their
 # parasitics from their sign-off runs, which write no netlist), and any SDC added
@@ -55,9 +58,9 @@ signoff:
 	$(MAKE) --no-print-directory slice-final slice-abstract
 	mkdir -p build/signoff
 	rm -f $(SUMMARY)
-	{ $(call step,signoff_rqc_slice,signoff run signoff/rqc_slice.toml -j $(SIGNOFF_JOBS) --record); } & slice=$$!; \
+	{ $(call signoff_step,signoff_rqc_slice,signoff run signoff/rqc_slice.toml -j $(SIGNOFF_JOBS) --record); } & slice=$$!; \
 	  $(MAKE) --no-print-directory top-final top-abstract; status=$$?; wait $$slice; exit $$status
-	{ $(call step,signoff_rqc,signoff run signoff/rqc.toml -j $(SIGNOFF_JOBS) --record); } & top=$$!; \
+	{ $(call signoff_step,signoff_rqc,signoff run signoff/rqc.toml -j $(SIGNOFF_JOBS) --record); } & top=$$!; \
 	  $(MAKE) --no-print-directory signoff-own-checks signoff-slice-b0; status=$$?; wait $$top; exit $$status
 	$(call step,ir_rqc,$(LEVEL_MAKE) LEVEL=rqc ir_check SIGNOFF_DIR=build/signoff/rqc SLICE_SIGNOFF_DIR=build/signoff/rqc_slice)
 	$(MAKE) --no-print-directory signoff-top-b0
@@ -70,11 +73,11 @@ signoff:
 signoff-slice-b0:
 	$(call step,b0_rqc_slice,$(MAKE) --no-print-directory slice-b0 slice-b0-checks \
 	  A0_PARASITICS=build/signoff/rqc_slice/parasitics)
-	$(call step,signoff_rqc_slice_b0,signoff run signoff/rqc_slice_b0.toml -j $(SIGNOFF_JOBS) --record)
+	$(call signoff_step,signoff_rqc_slice_b0,signoff run signoff/rqc_slice_b0.toml -j $(SIGNOFF_JOBS) --record)
 
 signoff-top-b0:
 	$(call step,b0_rqc,$(MAKE) --no-print-directory top-b0 top-b0-checks A0_PARASITICS=build/signoff/rqc/parasitics)
-	{ $(call step,signoff_rqc_b0,signoff run signoff/rqc_b0.toml -j $(SIGNOFF_JOBS) --record); } & top=$$!; \
+	{ $(call signoff_step,signoff_rqc_b0,signoff run signoff/rqc_b0.toml -j $(SIGNOFF_JOBS) --record); } & top=$$!; \
 	  $(MAKE) --no-print-directory signoff-b0-own-checks; status=$$?; wait $$top; exit $$status
 	$(call step,ir_rqc_b0,$(LEVEL_MAKE) LEVEL=rqc ir_check BUILD_DIR=build/rqc_b0 SLICE_DIR=build/rqc_slice_b0 \
 	  SIGNOFF_DIR=build/signoff/rqc_b0 SLICE_SIGNOFF_DIR=build/signoff/rqc_slice_b0)
