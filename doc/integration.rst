@@ -15,7 +15,8 @@ Clocks
 (5.0 ns). The two are asynchronous and are crossed inside the block,
 and no phase relation between them is needed. In scan shift both run at
 100 MHz. Each clock's insertion delay inside the block is reported in the
-top's Liberty view, and the cluster's tree balances against it.
+top's Liberty view, and the cluster's tree balances against it. Either clock may run slower than its rated
+period, in any ratio to the other.
 
 Resets
 ------
@@ -94,8 +95,8 @@ value, is acknowledged at once and does nothing.
 
 After each pass, software reads each queue's ``STATUS``. The overflow bit
 means that the write index has wrapped and later sets overwrite the ring's
-earlier ones. The dropped bit means that sets arrived while the queue was
-disabled. Writing a 1 clears either bit. ``UNEXPECTED_B`` and
+earlier ones. The dropped bit means that sets or flushed partial sets of the
+queue were discarded while it was disabled. Writing a 1 clears either bit. ``UNEXPECTED_B`` and
 ``WRITE_ERRORS`` report faults on the AXI side.
 
 Port budgets

@@ -190,8 +190,8 @@ A lane is accepted at a rising edge of ``core_clk`` when its
 ``ingressP_valid`` bit and ``ingressP_ready`` are both high. While ready is
 low, the valid bits are ignored and no record is accepted.
 
-``ingressP_ready`` rises one cycle after the core logic leaves reset and then
-stays high until the next core reset. When it rises, the traversal unit holds
+``ingressP_ready`` rises at the sixth rising edge of ``core_clk`` after
+``core_rst_n`` rises and then stays high until the next core reset. When it rises, the traversal unit holds
 a pool of 24 credits. Each accepted lane costs one credit, and the unit never
 presents more valid lanes than it holds credits. ``ingressP_credit`` returns
 0 to 4 credits per cycle, one for each record of that port whose staging
@@ -223,6 +223,10 @@ last commit or core reset, and record ``n`` of field ``f`` is written at:
 A full line set is written as four lines with all strobes high. A partial
 set written by a flush has strobes high for slots below its record count and
 low for the others. Bytes with their strobe low carry no meaning.
+
+A discarded set takes no line set. The next set of the queue is written at
+``INDEX`` from slot 0, also over any part of the discarded set that a flush
+wrote, and ``COUNT`` keeps the records of that part.
 
 Records that one ingress port sends to one queue take record numbers in the
 order in which they were accepted, cycle by cycle and lane 0 first within a
@@ -256,14 +260,18 @@ the block lowers ``reg_ack``. A new request waits until ``reg_ack`` is low.
 The core performs each access once, in one ``core_clk`` cycle between the
 rise of ``reg_req`` and the rise of ``reg_ack``. A read returns the value
 held in that cycle, and a write takes effect at the end of it. Addresses
-without a register read 0, and writes to them are ignored.
+without a register read 0, and writes to them are ignored. At the rated
+clocks, and unless a valid ``COMMAND`` write waits for a running command or
+the core is in reset, ``reg_ack`` rises within 8 ``reg_clk`` cycles of
+``reg_req``.
 
 Registers
 ---------
 
 Each queue has eight words at ``reg_addr = {1'b0, q[5:0], r[2:0]}``, that is
 at ``8q + r``. The registers exist for ``q`` below 32. Addresses with ``q``
-from 32 to 63 read 0 and ignore writes.
+from 32 to 63 read 0 and ignore writes. Bits that the tables do not list
+read 0, and writes to them are ignored.
 
 .. list-table:: Queue registers
    :header-rows: 1
@@ -293,8 +301,8 @@ from 32 to 63 read 0 and ignore writes.
      - RW1C
      - 0
      - [0] Overflow, set when the write index wraps from ``N-1`` to 0.
-       [1] Dropped, set when a set of the queue is discarded because the
-       queue is disabled. Writing 1 to a bit clears it. Both are sticky.
+       [1] Dropped, set when a set of the queue, or a flush's copy of its
+       partial set, is discarded because the queue is disabled. Writing 1 to a bit clears it. Both are sticky.
    * - 3
      - ``CONTROL``
      - RW
@@ -343,7 +351,7 @@ The block registers are at ``reg_addr = 10'h200 + r``.
    * - ``10'h204``
      - ``STATUS``
      - RO
-     - 0
+     - 1
      - [0] Idle. [1] Command busy.
    * - ``10'h205``
      - ``UNEXPECTED_B``
@@ -361,6 +369,10 @@ The block registers are at ``reg_addr = 10'h200 + r``.
      - RO
      - 32
      - [7:0] Number of queues (``QUEUES``).
+
+``COUNT`` includes a set's records from the third rising edge of
+``core_clk`` after the B handshake of its field 3 line, and ``UNEXPECTED_B``
+and ``WRITE_ERRORS`` count a response from the first.
 
 All registers are in the core domain and are reset by the core reset only. The
 staging registers (``DESC_BASE_LO``, ``DESC_BASE_HI``, ``DESC_SIZE``) are
@@ -450,7 +462,9 @@ Concurrent requests
    * - A B response with no write outstanding.
      - It is accepted, dropped and counted in ``UNEXPECTED_B``. Its
        ``axi_bresp`` is not counted in ``WRITE_ERRORS``. Nothing else
-       changes.
+       changes. A B response at the edge of an AW handshake with no write
+       outstanding before it may instead be taken as that write's
+       response, which AXI4 does not allow a slave to send.
    * - A B response with ``axi_bresp`` other than OKAY.
      - It completes its write as an OKAY response would, including the
        ``COUNT`` update, and is counted in ``WRITE_ERRORS``.
@@ -462,7 +476,9 @@ Concurrent requests
 Resets
 ------
 
-A reset of the core domain alone has these effects while it lasts:
+A core reset acts at the fifth rising edge of ``core_clk`` after
+``core_rst_n`` falls, and a register access performed before that edge is in
+flight. A reset of the core domain alone has these effects while it lasts:
 
 * ``ingressP_ready`` is low, ``ingressP_credit`` is 0, and ingress valid
   bits are ignored.
@@ -485,27 +501,30 @@ are not affected.
 
 A reset of both domains has the effects of both.
 
-After a core reset, ``ingressP_ready`` rises one cycle after the core logic
-leaves reset, and a record presented in that first cycle with ready high is
-accepted. The traversal unit then holds 24 credits, whatever it held before
+After a core reset, ``ingressP_ready`` rises at the sixth rising edge of
+``core_clk`` after ``core_rst_n`` rises, and a record presented in that first
+cycle with ready high is accepted. The traversal unit then holds 24 credits, whatever it held before
 the reset. The first register access is performed against reset values. The
 first AXI write after the reset goes to index 0 of its queue's ring.
 
 After a ``reg_clk`` reset, a request raised in the first ``reg_clk`` cycle
-after the reset ends is served normally. It can wait a few cycles while the
-core finishes an access abandoned by the reset.
+after the reset ends is served normally. It waits while the core finishes an
+access abandoned by the reset, which for a ``COMMAND`` write waiting behind a
+running command lasts until that command completes.
 
 ``core_rst_n`` must stay low for at least 8 ``core_clk`` cycles and
 ``reg_rst_n`` for at least 4 ``reg_clk`` cycles, with the clock running.
 
 Both resets are synchronous inside the block and pass a two-flop
 synchronizer first, so the outputs take their reset values only some edges
-after a reset pin falls. The core's outputs (``ingressP_ready``,
-``ingressP_credit`` and the AXI outputs) are at their reset values from the
-fifth rising edge of ``core_clk`` after ``core_rst_n`` is low, and
-``reg_ack`` and ``reg_rdata`` from the third rising edge of ``reg_clk``
-after ``reg_rst_n`` is low. Before that, for instance at power-up, they are
-undefined and must be ignored.
+after a reset pin falls. ``ingressP_ready``, ``ingressP_credit``,
+``axi_awvalid``, ``axi_wvalid`` and ``axi_bready`` are at their reset values
+from the fifth rising edge of ``core_clk`` after ``core_rst_n`` is low, and
+``reg_ack`` from the third rising edge of ``reg_clk`` after ``reg_rst_n`` is
+low. Before that, for instance at power-up, they are undefined and must be
+ignored. The other outputs (``reg_rdata``, ``axi_awaddr``, ``axi_wdata`` and
+``axi_wstrb``) have no reset value and are meaningful only with their valid
+or acknowledge.
 
 At power-up the register domain must be reset before the core leaves reset:
 ``core_rst_n`` rises only after ``reg_rst_n`` has been low for at least 4

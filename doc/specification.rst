@@ -8,7 +8,10 @@ graphics cluster, and the GPU has eight of them. The block is built on ASAP7
 for 1.06 GHz at the slow corner (SS, 0.63 V, 100 C) as a top level ``rqc``
 that holds four hardened copies of one slice, ``rqc_slice``. The combiner
 sustains four records per cycle in and one 64-byte line per cycle out, and it
-absorbs bursts of eight records per cycle.
+absorbs bursts of eight records per cycle. The rate holds for tags spread over
+the slices, the workload of section Verification, and for a single tag.
+Records of different queues of one slice in one row meet on the banks, so one
+slice alone then takes about two records per cycle.
 
 What is seen at the ports and registers, with the memory layout and the
 ordering rules, is given in *Hagfish-RQC Interface*. This document describes

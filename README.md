@@ -189,8 +189,8 @@ settings. Because they are compared when make runs, `make -n` lists every stage 
 
 ## Known weaknesses
 
-- At power-up the register domain must leave reset before the core, because the core samples the register
-  front end's request as soon as it leaves reset (design review DR19). A synchronized copy of `reg_rst_n` in the
+- At power-up `reg_rst_n` must have been low for 4 `reg_clk` cycles before `core_rst_n` rises, because the
+  core samples the register front end's request as soon as it leaves reset (design review DR19). A synchronized copy of `reg_rst_n` in the
   core would remove the rule and is not built yet.
 - Six mutants of the current draw survive, none of which changes what the ports can see: a write-data buffer
   macro's write clock inverted (an entry is never read until two edges after its write), the line queue's idle
