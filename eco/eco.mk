@@ -4,7 +4,8 @@ ECO_MAKE = $(MAKE) --no-print-directory -f eco/level.mk
 ECO_TOP = $(ECO_MAKE) LEVEL=rqc SLICE_DIR=build/rqc_slice_b0
 
 .PHONY: slice-b0 top-b0 slice-b0-timing top-b0-timing slice-b0-equivalence top-b0-equivalence slice-b0-moved \
-  top-b0-moved slice-b0-hold-share top-b0-hold-share slice-b0-checks top-b0-checks b0
+  top-b0-moved slice-b0-clock-wires top-b0-clock-wires slice-b0-hold-share top-b0-hold-share slice-b0-checks \
+  top-b0-checks b0
 
 b0: top-b0 slice-b0-checks top-b0-checks
 
@@ -14,11 +15,11 @@ slice-b0: slice-final
 top-b0: top-final slice-b0
 	$(ECO_TOP) b0 views
 
-slice-b0-timing slice-b0-equivalence slice-b0-moved slice-b0-hold-share: slice-b0-%: slice-b0
+slice-b0-timing slice-b0-equivalence slice-b0-moved slice-b0-clock-wires slice-b0-hold-share: slice-b0-%: slice-b0
 	$(ECO_MAKE) LEVEL=rqc_slice $(subst -,_,$*)
 
-top-b0-timing top-b0-equivalence top-b0-moved top-b0-hold-share: top-b0-%: top-b0
+top-b0-timing top-b0-equivalence top-b0-moved top-b0-clock-wires top-b0-hold-share: top-b0-%: top-b0
 	$(ECO_TOP) $(subst -,_,$*)
 
-slice-b0-checks: slice-b0-timing slice-b0-equivalence slice-b0-moved slice-b0-hold-share
-top-b0-checks: top-b0-timing top-b0-equivalence top-b0-moved top-b0-hold-share
+slice-b0-checks: slice-b0-timing slice-b0-equivalence slice-b0-moved slice-b0-clock-wires slice-b0-hold-share
+top-b0-checks: top-b0-timing top-b0-equivalence top-b0-moved top-b0-clock-wires top-b0-hold-share

@@ -20,22 +20,6 @@ foreach {layer adjustment} $::env(ROUTING_ADJUSTMENTS) {
 }
 
 set block [ord::get_db_block]
-# The tree is frozen: its nets and buffers are marked dont_touch. Clock gates and registers need no mark, since the
-# flow's dont-use list already bars their masters from sizing, and a mark on them would stop hold buffers at their
-# data pins (RSZ-3009).
-set frozen 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} continue
-  $net setDoNotTouch 1
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isOutputSignal] && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
-      $inst setDoNotTouch 1
-    }
-  }
-  incr frozen
-}
-utl::report "clock tree frozen: $frozen nets"
 remove_fillers
 
 # Sign-off writes its parasitics with '|' as the divider and a bare '/' inside names. The clock tree's buffers and
@@ -115,7 +99,66 @@ set ::clock_tree_built 1
 source flow/constraints.tcl
 read_sdc eco/b0.sdc
 
-set block [ord::get_db_block]
+# The clock tree is frozen, its wires too. Its nets are those marked CLOCK, those of the clock network that STA
+# traces from the clocks' sources, and those above every clock pin, followed up through clock gates (by their
+# clock pin) and single-input cells to a port or another driver. The clock pins are those that the cells' LEF
+# marks USE CLOCK and the macro and slice pins of CLOCK_SINK_PINS, which their LEF does not mark.
+set clock_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK"} { dict set clock_nets [$net getName] 1 }
+}
+foreach net [sta::find_all_clk_nets] {
+  dict set clock_nets [$net getName] 1
+}
+set pending {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq "NULL" || ![$iterm isInputSignal]} continue
+    set mterm [$iterm getMTerm]
+    set pin $master/[$mterm getName]
+    if {[$mterm getSigType] eq "CLOCK" || [lsearch -glob $::env(CLOCK_SINK_PINS) $pin] >= 0} {
+      lappend pending [$iterm getNet]
+    }
+  }
+}
+set traced {}
+while {[llength $pending]} {
+  set pending [lassign $pending net]
+  if {[dict exists $traced [$net getName]]} continue
+  dict set traced [$net getName] 1
+  dict set clock_nets [$net getName] 1
+  foreach driver [$net getITerms] {
+    if {![$driver isOutputSignal]} continue
+    set inputs {}
+    set clocked {}
+    foreach iterm [[$driver getInst] getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [$iterm getSigType] in {POWER GROUND}} continue
+      lappend inputs [$iterm getNet]
+      if {[[$iterm getMTerm] getSigType] eq "CLOCK"} { lappend clocked [$iterm getNet] }
+    }
+    if {[llength $clocked]} {
+      lappend pending {*}$clocked
+    } elseif {[llength $inputs] == 1} {
+      lappend pending {*}$inputs
+    }
+  }
+}
+
+# Clock nets and their buffers are marked dont_touch. Clock gates and registers need no mark, since the flow's
+# dont-use list already bars their masters from sizing, and a mark on them would stop hold buffers at their
+# data pins (RSZ-3009).
+foreach name [dict keys $clock_nets] {
+  set net [$block findNet $name]
+  $net setDoNotTouch 1
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      $inst setDoNotTouch 1
+    }
+  }
+}
+utl::report "clock tree frozen: [dict size $clock_nets] nets, [dict size $traced] of them above clock pins"
 if {$round == 1} {
   set stage eco_start
   source flow/report.tcl
@@ -257,10 +300,10 @@ if {!$met} {
     if {![dict exists $round_nets $name] || [dict get $round_nets $name] ne [net_pins $net]} { dict set touched $name 1 }
   }
   foreach name [dict keys $touched] {
-    set net [$block findNet $name]
-    if {[$net getSigType] eq "CLOCK"} {
+    if {[dict exists $clock_nets $name]} {
       utl::error FLW 62 "the clock net $name would be routed again"
     }
+    set net [$block findNet $name]
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
@@ -273,7 +316,9 @@ if {!$met} {
     set rows [clear_supply_beside_blocks $::env(SLICES) $layer $clearance]
     set beside [nets_of_pins_beside $::env(SLICES) $layer $rows $reach]
     utl::report "round $round: [llength $beside] nets of $layer pins beside the cleared stripes"
+    # a clock pin beside a cleared stripe keeps its wire, which only gains room
     foreach name $beside {
+      if {[dict exists $clock_nets $name]} continue
       set net [$block findNet $name]
       if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
@@ -291,21 +336,131 @@ if {!$met} {
     global_route -congestion_report_file $reports/eco_congestion_$round.rpt -verbose -allow_congestion \
       -congestion_iterations 10
   }
-  # At the top the detailed router stopped 12 minutes into its first iteration on a pin of a net that the round had
-  # not changed (DRT-1231, no access point for u_ingress1/entry[251]/SE, run E15's second attempt), a stop that the
-  # sign-off tool's closing notes (asap7, at 20,000 cells and more) report after ECOs on routed blocks, mended by
-  # routing those nets again. Which pins it meets is known only when it stops, so there every wire is taken off and
-  # the whole top routed again on its guides: A0's for the nets that the round did not change, new ones for the rest.
-  if {$::env(ECO_REROUTE) eq "all"} {
-    set rerouted 0
-    foreach net [$block getNets] {
-      if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
-      odb::dbWire_destroy [$net getWire]
-      incr rerouted
+  # The router rips up and routes again any net with a ROUTED wire near its violations, clock nets too, and
+  # leaves a net whose wire is FIXED as it stands. Every clock net's wire is therefore encoded again as FIXED,
+  # shape for shape, for the routing, and as ROUTED after it.
+  proc encode_wire_type {net type} {
+    set wire [$net getWire]
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set ops {}
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      switch $opcode {
+        0 - 1 - 2 - 3 {
+          # path, junction, short and virtual wire
+          set rule {}
+          if {[$decoder peek] == $odb::dbWireDecoder_RULE} {
+            $decoder next
+            set rule [$decoder getRule]
+          }
+          set junction [expr {$opcode == 0 ? {} : [$decoder getJunctionValue]}]
+          lappend ops [list $opcode [$decoder getLayer] $junction $rule]
+        }
+        4 { lappend ops [list point [$decoder getJunctionId] {*}[$decoder getPoint]] }
+        5 { lappend ops [list point [$decoder getJunctionId] {*}[$decoder getPoint_ext]] }
+        6 { lappend ops [list via [$decoder getJunctionId] [$decoder getVia]] }
+        7 { lappend ops [list tech_via [$decoder getJunctionId] [$decoder getTechVia]] }
+        8 {
+          # the binding returns no patch offsets, so they are read from the wire's data after the opcode
+          set index [$decoder getJunctionId]
+          lappend ops [list rect [lmap step {0 1 2 3} {$wire getData [expr {$index + $step}]}]]
+        }
+        9 { lappend ops [list iterm [$decoder getITerm]] }
+        10 { lappend ops [list bterm [$decoder getBTerm]] }
+        default { utl::error FLW 95 "[$net getName]: wire opcode $opcode not read" }
+      }
     }
-    utl::report "round $round: wires taken off all $rerouted other routed nets"
+    set encoder [odb::dbWireEncoder]
+    $encoder begin $wire
+    set junctions {}
+    foreach op $ops {
+      switch [lindex $op 0] {
+        0 { $encoder newPath [lindex $op 1] $type {*}[lindex $op 3] }
+        1 { $encoder newPath [dict get $junctions [lindex $op 2]] $type {*}[lindex $op 3] }
+        2 { $encoder newPathShort [dict get $junctions [lindex $op 2]] [lindex $op 1] $type {*}[lindex $op 3] }
+        3 { $encoder newPathVirtualWire [dict get $junctions [lindex $op 2]] [lindex $op 1] $type {*}[lindex $op 3] }
+        point { dict set junctions [lindex $op 1] [$encoder addPoint {*}[lrange $op 2 end]] }
+        via { dict set junctions [lindex $op 1] [$encoder addVia [lindex $op 2]] }
+        tech_via { dict set junctions [lindex $op 1] [$encoder addTechVia [lindex $op 2]] }
+        rect { $encoder addRect {*}[lindex $op 1] }
+        iterm { $encoder addITerm [lindex $op 1] }
+        bterm { $encoder addBTerm [lindex $op 1] }
+      }
+    }
+    $encoder end
   }
-  detailed_route -output_drc $reports/eco_route_drc_$round.rpt -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
+  set fixed 0
+  foreach name [dict keys $clock_nets] {
+    set net [$block findNet $name]
+    if {[$net getWire] eq "NULL"} continue
+    encode_wire_type $net FIXED
+    incr fixed
+  }
+  utl::report "round $round: wires of $fixed clock nets held FIXED for the routing"
+
+  # The detailed router can stop on a pin of a net that the round did not change (DRT-1231, no access point for
+  # u_ingress1/entry[251]/SE, 12 minutes into run E15's second attempt). As the sign-off tool's closing notes
+  # (asap7, at 20,000 cells and more) advise, the wires of the nets that it names are taken off too and it is
+  # run again. The error is raised in a routing thread and reaches Tcl as "DRT-1231" alone, so the pins are read
+  # from the router's log, which is copied to a file of its own. A clock net is never taken along.
+  for {set attempt 1} {1} {incr attempt} {
+    set route_log $reports/eco_route_${round}_$attempt.log
+    utl::teeFileBegin $route_log
+    set failed [catch {
+      detailed_route -output_drc $reports/eco_route_drc_$round.rpt -droute_end_iter $::env(ROUTE_END_ITERATION) \
+        -verbose 1
+    } message options]
+    utl::teeFileEnd
+    if {!$failed} break
+    if {![string match *DRT-1231* $message]} {
+      error $message [dict get $options -errorinfo]
+    }
+    set fh [open $route_log]
+    set pins {}
+    foreach {-> pin} [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} [read $fh]] {
+      dict set pins $pin 1
+    }
+    close $fh
+    if {![dict size $pins]} {
+      utl::error FLW 90 "detailed routing stopped with DRT-1231, and $route_log names no pin"
+    }
+    if {$attempt >= $::env(ECO_ROUTE_ATTEMPTS)} {
+      utl::error FLW 91 "detailed routing stopped with DRT-1231 in each of $attempt attempts, last on [dict keys $pins]"
+    }
+    set cleared {}
+    foreach pin [dict keys $pins] {
+      set split [string last / $pin]
+      set owner [string range $pin 0 [expr {$split - 1}]]
+      set term_name [string range $pin [expr {$split + 1}] end]
+      if {$owner eq "PIN"} {
+        set term [$block findBTerm $term_name]
+      } else {
+        set inst [$block findInst $owner]
+        set term [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm $term_name]}]
+      }
+      if {$term eq "NULL" || [$term getNet] eq "NULL"} {
+        utl::error FLW 92 "DRT-1231 names the pin $pin, which is on no net of the database"
+      }
+      set net [$term getNet]
+      if {[dict exists $clock_nets [$net getName]]} {
+        utl::error FLW 93 "DRT-1231 on the pin $pin of the clock net [$net getName], whose wires are frozen"
+      }
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        dict set cleared [$net getName] 1
+      }
+    }
+    if {![dict size $cleared]} {
+      utl::error FLW 94 "DRT-1231 on [dict keys $pins], whose nets have no wire left to take off"
+    }
+    utl::report "round $round: DRT-1231 on [dict size $pins] pins, wires taken off [dict size $cleared] more nets"
+  }
+  foreach name [dict keys $clock_nets] {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      encode_wire_type $net ROUTED
+    }
+  }
 }
 set fh [open $out/eco_round_$round.txt w]
 puts $fh [expr {$met ? "met" : "repaired"}]

@@ -38,8 +38,8 @@ export ECO_CAP_MARGIN = 10
 export ECO_SETUP_MARGIN = 10
 export ECO_HOLD_MARGIN = 3
 export ECO_HOLD_BUFFER_PCT = 5
-# The slice's rounds stop at the first that finds every limit met, three at most. A top round routes the whole top
-# again, about 3 hours (run R34), so the top runs one round.
+# The slice's rounds stop at the first that finds every limit met, three at most. The top runs one round, and its
+# finish repair below mends what the round leaves.
 ECO_ROUNDS_rqc_slice = 3
 ECO_ROUNDS_rqc = 1
 ECO_ROUNDS = $(ECO_ROUNDS_$(LEVEL))
@@ -48,11 +48,10 @@ ECO_ROUNDS = $(ECO_ROUNDS_$(LEVEL))
 ECO_GLOBAL_ROUTE_rqc_slice = incremental
 ECO_GLOBAL_ROUTE_rqc = unwired
 export ECO_GLOBAL_ROUTE = $(ECO_GLOBAL_ROUTE_$(LEVEL))
-# What the detailed router routes: the changed nets in the slice, every net at the top (eco/eco.tcl). It stops at
-# its level's flow's last iteration.
-ECO_REROUTE_rqc_slice = changed
-ECO_REROUTE_rqc = all
-export ECO_REROUTE = $(ECO_REROUTE_$(LEVEL))
+# The detailed router routes the changed nets and stops at its level's flow's last iteration. When it stops on a
+# pin without access point (DRT-1231), the nets that it names lose their wires too and it runs again, up to this
+# many times in all (eco/eco.tcl).
+export ECO_ROUTE_ATTEMPTS = 4
 # A bound on wire length buffers long wires whose routed slew the placement estimate misses: the slice's scan
 # outputs to its west edge, and at the top the nets that cross the slice column through the channels' repeater rows.
 ECO_MAX_WIRE_LENGTH_rqc_slice = 100
@@ -71,12 +70,16 @@ ECO_SUPPLY_CLEARANCE_rqc_slice =
 ECO_SUPPLY_CLEARANCE_rqc = M6 0.25 0.15
 export ECO_SUPPLY_CLEARANCE = $(ECO_SUPPLY_CLEARANCE_$(LEVEL))
 
-# The top's round leaves what its placement estimates missed, and its routing is too long for a second round, so
-# the finished top is mended as A0's is, by threshold-voltage swaps on its extracted wires, which change no wire
-# (flow/finish_repair.tcl), against the B0 limits.
+# The top's round leaves what its placement estimates missed, so the finished top is mended as A0's is, by
+# threshold-voltage swaps on its extracted wires, which change no wire (flow/finish_repair.tcl), against the B0 limits.
 ECO_FINISH_REPAIR_rqc_slice =
 ECO_FINISH_REPAIR_rqc = flow/finish_repair.tcl
 ECO_FINISH_REPAIR = $(ECO_FINISH_REPAIR_$(LEVEL))
+
+# Macro and slice clock pins that their LEF does not mark USE CLOCK, as MASTER/PIN patterns. eco/eco.tcl freezes
+# the nets above them with the rest of the tree, and scripts/clock_wires.py compares their wires with A0's.
+export CLOCK_SINK_PINS = $(foreach master,$(EARLY_CLOCK_MASTERS),$(master)/wclk $(master)/rclk) \
+  $(addsuffix /core_clk,$(SLICE_CLOCK_MASTERS))
 
 # The top's database keeps the A0 slice's abstract, so the B0 slice's pins and outline must be A0's. Its timing is
 # read from the B0 slice's Liberty views through SLICE_DIR.
@@ -140,6 +143,11 @@ $(BUILD_DIR)/moved_instances.txt: $(BUILD_DIR)/final.odb $(BASE_DIR)/final.odb s
 	$(ODB_PYTHON) scripts/moved_instances.py $(BASE_DIR)/final.odb $< --max-pct 2 --out $@.new
 	mv $@.new $@
 
+# every clock net's wires as A0's
+$(BUILD_DIR)/clock_wires.txt: $(BUILD_DIR)/final.odb $(BASE_DIR)/final.odb scripts/clock_wires.py
+	$(ODB_PYTHON) scripts/clock_wires.py $(BASE_DIR)/final.odb $< --sink-pins $(CLOCK_SINK_PINS) --out $@.new
+	mv $@.new $@
+
 # B0's netlist against A0's, with the registers, clock gates, macros and blocks as cut points
 SEQUENTIAL_LIBS = $(foreach lib,$(SLOW_LIBS),$(if $(findstring _SEQ_,$(lib)),$(lib)))
 LOGIC_LIBS = $(filter-out $(SEQUENTIAL_LIBS),$(SLOW_LIBS))
@@ -147,11 +155,12 @@ $(BUILD_DIR)/equivalence/result.txt: $(BASE_DIR)/final.v $(BUILD_DIR)/final.v sc
 	python3 scripts/netlist_equivalence.py $(BASE_DIR)/final.v $(BUILD_DIR)/final.v --top $(LEVEL) \
 	  --lib $(LOGIC_LIBS) --cut-lib $(SEQUENTIAL_LIBS) $(subst CORNER,slow,$(MACRO_LIBS)) --out $(@D)
 
-.PHONY: b0 views timing checks hold_share moved equivalence
+.PHONY: b0 views timing checks hold_share moved clock_wires equivalence
 b0: $(BUILD_DIR)/final.gds $(BUILD_DIR)/final.v $(BUILD_DIR)/final.spef
 views: $(BUILD_DIR)/$(LEVEL).lef
 timing: $(BUILD_DIR)/b0_func_summary.txt $(BUILD_DIR)/b0_shift_summary.txt
 hold_share: $(BUILD_DIR)/hold_buffer_share.txt
 moved: $(BUILD_DIR)/moved_instances.txt
+clock_wires: $(BUILD_DIR)/clock_wires.txt
 equivalence: $(BUILD_DIR)/equivalence/result.txt
-checks: timing hold_share moved equivalence
+checks: timing hold_share moved clock_wires equivalence

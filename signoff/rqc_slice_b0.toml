@@ -9,6 +9,8 @@ gds = "build/rqc_slice_b0/final.gds"
 
 # Hold repair may add buffers and resize data-path cells. Placement is not listed, because resized cells may move
 # in legalization: the project's moved-instance check holds that to 2% of the instances, and macros to none.
+# clock_tree compares the tree's cells, places and sinks but not its wires, which the project's clock-wire check
+# compares with A0's, net by net.
 [frozen]
 start = "build/rqc_slice/final.odb"
 keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
