@@ -159,6 +159,11 @@ class Rqc:
         line_set = queue.records[first:first + count]
         if not queue.enable:
             queue.dropped = 1
+            # A discarded full set gives up its record numbers, so the next set starts at slot 0 of the same
+            # index. Records of it that a flush wrote stay in COUNT, and the next set is counted in full.
+            if count == SLOTS:
+                del queue.records[first:]
+                queue.flushed = 0
             return
         strobe = (1 << (4 * count)) - 1
         for field in range(FIELDS):

@@ -445,6 +445,11 @@ module rqc_tb;
             mask = 4'((1 << pace_width[p]) - 1);
         end else if (lane_mode[p] == 0) begin
           mask = 4'hF;
+        end else if (lane_mode[p] == 3) begin
+          // each lane valid three times in four, never an empty row
+          mask = 4'($urandom) | 4'($urandom);
+          if (mask == 4'd0)
+            mask = 4'd1 << random_below(4);
         end else if (random_below(4) != 0) begin
           mask = 4'($urandom);
         end
@@ -1085,7 +1090,39 @@ module rqc_tb;
                      address, value, other));
   endtask
 
-  task automatic report_figures(string records_name, string lines_name, int least_milli, int skip, int window);
+  // reset the reg_clk domain while a flush waits behind one held on its B responses, then
+  // access in the first cycle after the reset
+  task automatic reg_reset_held(bit write, logic [9:0] address, logic [31:0] data, logic [31:0] expect_value,
+                                int release_cycles);
+    logic [31:0] value;
+    @(posedge reg_clk);
+    reg_req <= 1'b1;
+    reg_write <= 1'b1;
+    reg_addr <= REG_COMMAND;
+    reg_wdata <= 32'h100;
+    wait_reg_cycles(5);
+    if (reg_ack !== 1'b0)
+      fail("a flush written behind a held flush was acknowledged");
+    reg_rst_n <= 1'b0;
+    reg_req <= 1'b0;
+    wait_reg_cycles(4);
+    reg_rst_n <= 1'b1;
+    fork
+      reg_access(write, address, data, value);
+      begin
+        wait_core_cycles(release_cycles);
+        b_hold = 1'b0;
+      end
+    join
+    if (write)
+      reg_read_task(address, value);
+    if (value !== expect_value)
+      fail($sformatf("register %03h reads %08h after a reg_clk reset behind a held command, expected %08h%s",
+                     address, value, expect_value, write ? " from the write raised after the reset" : ""));
+  endtask
+
+  task automatic report_figures(string records_name, string lines_name, int least_milli, int least_lines_milli,
+                                int skip, int window);
     longint cycles;
     longint words;
     real records_rate;
@@ -1104,6 +1141,9 @@ module rqc_tb;
     $display("FIGURE %s %0.3f", lines_name, lines_rate);
     if (least_milli > 0 && records_rate * 1000.0 < real'(least_milli))
       fail($sformatf("%s is %0.3f, below %0.3f", records_name, records_rate, least_milli / 1000.0));
+    if (least_lines_milli > 0 && window * 1000 < longint'(least_lines_milli) * cycles)
+      fail($sformatf("%s is %0.3f, below %0.3f: %0d lines in %0d cycles", lines_name, lines_rate,
+                     least_lines_milli / 1000.0, window, cycles));
   endtask
 
   // case file interpreter
@@ -1297,9 +1337,10 @@ module rqc_tb;
         "figures": begin
           string records_name;
           string lines_name;
-          void'($sscanf(line, "%s %s %s %d", command, records_name, lines_name, a));
+          b = 0;
+          void'($sscanf(line, "%s %s %s %d %d", command, records_name, lines_name, a, b));
           measuring = 1'b0;
-          report_figures(records_name, lines_name, int'(a), measure_skip, measure_window);
+          report_figures(records_name, lines_name, int'(a), int'(b), measure_skip, measure_window);
         end
         "outstanding": begin
           longint start;
@@ -1318,6 +1359,11 @@ module rqc_tb;
           string kind;
           void'($sscanf(line, "%s %s %h %h %h", command, kind, a, b, c));
           reg_reset(kind == "write", 10'(a), 32'(b), 32'(c));
+        end
+        "reg_reset_held": begin
+          string kind;
+          void'($sscanf(line, "%s %s %h %h %h %d", command, kind, a, b, c, d));
+          reg_reset_held(kind == "write", 10'(a), 32'(b), 32'(c), int'(d));
         end
         "flush_async": begin
           void'($sscanf(line, "%s %d %d", command, a, b));

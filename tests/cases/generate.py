@@ -114,10 +114,11 @@ class Case:
         self.model.take_writes()
         self.section = len(self.lines)
 
-    def close_writes(self):
+    def close_writes(self, queues=()):
+        """queues: also hold these to their writes when the model makes none."""
         writes = self.model.take_writes()
         block = ["awclear"]
-        for queue in sorted({write[0] for write in writes}):
+        for queue in sorted({write[0] for write in writes} | set(queues)):
             own = [write for write in writes if write[0] == queue]
             block.append(f"awlist {queue} {len(own)}")
             block += [f"a {address:x} {strobe:x}" for _, address, strobe, _ in own]
@@ -220,6 +221,21 @@ def single_port():
     case.save()
 
 
+def lane_rate(case, tag, lead, seed, skip=64, window=512):
+    """Random rows of one tag after lead records, which leave the fill position off a multiple of four."""
+    assert skip % 4 == 0 and window % 4 == 0
+    case.lanes(0, 0)
+    case.stream(0, lead, rqc.TAG_SINGLE, tag, seed + 2)
+    case.wait_sent()
+    case.emit(f"measure {skip} {window}")
+    for port in (0, 1):
+        case.lanes(port, 3)
+        case.stream(port, 1300, rqc.TAG_SINGLE, tag, seed + port)
+    case.wait_sent()
+    case.emit(f"figures random_lanes_tag{tag}_records_per_cycle random_lanes_tag{tag}_lines_per_cycle 0 1000")
+    case.idle()
+
+
 def single_tag():
     case = Case("single_tag")
     busy_tag, first, second = 37, 6, 7
@@ -238,6 +254,15 @@ def single_tag():
     case.read(rqc.queue_register(busy, rqc.STATUS))
     case.write(rqc.queue_register(busy, rqc.STATUS), 1)
     case.read(rqc.queue_register(busy, rqc.STATUS))
+
+    # one line per cycle holds over whole line sets with rows that cross a line set
+    case.axi(100, 100, 8, 24)
+    for lead, tag in enumerate((busy_tag, first, second), 1):
+        lane_rate(case, tag, lead, 0x5C + tag)
+    case.axi(100, 100, 2, 6)
+    for port in (0, 1):
+        case.lanes(port, 0)
+
     for port in (0, 1):
         case.stream(port, 512, rqc.TAG_ALTERNATE, first | second << 6, 0x77 + port)
     case.wait_sent()
@@ -422,6 +447,33 @@ def reg_reset():
     case.flush()
     case.idle()
     case.close_writes()
+    case.check_all(ALL)
+
+    # A flush waits on held B responses and a second one waits behind it when the reg_clk
+    # domain is reset. The first access after the reset must be served as its own. The
+    # second flush may be performed or not, so its copies are not held to the model.
+    quiet = 3
+    case.write(rqc.queue_register(quiet, rqc.CONTROL), 0)
+    accesses = [("read", rqc.INFO, 0, rqc.QUEUES),
+                ("write", rqc.DESC_SIZE, 9, 9),
+                ("write", rqc.queue_register(quiet, rqc.CONTROL), 1, 1)]
+    for number, (kind, address, data, expect) in enumerate(accesses):
+        case.emit("bhold 1")
+        case.lanes(0, 1)
+        case.stream(0, 200, rqc.TAG_SLICE, 0, 0x320 + number)
+        case.accept_pending()
+        case.wait(120)
+        case.write(rqc.COMMAND, rqc.OP_FLUSH << 8)
+        case.read(rqc.BLOCK_STATUS, 2, 3)
+        case.emit(f"reg_reset_held {kind} {address:x} {data:x} {expect:x} 400")
+        if kind == "write":
+            case.model.reg_write(address, data)
+        case.busy_wait()
+    case.read(rqc.DESC_SIZE)
+    case.read(rqc.queue_register(quiet, rqc.CONTROL))
+    case.emit("wait_sent")
+    case.flush()
+    case.idle()
     case.check_all(ALL)
     case.save()
 
@@ -657,6 +709,60 @@ def commit():
     case.idle()
     case.close_writes()
     case.check_all([restarted, neighbour] + blockers)
+
+    # A discarded set takes no line set. The next set starts at slot 0 of the same index, over
+    # the part of the discarded set that a flush wrote, and COUNT keeps that part.
+    over_long, over_short, copied, plain = 9, 10, 11, 13
+    discards = (over_long, over_short, copied, plain)
+    for queue in discards:
+        case.configure(queue, ring_base(RING_A, queue), 1)
+    case.open_writes()
+    case.stream(0, 7, rqc.TAG_SINGLE, over_long, 0x6A0)
+    case.stream(1, 7, rqc.TAG_SINGLE, over_short, 0x6A1)
+    case.stream(1, 5, rqc.TAG_SINGLE, copied, 0x6A2)
+    case.wait_sent()
+    case.flush()
+    for queue in discards:
+        case.read(rqc.queue_register(queue, rqc.COUNT))
+    case.close_writes(discards)
+
+    # a full set and a flush's copy of a partial set, both of disabled queues
+    case.open_writes()
+    for queue in discards:
+        case.write(rqc.queue_register(queue, rqc.CONTROL), 0)
+    case.stream(0, 9, rqc.TAG_SINGLE, over_long, 0x6A3)
+    case.stream(1, 9, rqc.TAG_SINGLE, over_short, 0x6A4)
+    case.stream(1, 3, rqc.TAG_SINGLE, copied, 0x6A5)
+    case.stream(0, rqc.SLOTS, rqc.TAG_SINGLE, plain, 0x6A6)
+    case.wait_sent()
+    case.flush()
+    case.idle()
+    for queue in discards:
+        case.queue_registers(queue)
+    case.close_writes(discards)
+
+    # the sets that follow, flushed and then full
+    case.open_writes()
+    for queue in discards:
+        case.write(rqc.queue_register(queue, rqc.CONTROL), 1)
+    case.stream(0, 14, rqc.TAG_SINGLE, over_long, 0x6A7)
+    case.stream(1, 2, rqc.TAG_SINGLE, over_short, 0x6A8)
+    case.stream(1, 8, rqc.TAG_SINGLE, copied, 0x6A9)
+    case.stream(0, rqc.SLOTS, rqc.TAG_SINGLE, plain, 0x6AA)
+    case.wait_sent()
+    case.flush()
+    case.idle()
+    for queue in discards:
+        case.queue_registers(queue)
+    case.close_writes(discards)
+    case.open_writes()
+    case.stream(0, 2 + rqc.SLOTS + 5, rqc.TAG_SINGLE, over_long, 0x6AB)
+    case.stream(1, 14, rqc.TAG_SINGLE, over_short, 0x6AC)
+    case.wait_sent()
+    case.flush()
+    case.idle()
+    case.close_writes(discards)
+    case.check_all(discards)
 
     # a second commit with an open set, after which two whole sets still fit
     case.open_writes()
