@@ -109,7 +109,7 @@ signoff-b0-own-checks:
 	  --verilog build/rqc_slice_b0/final.v --clocks $(TOP_SCAN_CLOCKS) --out build/signoff/scan_b0)
 
 # CI: the function checks of both levels beside the flow; run with make -j4 ci
-ci: ci-function ci-slice-function ci-early ci-scan xcheck
+ci: ci-function ci-slice-function ci-early ci-scan xcheck reg-port-check
 
 ci-scan: ci-flow
 	$(MAKE) --no-print-directory scan-check-slice
@@ -154,6 +154,16 @@ scan-check-slice:
 # no unknown control output after both resets, in Icarus
 xcheck:
 	python3 scripts/xcheck.py $(XCHECK_ARGS)
+
+# the register front end and core alone, across core and reg_clk resets
+.PHONY: reg-port-check
+REG_PORT_BUILD = build/reg_port
+reg-port-check:
+	mkdir -p $(REG_PORT_BUILD)
+	verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-INITIALDLY -Wno-ZERODLY \
+	  --top-module rqc_reg_port_tb --Mdir $(REG_PORT_BUILD) rtl/rqc_pkg.sv rtl/rqc_synchronizer.sv rtl/rqc_reg_front.sv \
+	  rtl/rqc_reg_core.sv tb/rqc_reg_port_tb.sv
+	$(REG_PORT_BUILD)/Vrqc_reg_port_tb
 
 # the B0 ECO of both levels
 include eco/eco.mk
