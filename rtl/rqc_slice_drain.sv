@@ -88,7 +88,6 @@ module rqc_slice_drain
       current_valid <= 1'b0;
       current_row <= '0;
       sample_valid <= 1'b0;
-      release_valid <= 1'b0;
     end else begin
       if (push_commit) begin
         write_pointer <= write_pointer + (INDEX_BITS+1)'(push_total);
@@ -97,7 +96,6 @@ module rqc_slice_drain
       current_valid <= take || (current_valid && !(read_go && last_row));
       current_row <= current_row + ROW_BITS'(read_go);
       sample_valid <= read_go;
-      release_valid <= read_go && current_count == COUNT_BITS'(SLOTS);
     end
   end
 
@@ -113,8 +111,13 @@ module rqc_slice_drain
   always_ff @(posedge core_clk) begin
     sample_queue <= current_queue;
     sample_count <= current_count;
-    release_queue <= current_queue;
   end
+
+  // The row is released in the cycle that its read is issued. The macro
+  // reads it at the second edge from here, two edges before the earliest
+  // record that the release admits can be written.
+  assign release_valid = read_go && current_count == COUNT_BITS'(SLOTS);
+  assign release_queue = current_queue;
 
   assign row_available = current_valid;
   assign read_address_next = BANK_ADDRESS_BITS'({current_queue, current_set, current_row});

@@ -48,6 +48,8 @@ module rqc_slice_fill
   logic [LANES-1:0]            fits;
 
   logic [ARRIVAL_BITS-1:0] arrivals [QUEUES_PER_SLICE];
+  logic [QUEUES_PER_SLICE-1:0] released;
+  logic [FREE_BITS-1:0]    remaining_slots [QUEUES_PER_SLICE];
   logic [FREE_BITS-1:0]    kept_slots [QUEUES_PER_SLICE];
   logic [FREE_BITS-1:0]    taken_slots [QUEUES_PER_SLICE];
   logic [POSITION_BITS-1:0] advanced_position [QUEUES_PER_SLICE];
@@ -90,11 +92,13 @@ module rqc_slice_fill
       for (int i = 0; i < LANES; i++) begin
         arrivals[q] = arrivals[q] + ARRIVAL_BITS'(head_valid[i] && queue_of[i] == LOCAL_QUEUE_BITS'(q));
       end
-      kept_slots[q] = free_slots[q];
-      if (release_valid && release_queue == LOCAL_QUEUE_BITS'(q)) begin
-        kept_slots[q] = free_slots[q] + FREE_BITS'(ROW_SLOTS);
-      end
-      taken_slots[q] = kept_slots[q] - FREE_BITS'(arrivals[q]);
+      remaining_slots[q] = free_slots[q] - FREE_BITS'(arrivals[q]);
+      released[q] = release_valid && release_queue == LOCAL_QUEUE_BITS'(q);
+
+      // The release comes late from the drain's read decision, so it only
+      // selects between sums that are formed from flops.
+      kept_slots[q] = released[q] ? free_slots[q] + FREE_BITS'(ROW_SLOTS) : free_slots[q];
+      taken_slots[q] = released[q] ? remaining_slots[q] + FREE_BITS'(ROW_SLOTS) : remaining_slots[q];
       advanced_position[q] = write_position[q] + POSITION_BITS'(arrivals[q]);
     end
   end
