@@ -76,10 +76,15 @@ runs table.
      - A single tag at four records per cycle fills set 0 in four cycles
        and drains it over four more. With release of whole sets the queue
        needs set 0 again while two of its reads are pending, and the rate
-       falls to 3.2 records per cycle.
+       falls to 3.2 records per cycle. A row released one cycle after its
+       read still costs one cycle per set when the write position is not a
+       multiple of four, because the row that fills slot 15 then starts the
+       other set and row 0 is needed a cycle sooner.
      - medium
-     - Drain releases a set row by row behind its read pointer.
-     - single_tag
+     - Drain releases a set row by row, each row in the cycle in which its
+       read is issued. The macro reads the row two edges before the first
+       record that the release admits is written.
+     - single_tag (aligned write position only)
    * - DR7
      - The plan's reserve retiming stage would write the second half of an
        eight-record burst seven cycles after E0, beyond the six-cycle bound.

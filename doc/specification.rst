@@ -195,7 +195,9 @@ the input buffer. The free count is kept instead of a release pointer because
 it leaves only a multiplexer and a small compare in the accept path. The
 counters are updated in the cycle that the row is accepted, and the next row
 sees the new positions. This one-cycle loop is one of the known critical
-paths.
+paths. The release arrives late in the cycle from the drain's read decision,
+so it only selects between counts formed from the counter flops, and the
+accept decision remains the last select in front of them.
 
 Banks and crossbar
 ~~~~~~~~~~~~~~~~~~
@@ -238,10 +240,39 @@ the four field lines in order, field 0 first. The reads of the next set run
 ahead of the output. One slice can then emit one line per cycle, which a
 single-tag stream needs for four records per cycle.
 
-After row ``r`` of a set is read, its four slots are released to the fill
-counter, unless the drain is a copy drain. A drain read of a row is made on
-an edge after the write edge of all records in that row, because a read and
-a write of one address at the same edge return the old data.
+Drain releases the four slots of row ``r`` to the fill counter in the cycle
+in which it issues the row's read, unless the drain is a copy drain. The read
+request is registered at the next edge, and the macro reads the row one edge
+later. A row that the release admits enters E3 no earlier than that read edge
+and is written two edges after it. A slot is therefore read before it is
+written again. A drain read of a row is made on an edge after the write edge
+of all records in that row, because a read and a write of one address at the
+same edge return the old data.
+
+Two line sets per queue carry a single-tag stream of four records per cycle
+at any write position. The table counts edges from the row that fills slot 15
+of a set.
+
+=====  ====================================================================
+Edge   Event
+=====  ====================================================================
+0      The row that fills slot 15 enters E3.
+1      The row leaves E3, and the set enters the drain queue.
+2      Drain takes the set.
+3      The read request of the set's row 0 is registered, and the fill
+       counter holds the row's four slots.
+4      The macro reads row 0, and the fourth row after the full one enters
+       E3.
+6      That row's records are written.
+=====  ====================================================================
+
+The stream's next rows enter E3 at edges 1 to 4. When the write position is
+not a multiple of four, the row at edge 0 already starts the other set, and
+the row at edge 4 fills that set's slot 15 and reaches row 0 of the drained
+set. Its accept decision, in the cycle before edge 4, finds those slots
+released. With an aligned write position that row enters at edge 5. The
+later rows of the set are released one per cycle, as fast as the stream
+reaches them.
 
 Egress
 ~~~~~~
