@@ -308,9 +308,9 @@ the index and counted records in flops. They are placed in the word's spare
 bits instead to bring down the top's cell count, which saves 800 flops (25
 bits for each of 32 queues).
 
-The field 3 line of a set writes the entry back with the new write index and
-counted records. The index increments for a full set. When it wraps from
-``N-1`` to 0, the queue's overflow flag is set. A field 0 line of the same
+The field 3 line of a written set writes the entry back with the new write
+index and counted records. The index increments for a full set. When it wraps
+from ``N-1`` to 0, the queue's overflow flag is set. A field 0 line of the same
 queue that reads the entry at the edge of that write gets the old word. The
 arbiter therefore registers each field 3 update for one cycle, and a field 0
 line of the same queue in the next cycle takes the registered index and count
@@ -323,6 +323,16 @@ free. The queue's enable is sampled when the set's field 0 line arrives, and
 all four lines follow that decision. A set of a disabled queue is discarded
 without an AXI write or an index change, and the queue's dropped flag is set.
 The line bus does not wait for a disabled queue.
+
+A discarded full set takes no line set, and the queue's next set is written
+at the same index from slot 0 (*Hagfish-RQC Interface*, section Memory
+layout). The counted records of the entry must then be cleared, or the next
+set would subtract records that belong to the discarded one. The field 0 line
+of a discarded set therefore reads the entry as any field 0 line does, and a
+full set writes it back in the next cycle with the same base, size and index
+and with counted records of 0. A flush's copy of a disabled queue's partial set
+leaves the entry unchanged, because the set stays open in the slice and its
+counted records still apply when later records complete it.
 
 Each arriving line is written into its reserved write-data buffer entry,
 through a register stage beside the macros' write pins, and issued as one AW
@@ -338,7 +348,8 @@ each outstanding field 3 line, because 64 writes hold at most 16 whole sets
 and the field 3 lines of three sets whose earlier lines left before them, one
 for each other slice. The B response of a set's field 3 line adds the set's
 new records to the queue's count. The new records are the set's count less
-those of the same set that an earlier flush has already counted. The egress
+those of the same set that an earlier flush has already counted. Records that
+a flush counted of a set that was later discarded stay in the count. The egress
 must issue one line in each cycle in which lines wait and the slave is ready,
 because four records per cycle is exactly one line per cycle, and any lost
 cycle shows in the workload figure.

@@ -112,6 +112,7 @@ module rqc_egress_arbiter
   logic                                  a1_full;
   logic                                  a1_wrap;
   logic                                  a1_write;
+  logic                                  a1_advance;
 
   // line set context per slice
   logic [LINE_ADDR_BITS-1:0]             set_base [SLICES];
@@ -250,7 +251,7 @@ module rqc_egress_arbiter
   assign discard = (arrive_field == 2'd0) ? ~arrive_enable : set_discard[arrive_slice];
   assign drop = arrive & discard;
   assign allocate = arrive & ~discard;
-  assign descriptor_read = allocate & (arrive_field == 2'd0);
+  assign descriptor_read = arrive & (arrive_field == 2'd0);
   assign descriptor_queue = {arrive_queue, arrive_slice};
 
   // the reserved entry is written at once
@@ -311,6 +312,7 @@ module rqc_egress_arbiter
   assign a1_write = a1_valid & ~a1_discard;
   assign a1_full = a1_count == 5'(SLOTS);
   assign a1_wrap = a1_index == a1_mask;
+  assign a1_advance = a1_full & ~a1_discard;
 
   always_ff @(posedge clk) begin
     if (a1_write && a1_field == 2'd0) begin
@@ -321,14 +323,16 @@ module rqc_egress_arbiter
     end
   end
 
-  // field 3 closes the set: index and counted records
+  // A written set updates the entry on its field 3 line. A discarded full set
+  // writes it back on its field 0 line with the same index and no counted
+  // records, because the queue's next set starts again at slot 0.
   assign state_queue = a1_queue;
-  assign update = a1_write & (a1_field == 2'd3);
+  assign update = (a1_write & (a1_field == 2'd3)) | (dropped_set & a1_full);
   assign update_base = a1_base;
   assign update_size = a1_size;
-  assign update_index = (a1_full && a1_wrap) ? '0 : a1_index + INDEX_BITS'(a1_full);
+  assign update_index = (a1_advance && a1_wrap) ? '0 : a1_index + INDEX_BITS'(a1_advance);
   assign update_counted = a1_full ? '0 : a1_count;
-  assign overflow_set = update & a1_full & a1_wrap;
+  assign overflow_set = update & a1_advance & a1_wrap;
   assign dropped_set = a1_valid & a1_discard & (a1_field == 2'd0);
 
   always_ff @(posedge clk) begin
