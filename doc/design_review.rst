@@ -84,7 +84,7 @@ runs table.
      - Drain releases a set row by row, each row in the cycle in which its
        read is issued. The macro reads the row two edges before the first
        record that the release admits is written.
-     - single_tag (aligned write position only)
+     - single_tag
    * - DR7
      - The plan's reserve retiming stage would write the second half of an
        eight-record burst seven cycles after E0, beyond the six-cycle bound.

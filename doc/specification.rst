@@ -896,7 +896,9 @@ single_port         One port sends whenever it holds a credit. Measures records 
                     credit around its loop.
 single_tag          All records have one tag at four records per cycle, then a phase alternates
                     two tags of different slices. Checks every AW address and measures records
-                    per cycle.
+                    per cycle. Three tags then get one to three records each, so that later rows
+                    cross line sets, followed by random lane patterns on both ports, and the
+                    lines per cycle over whole line sets are held to 1.0.
 burst               Eight records to one slice in one cycle. Asserts that each record is written
                     within six cycles of E0.
 conflicts           Rows whose lanes all meet on one bank, and ``axi_wready`` held low while a
@@ -907,7 +909,9 @@ core_reset          ``core_rst_n`` pulsed with 64 writes outstanding. The traver
                     credits against a stalled AXI port. Checks the first address and the first
                     record accepted after reset.
 reg_reset           ``reg_rst_n`` pulsed during register accesses in mid-traffic. Checks that no
-                    access is partial and that an access in the first cycle after reset is served.
+                    access is partial and that an access in the first cycle after reset is served,
+                    also when the reset abandoned a ``COMMAND`` write held behind a running flush
+                    (a read of ``INFO`` and writes of ``DESC_SIZE`` and a queue's ``CONTROL``).
 flush               Flushes timed onto a lane held by a bank conflict, onto records waiting in the
                     skid buffers behind a stalled slice, and with AXI stalled and B responses
                     delayed, then six flushes at random times among paced rows whose lanes all
@@ -917,20 +921,25 @@ commit              A queue is committed to a new ring of a different size, once
                     is then committed twice with nine records open while a neighbouring queue
                     keeps an open set behind a stalled AXI port, and 40 more records follow.
                     Register writes cover the status clear bits, ring sizes above 20, reserved
-                    words and read-only registers. Checks each address against both rings, the
+                    words and read-only registers. Full sets and flushed partial sets are
+                    discarded while their queues are disabled, and ``COUNT``, ``INDEX`` and the
+                    sets that follow are checked. Checks each address against both rings, the
                     dropped flag and every register read.
 random              Uniform tags over all 64 values, random lane patterns, AXI stalls and B
                     delays, and a flush at a random time in mid-traffic, with seeds 1 and 7.
 ==================  ===========================================================================
 
+The register front end and core are also simulated alone (``make reg-port-check``), with a core
+reset swept over the cycles after the core's done and a ``reg_clk`` reset over every step of the
+handshake. The bench holds the core's read data unchanged for two ``reg_clk`` periods before each
+load of ``reg_rdata``, and each access to one answer with its own data.
+
 RTL freeze
 ----------
 
-The RTL is frozen at the state of commit 6ada1f2, the last commit that
-changed ``rtl/``. The slice built from it is signed off (runs S6 and S9), and the
-top's runs since then changed only scripts and constraints. A later change to
-``rtl/`` needs a reason from a report, a review finding or a failing test,
-and its commit states that reason. The scan chain counts (section Scan), the
+The RTL was frozen at commit 6ada1f2. A later change to ``rtl/`` needs a
+reason from a report, a review finding or a failing test, and its commit
+states that reason. The scan chain counts (section Scan), the
 synthesized cell counts (section Sizes and margins) and the pipeline
 (section Pipeline) are those of the frozen RTL. Coverage of lines and
 branches, at least 90% at each level, runs in CI from this point on.
