@@ -529,8 +529,12 @@ buffers, each bank's write stage, the slice's output queue and line register,
 and the top's boundary registers and per-write tables.
 Synchronizers use the two-flop wrapper ``rqc_synchronizer``. The only
 crossings are the two reset synchronizers and the register port's request
-and acknowledge. The register port's address and data cross as a bus that is
-held stable by the request and acknowledge protocol.
+and acknowledge (``request`` and ``done``). The register port's address and
+data cross as buses that the handshake holds stable, across a reset of either
+domain as well (section Resets). The holding registers are stable from the
+rise of ``request`` until the front end has seen ``done``, and the core's read
+data from the rise of ``done`` until ``request`` falls. Each is sampled only
+after the synchronized ``request`` or ``done``.
 
 ``core_clk`` enters on the south edge below the west strip. The top's tree
 drives the top's flops and the four slices' clock pins, which sit at the middle
@@ -596,11 +600,33 @@ minimum lengths given in *Hagfish-RQC Interface*, section Resets, allow for
 the synchronizer and both copies. What a reset of each domain alone does at
 the ports is given in the same section.
 
-The register port's request flag and acknowledge logic are reset by the
-``reg_clk`` reset, and its address and data holding registers are not reset.
-They change only when a new request is captured, which happens only after the
-core has finished the previous access. A reset of ``reg_clk`` alone then
-leaves the core to perform an access in flight in full or not at all.
+The register port's front end raises ``request`` with its holding registers
+loaded, and the core performs the access and raises ``done``. The front end
+then copies the read data and raises ``reg_ack``, lowers ``request`` when
+``reg_req`` falls, and lowers ``reg_ack`` when ``done`` falls. The handshake
+keeps these rules across a reset of either domain:
+
+* The front end takes a new request only while it sees ``done`` low. Its
+  request flag and acknowledge logic are reset by the ``reg_clk`` reset, and
+  it leaves that reset waiting for ``done`` to be low. The holding registers
+  are not reset and change only when a request is taken.
+* A request that falls before ``done`` rises has been dropped by a
+  ``reg_clk`` reset. The core then raises ``done`` at once, within four
+  ``core_clk`` cycles of the fall, finishes the access and lowers ``done``
+  when it is over. The front end takes its next request no earlier than four
+  ``reg_clk`` edges after the fall (three in reset and one waiting for
+  ``done``), on a sample of ``done`` taken two ``reg_clk`` cycles after the
+  fall, so it never takes a request while the dropped access is open.
+* The core writes its read data only at the edge at which it performs a read
+  and raises ``done``. A served flag records that the current request has been
+  performed. The core reset does not clear it, and it clears while ``request``
+  is low. A request still high after a core reset is therefore answered by
+  ``done`` without a second access, and the read data that the front end
+  copies has been stable for at least two ``reg_clk`` cycles.
+
+A reset of ``reg_clk`` alone then leaves the core to perform an access in
+flight in full or not at all, and a request in flight at a core reset is
+performed once, before the reset or after it.
 
 Scan
 ----

@@ -60,6 +60,8 @@ module rqc_reg_core
 
   state_t                         state;
   logic                           request_sync;
+  logic                           served;
+  logic                           performed;
   logic                           access_write;
   logic [REG_ADDR_BITS-1:0]       access_addr;
   logic [REG_DATA_BITS-1:0]       access_wdata;
@@ -80,7 +82,7 @@ module rqc_reg_core
 
   // the held fields are stable once the synchronized request is seen
   always_ff @(posedge clk) begin
-    if (state == IDLE && request_sync && !done) begin
+    if (state == IDLE && request_sync) begin
       access_write <= held_write;
       access_addr <= held_addr;
       access_wdata <= held_wdata;
@@ -93,6 +95,7 @@ module rqc_reg_core
   assign register_index = access_addr[2:0];
   assign queue = access_addr[3 +: QUEUE_BITS];
   assign write_strobe = (state == ACCESS) & access_write;
+  assign performed = rst_n & (state == ACCESS) & ~command_wait & ~read_wait;
   assign command_valid = block_select & (register_index == COMMAND) & (access_wdata[9:8] == 2'b01 || (access_wdata[9:8] == 2'b10 && access_wdata[5:0] < 6'(QUEUES)));
   assign command_wait = write_strobe & command_valid & ~command_ready;
   assign index_read = (state == ACCESS) & ~access_write & queue_select & (register_index == QUEUE_INDEX);
@@ -113,15 +116,22 @@ module rqc_reg_core
     end else begin
       case (state)
         IDLE: begin
-          if (request_sync && !done) begin
+          if (request_sync && served) begin
+            state <= DONE;
+            done <= 1'b1;
+          end else if (request_sync) begin
             state <= ACCESS;
           end
         end
 
-        // a command waits here until the previous one has finished, a queue read until its port is free
+        // A command waits here until the previous one has finished, a queue read until its port is free.
+        // A request that falls meanwhile was dropped by a reg_clk reset. Done then rises at once and stays
+        // high until the access is over, so that the front takes no new request before then.
         ACCESS: begin
-          if (!command_wait && !read_wait) begin
+          if (performed) begin
             state <= DONE;
+            done <= 1'b1;
+          end else if (!request_sync) begin
             done <= 1'b1;
           end
         end
@@ -184,9 +194,15 @@ module rqc_reg_core
   end
 
   always_ff @(posedge clk) begin
-    if (state == ACCESS && !access_write && !read_wait) begin
+    if (performed && !access_write) begin
       rdata <= read_value;
     end
+  end
+
+  // The served flag has no reset, so that a request still high after a core reset is answered from the
+  // held read data and not performed a second time. It clears while the request is low.
+  always_ff @(posedge clk) begin
+    served <= request_sync & (served | performed);
   end
 
 endmodule

@@ -51,9 +51,11 @@ module rqc_reg_front
   // a new request waits until the core has dropped done from the last one
   assign accept = (state == IDLE) & request_in & ~done_sync;
 
+  // A reset leaves the front waiting for done to fall, because the core can still be finishing an access
+  // that the reset abandoned.
   always_ff @(posedge reg_clk) begin
     if (!rst_n) begin
-      state <= IDLE;
+      state <= WAIT_CLEAR;
       request <= 1'b0;
       reg_ack <= 1'b0;
     end else begin

@@ -58,7 +58,7 @@ reason = "four-phase register handshake, request into core_clk and done back int
 [[crossing]]
 scheme = "qualified"
 from = ["held_write", "held_addr", "held_wdata", "core_rdata"]
-reason = "held stable from request to done and sampled only after the synchronized request or done"
+reason = "the held fields are stable from the rise of request until done is seen and the read data from the rise of done until request falls, across a reset of either domain, and each is sampled only after the synchronized request or done"
 
 # the interface's constant AXI fields (interface, AXI4 write master) and the line address's six low bits, zero
 # for 64-byte lines
