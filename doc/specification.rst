@@ -528,8 +528,9 @@ with ``SE`` on ``scan_en``. They cover the transpose buffer, the skid
 buffers, each bank's write stage, the slice's output queue and line register,
 and the top's boundary registers and per-write tables.
 Synchronizers use the two-flop wrapper ``rqc_synchronizer``. The only
-crossings are the two reset synchronizers and the register port's request
-and acknowledge (``request`` and ``done``). The register port's address and
+crossings are the two reset synchronizers, the register port's request and
+acknowledge (``request`` and ``done``), and its probe and the probe's echo
+(``probe`` and ``probe_echo``). The register port's address and
 data cross as buses that the handshake holds stable, across a reset of either
 domain as well (section Resets). The holding registers are stable from the
 rise of ``request`` until the front end has seen ``done``, and the core's read
@@ -607,16 +608,16 @@ then copies the read data and raises ``reg_ack``, lowers ``request`` when
 keeps these rules across a reset of either domain:
 
 * The front end takes a new request only while it sees ``done`` low. Its
-  request flag and acknowledge logic are reset by the ``reg_clk`` reset, and
-  it leaves that reset waiting for ``done`` to be low. The holding registers
-  are not reset and change only when a request is taken.
+  request flag, acknowledge and probe are reset by the ``reg_clk`` reset. The
+  holding registers are not reset and change only when a request is taken.
 * A request that falls before ``done`` rises has been dropped by a
-  ``reg_clk`` reset. The core then raises ``done`` at once, within four
-  ``core_clk`` cycles of the fall, finishes the access and lowers ``done``
-  when it is over. The front end takes its next request no earlier than four
-  ``reg_clk`` edges after the fall (three in reset and one waiting for
-  ``done``), on a sample of ``done`` taken two ``reg_clk`` cycles after the
-  fall, so it never takes a request while the dropped access is open.
+  ``reg_clk`` reset. The core then raises ``done`` at the edge at which it
+  sees the fall, finishes the access and lowers ``done`` when it is over.
+* After its reset the front end takes no request until the probe has made a
+  round trip through the core. It waits for ``probe_echo`` to read low,
+  raises ``probe``, and waits for the echo to read high. From the next cycle
+  on it takes a request while ``done`` reads low. The core returns the probe
+  through its own synchronizer and one more flop, and none of these is reset.
 * The core writes its read data only at the edge at which it performs a read
   and raises ``done``. A served flag records that the current request has been
   performed. The core reset does not clear it, and it clears while ``request``
@@ -626,7 +627,28 @@ keeps these rules across a reset of either domain:
 
 A reset of ``reg_clk`` alone then leaves the core to perform an access in
 flight in full or not at all, and a request in flight at a core reset is
-performed once, before the reset or after it.
+performed once, before the reset or after it. These rules hold at any ratio
+of the two clocks.
+
+The probe is needed because a request cut short by a reset can still be
+sampled by the core at a later ``core_clk`` edge, and until then nothing
+that the core returns shows it. The round trip proves that the core has
+since sampled ``request`` low and acted on it. The probe is low only from the
+start of a reset until the front end raises it after that reset, and
+``request`` is low over the same time. Samples pass through the
+synchronizers in order, and any request taken since that reset would have
+needed a high echo from a later sample. The low echo therefore comes from a
+sample taken after a reset from which ``request`` has stayed low. The high
+echo comes from a later sample, at an edge at which the request synchronizer
+also sampled ``request`` after at least one ``core_clk`` period low. The
+synchronized request is then low from the next edge until a new request is
+taken. The echo leaves the core one edge later still, at the edge at which
+the state machine acts on that low request and raises ``done`` for an open
+access. ``done`` and the echo change at one ``core_clk`` edge, and their two
+synchronizers disagree by at most one ``reg_clk`` cycle, so the ``done``
+read from the cycle after the high echo is no older than that edge. A low
+``done`` then means that the core is idle with its synchronized request low,
+and the next request starts a fresh access with stable holding registers.
 
 Scan
 ----

@@ -150,6 +150,8 @@ module rqc
   logic [REG_ADDR_BITS-1:0]                           held_addr;
   logic [REG_DATA_BITS-1:0]                           held_wdata;
   logic                                               done;
+  logic                                               probe;
+  logic                                               probe_echo;
   logic [REG_DATA_BITS-1:0]                           core_rdata;
   logic [QUEUE_BITS-1:0]                              register_queue;
   logic                                               control_write;
@@ -551,7 +553,9 @@ module rqc
     .held_addr  (held_addr),
     .held_wdata (held_wdata),
     .done       (done),
-    .core_rdata (core_rdata)
+    .core_rdata (core_rdata),
+    .probe      (probe),
+    .probe_echo (probe_echo)
   );
 
   rqc_reg_core u_reg_core (
@@ -563,6 +567,8 @@ module rqc
     .held_wdata        (held_wdata),
     .done              (done),
     .rdata             (core_rdata),
+    .probe             (probe),
+    .probe_echo        (probe_echo),
     .queue             (register_queue),
     .control_write     (control_write),
     .control_enable    (control_enable),

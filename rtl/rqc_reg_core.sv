@@ -12,6 +12,8 @@ module rqc_reg_core
   input  logic [REG_DATA_BITS-1:0]      held_wdata,
   output logic                          done,
   output logic [REG_DATA_BITS-1:0]      rdata,
+  input  logic                          probe,
+  output logic                          probe_echo,
 
   output logic [QUEUE_BITS-1:0]         queue,
   output logic                          control_write,
@@ -60,6 +62,7 @@ module rqc_reg_core
 
   state_t                         state;
   logic                           request_sync;
+  logic                           probe_sync;
   logic                           served;
   logic                           performed;
   logic                           access_write;
@@ -79,6 +82,18 @@ module rqc_reg_core
     .d   (request),
     .q   (request_sync)
   );
+
+  rqc_synchronizer u_probe_sync (
+    .clk (clk),
+    .d   (probe),
+    .q   (probe_sync)
+  );
+
+  // The echo leaves one edge after the synchronized probe, at the edge where the state machine acts on a
+  // request sampled beside that probe. It has no reset, so that a core reset never answers for the core.
+  always_ff @(posedge clk) begin
+    probe_echo <= probe_sync;
+  end
 
   // the held fields are stable once the synchronized request is seen
   always_ff @(posedge clk) begin

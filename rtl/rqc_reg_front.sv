@@ -16,14 +16,18 @@ module rqc_reg_front
   output logic [REG_ADDR_BITS-1:0]    held_addr,
   output logic [REG_DATA_BITS-1:0]    held_wdata,
   input  logic                        done,
-  input  logic [REG_DATA_BITS-1:0]    core_rdata
+  input  logic [REG_DATA_BITS-1:0]    core_rdata,
+  output logic                        probe,
+  input  logic                        probe_echo
 );
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     IDLE,
     WAIT_DONE,
     WAIT_RELEASE,
-    WAIT_CLEAR
+    WAIT_CLEAR,
+    PROBE_LOW,
+    PROBE_HIGH
   } state_t;
 
   state_t                         state;
@@ -32,6 +36,7 @@ module rqc_reg_front
   logic [REG_ADDR_BITS-1:0]       addr_in;
   logic [REG_DATA_BITS-1:0]       wdata_in;
   logic                           done_sync;
+  logic                           echo_sync;
   logic                           accept;
 
   // port capture
@@ -48,18 +53,40 @@ module rqc_reg_front
     .q   (done_sync)
   );
 
+  rqc_synchronizer u_echo_sync (
+    .clk (reg_clk),
+    .d   (probe_echo),
+    .q   (echo_sync)
+  );
+
   // a new request waits until the core has dropped done from the last one
   assign accept = (state == IDLE) & request_in & ~done_sync;
 
-  // A reset leaves the front waiting for done to fall, because the core can still be finishing an access
-  // that the reset abandoned.
+  // A request cut short by a reset may still reach the core at any later core edge, and until then neither
+  // done nor any other core output shows it. The front therefore sends the probe low and then high through
+  // the core after each reset, and takes no request before the high has come back.
   always_ff @(posedge reg_clk) begin
     if (!rst_n) begin
-      state <= WAIT_CLEAR;
+      state <= PROBE_LOW;
       request <= 1'b0;
       reg_ack <= 1'b0;
+      probe <= 1'b0;
     end else begin
       case (state)
+        PROBE_LOW: begin
+          if (!echo_sync) begin
+            state <= PROBE_HIGH;
+            probe <= 1'b1;
+          end
+        end
+
+        // done is judged from the next cycle on, because its synchronizer may lag the echo's by one cycle
+        PROBE_HIGH: begin
+          if (echo_sync) begin
+            state <= IDLE;
+          end
+        end
+
         IDLE: begin
           if (accept) begin
             state <= WAIT_DONE;

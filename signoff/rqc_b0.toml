@@ -67,9 +67,10 @@ reason = "asynchronous reset pins, each sampled by a two-flop synchronizer of it
 [[crossing]]
 scheme = "synchroniser"
 # The flat netlist names a register of a flattened module by the top-level net that it drives, so the register
-# front end's request and the register core's done and read data go by the names of the nets between them.
-from = ["request", "done"]
-reason = "four-phase register handshake, request into core_clk and done back into reg_clk"
+# front end's request and probe and the register core's done, echo and read data go by the names of the nets
+# between them.
+from = ["request", "done", "probe", "probe_echo"]
+reason = "four-phase register handshake, request into core_clk and done back into reg_clk, and the probe that the register front end sends round the core after its reset, into core_clk and its echo back into reg_clk"
 
 [[crossing]]
 scheme = "qualified"

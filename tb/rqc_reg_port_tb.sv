@@ -76,6 +76,8 @@ module rqc_reg_port_tb;
   logic [REG_DATA_BITS-1:0] held_wdata;
   logic done;
   logic [REG_DATA_BITS-1:0] core_rdata;
+  logic probe;
+  logic probe_echo;
 
   logic [QUEUE_BITS-1:0] register_queue;
   logic control_write;
@@ -107,7 +109,9 @@ module rqc_reg_port_tb;
     .held_addr  (held_addr),
     .held_wdata (held_wdata),
     .done       (done),
-    .core_rdata (core_rdata)
+    .core_rdata (core_rdata),
+    .probe      (probe),
+    .probe_echo (probe_echo)
   );
 
   rqc_reg_core u_reg_core (
@@ -119,6 +123,8 @@ module rqc_reg_port_tb;
     .held_wdata        (held_wdata),
     .done              (done),
     .rdata             (core_rdata),
+    .probe             (probe),
+    .probe_echo        (probe_echo),
     .queue             (register_queue),
     .control_write     (control_write),
     .control_enable    (control_enable),
