@@ -117,7 +117,8 @@ module xcheck_tb;
       if ($isunknown(axi_bready)) report("axi_bready");
       if (axi_awvalid === 1'b1 && $isunknown({axi_awaddr, axi_awlen, axi_awsize, axi_awburst, axi_awid, axi_awcache,
                                              axi_awprot})) report("an AW field");
-      if (axi_wvalid === 1'b1 && $isunknown({axi_wstrb, axi_wlast})) report("axi_wstrb or axi_wlast");
+      // Icarus 13 finds a concatenation wider than 64 bits unknown whatever its bits, so each is tested alone.
+      if (axi_wvalid === 1'b1 && ($isunknown(axi_wstrb) || $isunknown(axi_wlast))) report("axi_wstrb or axi_wlast");
     end
   end
 
