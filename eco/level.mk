@@ -64,10 +64,12 @@ ifeq ($(LEVEL),rqc_slice)
 export ROUTING_ADJUSTMENTS = M2 0.30 M3 0.20 M4 0.10 M5 0 M6 0
 endif
 
-# Supply stripes kept clear of the slices' edges, with the nets of the slice pins beside them routed again: the
-# layer, the clearance and the pins' reach in y, in um (eco/supply_clearance.tcl). The slice has no block inside.
+# Supply stripes cut clear of the slices' edges, with the nets of the slice pins beside them routed again: the
+# layer, the clearance and the pins' reach in y, in um (eco/supply_clearance.tcl). The top's A0 grid now keeps that
+# clearance itself (SLICE_GRID_HALO), so neither level sets it. A top built before the halo, such as run R34, took
+# M6 0.25 0.15.
 ECO_SUPPLY_CLEARANCE_rqc_slice =
-ECO_SUPPLY_CLEARANCE_rqc = M6 0.25 0.15
+ECO_SUPPLY_CLEARANCE_rqc =
 export ECO_SUPPLY_CLEARANCE = $(ECO_SUPPLY_CLEARANCE_$(LEVEL))
 
 # The top's round leaves what its placement estimates missed, so the finished top is mended as A0's is, by
