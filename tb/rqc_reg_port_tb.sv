@@ -4,12 +4,7 @@ module rqc_reg_port_tb;
 
   import rqc_pkg::*;
 
-  localparam real CORE_PERIOD_NS = 0.943;
-  localparam real REG_PERIOD_NS = 5.0;
   localparam int PHASES = 52;
-
-  // the front may load reg_rdata only from core read data that has been still this long
-  localparam real SETTLED_NS = 2.0 * REG_PERIOD_NS;
 
   localparam logic [9:0] ADDRESS_DESC_BASE_LO = 10'h200;
   localparam logic [9:0] ADDRESS_DESC_SIZE = 10'h202;
@@ -23,40 +18,58 @@ module rqc_reg_port_tb;
   // clocks and resets
   logic core_clk = 1'b0;
   logic reg_clk = 1'b0;
+  real core_period = 0.943;
+  real reg_period = 5.0;
+  real core_rise_ns = 0.0;
   real reg_stretch = 0.0;
-  real core_origin = 0.5;
 
+  // each period may change between sweeps and takes effect at the next rising edge
   initial begin
-    #(core_origin);
+    real period;
+    real high;
+    #0.5;
     forever begin
       core_clk = 1'b1;
-      #0.471 core_clk = 1'b0;
-      #0.472;
+      core_rise_ns = $realtime;
+      period = core_period;
+      high = $floor(period * 500.0) / 1000.0;
+      #(high) core_clk = 1'b0;
+      #(period - high);
     end
   end
 
   initial begin
+    real period;
     #3.0;
     forever begin
       reg_clk = 1'b1;
-      #(REG_PERIOD_NS / 2.0) reg_clk = 1'b0;
-      #(REG_PERIOD_NS / 2.0 + reg_stretch);
+      period = reg_period;
+      #(period / 2.0) reg_clk = 1'b0;
+      #(period / 2.0 + reg_stretch);
       reg_stretch = 0.0;
     end
   end
 
-  // Called while reg_clk is high. Stretches the low phase so that the next rising edge of
-  // reg_clk falls phase/PHASES of a core period after a rising edge of core_clk. The half
-  // step keeps the two edges from ever coinciding.
+  // Called at a rising edge of reg_clk. Stretches the low phase so that the next rising edge
+  // falls phase/PHASES of a core period after a rising edge of core_clk. The half step keeps
+  // the two edges from ever coinciding.
   task automatic align_reg_clk(int phase);
     real next_rise;
     real offset;
     real position;
-    next_rise = $realtime + REG_PERIOD_NS / 2.0;
-    offset = (real'(phase) + 0.5) * CORE_PERIOD_NS / real'(PHASES);
-    position = (next_rise - core_origin - offset) / CORE_PERIOD_NS;
+    next_rise = $realtime + reg_period;
+    offset = (real'(phase) + 0.5) * core_period / real'(PHASES);
+    position = (next_rise - core_rise_ns - offset) / core_period;
     position = position - $floor(position);
-    reg_stretch = position == 0.0 ? 0.0 : (1.0 - position) * CORE_PERIOD_NS;
+    reg_stretch = position == 0.0 ? 0.0 : (1.0 - position) * core_period;
+  endtask
+
+  // The bench drives and samples the register port a quarter period after the rising edge of
+  // reg_clk, and core inputs at the falling edge of core_clk, so that no input of the pair or
+  // of a monitor changes in the time step of an edge that samples it.
+  task automatic reg_step();
+    @(posedge reg_clk);
+    #(reg_period / 4.0);
   endtask
 
   // The pair takes its resets as the top's reset unit gives them, synchronous to each clock,
@@ -198,7 +211,7 @@ module rqc_reg_port_tb;
     #0.001;
     if (monitoring && reg_reset_n === 1'b1 && (reg_rdata !== last_rdata || (reading && reg_ack === 1'b1 && last_ack !== 1'b1))) begin
       loads++;
-      if ($realtime - 0.001 - rdata_changed_ns < SETTLED_NS) begin
+      if ($realtime - 0.001 - rdata_changed_ns < 2.0 * reg_period) begin
         unsettled_loads++;
         unsettled_total++;
         if (unsettled_total <= 5)
@@ -216,22 +229,27 @@ module rqc_reg_port_tb;
   bit abandoning = 1'b0;
   int hung = 0;
 
+  // reg_clk rising edges from the rise of reg_req to the one that raised reg_ack
+  int latency = 0;
+  int plain_latency_max = 0;
+
   task automatic access(input bit write, input logic [9:0] address, input logic [31:0] data,
                         output logic [31:0] value, output bit answered);
     int waited;
     answered = 1'b0;
     value = 'x;
-    @(posedge reg_clk);
+    latency = 0;
+    reg_step();
     if (abandoning)
       return;
-    reg_req <= 1'b1;
-    reg_write <= write;
-    reg_addr <= address;
-    reg_wdata <= data;
+    reg_req = 1'b1;
+    reg_write = write;
+    reg_addr = address;
+    reg_wdata = data;
     reading = !write;
     waited = 0;
     do begin
-      @(posedge reg_clk);
+      reg_step();
       waited++;
     end while (reg_ack !== 1'b1 && !abandoning && waited < 2000);
     if (reg_ack === 1'b1)
@@ -240,16 +258,17 @@ module rqc_reg_port_tb;
       reading = 1'b0;
       if (!abandoning) begin
         hung++;
-        reg_req <= 1'b0;
+        reg_req = 1'b0;
       end
       return;
     end
     answered = 1'b1;
+    latency = waited;
     value = reg_rdata;
-    reg_req <= 1'b0;
+    reg_req = 1'b0;
     waited = 0;
     do begin
-      @(posedge reg_clk);
+      reg_step();
       waited++;
     end while (reg_ack !== 1'b0 && !abandoning && waited < 2000);
     if (waited >= 2000)
@@ -269,6 +288,7 @@ module rqc_reg_port_tb;
     logic [31:0] value;
     bit answered;
     access(1'b0, address, 32'd0, value, answered);
+    plain_latency_max = latency > plain_latency_max ? latency : plain_latency_max;
     if (!answered || value !== expect_value)
       fault($sformatf("read of %03h returned %08h, expected %08h", address, value, expect_value));
   endtask
@@ -277,6 +297,7 @@ module rqc_reg_port_tb;
     logic [31:0] value;
     bit answered;
     access(1'b1, address, data, value, answered);
+    plain_latency_max = latency > plain_latency_max ? latency : plain_latency_max;
     if (!answered)
       fault($sformatf("write of %08h to %03h was not answered", data, address));
   endtask
@@ -373,13 +394,13 @@ module rqc_reg_port_tb;
       case (kind)
         4: begin
           check_any(control_address(queue), 32'd0, 32'd1, serial);
-          if (control_writes[queue][0] > 1 || control_writes[queue][1] > 1)
+          if (control_writes[queue][0] + control_writes[queue][1] > 1)
             fault($sformatf("core reset case %0d: CONTROL of queue %0d written %0d times before the reset and %0d after",
                             serial, queue, control_writes[queue][0], control_writes[queue][1]));
         end
         5: check_any(ADDRESS_DESC_BASE_LO, 32'd0, data, serial);
         default: begin
-          if (command_starts[0] > 1 || command_starts[1] > 1)
+          if (command_starts[0] + command_starts[1] > 1)
             fault($sformatf("core reset case %0d: COMMAND write started %0d commands before the reset and %0d after",
                             serial, command_starts[0], command_starts[1]));
         end
@@ -401,6 +422,7 @@ module rqc_reg_port_tb;
     logic [31:0] value;
     bit answered;
     access(1'b0, address, 32'd0, value, answered);
+    plain_latency_max = latency > plain_latency_max ? latency : plain_latency_max;
     if (!answered || (value !== first && value !== second))
       fault($sformatf("case %0d: %03h reads %08h after the reset, expected %08h or %08h",
                       serial, address, value, first, second));
@@ -411,6 +433,7 @@ module rqc_reg_port_tb;
   // in the first cycle after the reset must be answered once, with its own data.
   int reg_cases = 0;
   int reg_case_faults = 0;
+  int first_latency_max [2];
 
   task automatic reg_reset_case(int offset, int phase, int kind, int unsigned serial);
     logic [9:0] address;
@@ -455,7 +478,7 @@ module rqc_reg_port_tb;
     endcase
 
     if (kind == 2)
-      @(posedge core_clk) command_ready <= 1'b0;
+      @(negedge core_clk) command_ready = 1'b0;
     @(posedge reg_clk);
     align_reg_clk(phase);
     fork
@@ -476,12 +499,14 @@ module rqc_reg_port_tb;
       access(next_write, next_address, next_data, value, answered);
       begin
         if (kind == 2) begin
-          repeat (300) @(posedge core_clk);
-          command_ready <= 1'b1;
+          repeat (300) @(negedge core_clk);
+          command_ready = 1'b1;
         end
       end
     join
     repeat (20) @(posedge core_clk);
+    if (answered && latency > first_latency_max[kind == 2])
+      first_latency_max[kind == 2] = latency;
 
     if (!answered) begin
       fault($sformatf("reg reset case %0d: the access to %03h raised after the reset was not answered",
@@ -512,27 +537,29 @@ module rqc_reg_port_tb;
       reg_case_faults++;
   endtask
 
-  initial begin
-    #5000000;
-    $display("watchdog expired");
-    $display("FAIL");
-    $fatal(1);
-  end
+  // one run of every sweep at the current clock periods
+  int total_faults = 0;
 
-  initial begin
+  task automatic sweep();
     int unsigned serial;
     int read_unsettled;
     int read_cases;
-
-    // power-up order: the register domain is in reset before the core leaves it
-    repeat (6) @(posedge reg_clk);
-    reg_reset_n <= 1'b1;
-    repeat (2) @(posedge reg_clk);
-    @(negedge core_clk);
-    core_reset_n = 1'b1;
-    repeat (20) @(posedge core_clk);
-    settle();
-    monitoring = 1'b1;
+    int errors_before;
+    int loads_before;
+    int unsettled_before;
+    int hung_before;
+    errors_before = errors;
+    loads_before = loads;
+    unsettled_before = unsettled_total;
+    hung_before = hung;
+    core_cases = 0;
+    core_case_faults = 0;
+    core_unsettled_cases = 0;
+    reg_cases = 0;
+    reg_case_faults = 0;
+    plain_latency_max = 0;
+    first_latency_max = '{0, 0};
+    $display("core_clk %0.3f ns, reg_clk %0.3f ns", core_period, reg_period);
 
     // plain accesses
     check_read(ADDRESS_INFO, 32'(QUEUES));
@@ -550,7 +577,7 @@ module rqc_reg_port_tb;
     write_register(ADDRESS_DESC_SIZE, 32'd25);
     check_read(ADDRESS_DESC_SIZE, 32'd20);
     check_read(10'h3F8, 32'd0);
-    $display("plain accesses: %0d errors", errors);
+    $display("  plain accesses: %0d errors", errors - errors_before);
 
     // core reset across a read, then across a write
     serial = 0;
@@ -566,10 +593,10 @@ module rqc_reg_port_tb;
         read_unsettled = core_unsettled_cases;
       end
     end
-    $display("core reset cases: %0d, reads %0d, writes %0d", core_cases, read_cases, core_cases - read_cases);
-    $display("core reset cases with reg_rdata loaded from unsettled core read data: %0d (%0d of the reads)",
+    $display("  core reset cases: %0d, reads %0d, writes %0d", core_cases, read_cases, core_cases - read_cases);
+    $display("  core reset cases with reg_rdata loaded from unsettled core read data: %0d (%0d of the reads)",
              core_unsettled_cases, read_unsettled);
-    $display("core reset cases with a wrong, lost or repeated access: %0d", core_case_faults);
+    $display("  core reset cases with a wrong, lost or repeated access: %0d", core_case_faults);
 
     // reg_clk reset over each step of the handshake
     for (int kind = 0; kind < 3; kind++)
@@ -578,16 +605,53 @@ module rqc_reg_port_tb;
           reg_reset_case(offset, phase, kind, serial);
           serial++;
         end
-    $display("reg_clk reset cases: %0d, with a wrong, lost, repeated or stray answer: %0d", reg_cases, reg_case_faults);
-    $display("reg_rdata loads: %0d, from unsettled core read data: %0d", loads, unsettled_total);
-    $display("hung accesses: %0d, errors: %0d", hung, errors);
+    $display("  reg_clk reset cases: %0d, with a wrong, lost, repeated or stray answer: %0d", reg_cases, reg_case_faults);
+    $display("  reg_rdata loads: %0d, from unsettled core read data: %0d", loads - loads_before,
+             unsettled_total - unsettled_before);
+    $display("  reg_req to reg_ack, most reg_clk cycles: %0d plain, %0d first after a reg_clk reset, %0d behind a held command",
+             plain_latency_max, first_latency_max[0], first_latency_max[1]);
+    $display("  hung accesses: %0d, errors: %0d", hung - hung_before, errors - errors_before);
+    total_faults += errors - errors_before + unsettled_total - unsettled_before + hung - hung_before;
+  endtask
 
-    if (errors == 0 && unsettled_total == 0 && hung == 0) begin
-      $display("PASS");
-      $finish;
-    end
+  initial begin
+    #40000000;
+    $display("watchdog expired");
     $display("FAIL");
     $fatal(1);
+  end
+
+  // the rated pair first, then either clock slower than rated and in other ratios
+  real core_periods [] = '{0.943, 5.0, 20.0, 0.943};
+  real reg_periods [] = '{5.0, 5.0, 5.0, 20.0};
+
+  initial begin
+    // power-up order: the register domain is in reset before the core leaves it
+    repeat (6) @(posedge reg_clk);
+    @(negedge reg_clk);
+    reg_reset_n <= 1'b1;
+    repeat (2) @(posedge reg_clk);
+    @(negedge core_clk);
+    core_reset_n = 1'b1;
+    repeat (20) @(posedge core_clk);
+    settle();
+    monitoring = 1'b1;
+
+    foreach (core_periods[pair]) begin
+      core_period = core_periods[pair];
+      reg_period = reg_periods[pair];
+      repeat (2) @(posedge core_clk);
+      settle();
+      sweep();
+    end
+
+    if (total_faults == 0) begin
+      $display("PASS");
+      $finish;
+    end else begin
+      $display("FAIL");
+      $fatal(1);
+    end
   end
 
 endmodule
