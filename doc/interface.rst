@@ -263,7 +263,8 @@ held in that cycle, and a write takes effect at the end of it. Addresses
 without a register read 0, and writes to them are ignored. At the rated
 clocks, and unless a valid ``COMMAND`` write waits for a running command or
 the core is in reset, ``reg_ack`` rises within 8 ``reg_clk`` cycles of
-``reg_req``.
+``reg_req``, and within 10 for a request raised in the first ``reg_clk``
+cycle after a ``reg_clk`` reset.
 
 Registers
 ---------

@@ -979,7 +979,8 @@ random              Uniform tags over all 64 values, random lane patterns, AXI s
 
 The register front end and core are also simulated alone (``make reg-port-check``), with a core
 reset swept over the cycles after the core's done and a ``reg_clk`` reset over every step of the
-handshake. The bench holds the core's read data unchanged for two ``reg_clk`` periods before each
+handshake, at four clock pairs (``core_clk`` and ``reg_clk`` periods of 0.943 and 5, 5 and 5, 20 and 5,
+and 0.943 and 20 ns). The bench holds the core's read data unchanged for two ``reg_clk`` periods before each
 load of ``reg_rdata``, and each access to one answer with its own data.
 
 RTL freeze
