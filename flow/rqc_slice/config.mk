@@ -81,7 +81,9 @@ export ANTENNA_ITERATIONS = 5
 # detailed route
 export ROUTE_END_ITERATION = 64
 
-# finish
+# finish, then setup and hold mended on the extracted wires by threshold-voltage swaps, as at the top (run R35 ended
+# at -2.4 ps on the functional budget of a scan output)
+export FINISH_REPAIR = flow/finish_repair.tcl
 export FILL_CELLS = $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 export GDS_ALLOW_EMPTY = fake.*
 export CELL_GDS = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
