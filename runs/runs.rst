@@ -1295,3 +1295,47 @@ for runs past the clock tree, which use propagated clocks, and sign-off runs, wh
      - 443 router violations, 433 in the west strip's dense band (east edge: 4); 1,279 data pins over 90 ps (worst 330.8 ps)
      - 4,397 hold buffers (2.95%, 322 the ECO's own), 1,135 added, 1,318 resized, 466 moved (0.506%)
      - `Top B0 on a routed top <top-b0.rst>`_
+   * - R35
+     - d13984a, finish repair ec026aa, 12 threads
+     - slice
+     - synthesis to GDS on the repaired RTL, finish, threshold-voltage repair (8 faster cells)
+     - +24.1 (-2.4 before the repair)
+     - 0
+     - +14.7 SS, +6.1 FF
+     - 0
+     - 0 router violations after iterations 0 to 6 (1 h 13 min)
+     - 30,621 cells at synthesis, 37,877 placed, 1,727 hold buffers (2.07%)
+     - `Rebuild on the repaired RTL <rtl-repairs.rst>`_
+   * - S21
+     - ec026aa, on R35, 4 jobs
+     - slice
+     - sign-off run, SIGNOFF PASS with 28 checks (recorded)
+     - +24.1
+     - 0
+     - +6.1 FF
+     - -
+     - 0
+     - 64.9 mW, IR 0.76%, 14,128 um2
+     - `Rebuild on the repaired RTL <rtl-repairs.rst>`_
+   * - E16
+     - ec026aa, 6 threads, S21's parasitics
+     - slice
+     - B0 ECO, two rounds, the second finds every limit met; clock wires held fixed
+     - +23.7
+     - 0
+     - +5.8 FF (10 ps uncertainty)
+     - -
+     - 0 router violations, 0 pins over 90 ps (worst 88.3 ps); clock wires equal to A0's
+     - 1,728 hold buffers (2.07%, 1 the ECO's own), 33 added, 13 resized, 9 moved (0.023%)
+     - `Rebuild on the repaired RTL <rtl-repairs.rst>`_
+   * - S22
+     - ec026aa, on E16, 5 jobs
+     - slice
+     - B0 sign-off run, SIGNOFF PASS with 29 checks (recorded)
+     - +23.7
+     - 0
+     - +5.6 (10 ps uncertainty)
+     - -
+     - 0
+     - 64.9 mW, IR 0.76%
+     - `Rebuild on the repaired RTL <rtl-repairs.rst>`_

@@ -1,0 +1,101 @@
+Rebuild on the repaired RTL
+===========================
+
+Three faults of the RTL were found after the top's run R34 and mended in both levels, so every layout before
+them is of an earlier RTL and both levels are built again:
+
+* The slice's drain gave a slot row back to the fill counters one cycle after its read, so a single-tag
+  stream whose write position was not a multiple of four stalled once per line set and ran at 0.800 lines per
+  cycle. The row is now released in the cycle that its read is issued (commit dbac6f7), and the single-tag run
+  of the bench holds lines per cycle to 1.0 over whole line sets.
+* The egress arbiter left a discarded full set's counted records in the queue's descriptor entry, so the next
+  set's ``COUNT`` update subtracted them (commit f7d9dd1).
+* The register port served an access raised just after a ``reg_clk`` reset with the answer of the access that
+  the reset had abandoned, and a core reset could repeat a read and change its read data while the front end
+  copied it (commits 6702f48 and ff3f400).
+
+The flow changed in three places on the way: the finished slice is mended by threshold-voltage swaps as the top
+is (commit ec026aa), the B0 ECO keeps every clock net's wires (commit f03c721), and ``make signoff`` records a
+sign-off run as PASS only on its SIGNOFF PASS verdict.
+
+Run R35: the slice
+------------------
+
+``make slice-final slice-abstract`` on an empty build folder (commit d13984a, 12 threads, beside bench and
+mutant runs). Synthesis gave 30,621 cells and 8,224 flops (30,536 and 8,225 before the drain change). Global
+routing had no overflow, and detailed routing ended with 0 violations after its iterations 0 to 6 in
+1 h 13 min (14,709 after the first, 2,285 after the second), against 36 minutes for run R23.
+
+The finish stage's own extraction gave -2.4 ps of setup at SS, on one path from a transpose flop through eleven
+wire buffers to ``scan_out[11]``, whose functional budget is 60% of the period::
+
+    u_transpose/block[96]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)   362.8
+    ...
+    wire8650/Y (BUFx6f_ASAP7_75t_SL)                         640.0
+    scan_out[11] (out)                                       641.1
+    data required time                                       638.8
+    slack (VIOLATED)                                          -2.4
+
+The slice now runs the top's finish repair (``flow/finish_repair.tcl``), which swapped 8 cells to a faster
+threshold voltage and left setup at +24.1 ps at SS and hold at +6.1 ps at FF. Its own checks pass: the floorplan
+check, the clock report (flops clocked at 248.5 to 310.3 ps at SS, skew 61.8 ps against 90 ps, SLVT 0.7%) and the
+scan shift through all 14 chains.
+
+Sign-off run S21
+----------------
+
+``signoff run signoff/rqc_slice.toml -j 4 --record`` on R35 (commit ec026aa) gave SIGNOFF PASS with 28 checks::
+
+    PASS  slack        36 of 36 items passed, 613 s
+    PASS  ir           2 of 2 items passed, 1016 s
+    PASS  routing      6 of 6 items passed, 1343 s
+    PASS  drc          3 of 3 items passed, 1811 s
+    SIGNOFF PASS rqc_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+=====================  ==================  ==================
+Figure                 S13 (R23)           S21 (R35)
+=====================  ==================  ==================
+setup at SS            +8.9 ps             +24.1 ps
+hold at FF             +7.7 ps             +6.1 ps
+IR drop                0.56%               0.76% (5.3 mV)
+power                  65.0 mW             64.9 mW
+die area               14,119 um2          14,128 um2
+mutants, all/control   93.3% / 90.0%       93.3% / 90.0%
+=====================  ==================  ==================
+
+Run E16: the slice's B0
+-----------------------
+
+``make slice-b0 slice-b0-checks`` with S21's parasitics (commit ec026aa, 6 threads beside the top's run R36).
+It is the first B0 round with the clock nets' wires held fixed. Its first round found 27 pins over 90 ps and
+hold at +1.1 ps against 10 ps of uncertainty; it sized 12 drivers up to ``BUFx8``, added 32 slew buffers and
+1 hold buffer, and routed 93 nets again. The router's first iteration left 482 violations around the new routes
+(100 of them shorts on M6), and its later iterations 36, 23 and 0, in 48 minutes. The second round found every
+limit met.
+
+=====================================  ===================  ===================
+Figure                                 A0 (R35, S21)        B0 (E16)
+=====================================  ===================  ===================
+setup at SS, 30 ps uncertainty         +24.1 ps             +23.7 ps
+hold at FF, 10 ps uncertainty          -                    +5.8 ps
+worst data pin at SS                   -                    88.3 ps (90 ps)
+hold buffers, share of cell area       1,727, 2.07%         1,728, 2.07%
+instances added, resized, moved        -                    33, 13, 9 (0.023%)
+clock nets with other wires than A0's  -                    0 of 1,279
+netlist against A0's                   -                    equivalent
+=====================================  ===================  ===================
+
+``scripts/clock_wires.py`` was also seen to fail on R35 against a copy of itself with the wire of
+``clknet_leaf_0_core_clk`` taken off (1 unrouted clock net, exit status 1), and to pass on R35 against itself.
+
+Sign-off run S22
+----------------
+
+``signoff run signoff/rqc_slice_b0.toml -j 5 --record`` on E16 (commit ec026aa, beside R36) gave SIGNOFF PASS
+with 29 checks, the ``[frozen]`` table (ports, logic, clock tree, pins, pin order, outline) among them::
+
+    PASS  drc          3 of 3 items passed, 1343 s
+    SIGNOFF PASS rqc_slice_b0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Setup is +23.7 ps at SS and hold +5.6 ps with B0's 10 ps of uncertainty, IR drop 0.76% and power 64.9 mW, as
+on A0.
