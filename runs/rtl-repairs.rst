@@ -99,3 +99,32 @@ with 29 checks, the ``[frozen]`` table (ports, logic, clock tree, pins, pin orde
 
 Setup is +23.7 ps at SS and hold +5.6 ps with B0's 10 ps of uncertainty, IR drop 0.76% and power 64.9 mW, as
 on A0.
+
+Run R36: the top to global routing
+----------------------------------
+
+The top was synthesized on the repaired RTL (commit c17f8c4: 53,994 cells with the slices as blocks, 16,545
+flops, 178 clock gates) and then taken from floorplan towards global routing on R35's views (``make
+top-global-route``, commit ec026aa, 12 threads). It is the first top built with the grid's 0.25 um halo from
+the slices and with each ingress port in a half of the west edge's pin span.
+
+=====================================  ====================  ====================
+Figure                                 R34's build (P19,     R36
+                                       R33), earlier RTL
+=====================================  ====================  ====================
+setup at detailed placement            +8.5 ps               +9.0 ps
+global routing overflow                0                     0 (13 extra iterations)
+=====================================  ====================  ====================
+
+After the clock tree stage setup was -34.7 ps at SS, on the path from ``command_queue[3]`` into ``u_slice0``
+that R33 and trial T12 also found worst, and hold -38.5 ps at SS and -30.6 ps at FF (TNS -1.99 ns), on
+ingress inputs into ``u_ingress0/e0_record`` after 1,693 hold buffers; the stage's setup repair had started
+from -130.3 ps at the enable of ``u_axi_write/u_head_gate``. The global route used M3 at 38.0% and M5 at
+27.2% with no overflow, and on its wires setup read -158.7 ps and hold -31.5 ps before the stage's repair.
+The repair (1,007 slew violations, 216 setup endpoints) and the incremental routing after it had not ended
+after 105 minutes, when the run was stopped so that the session's work could land, so the stage wrote no
+database and the west strip's crossings and the repaired slack were not measured. R32's repair of the same
+stage took 48 minutes.
+
+Not run on the current RTL: the top's detailed routing, finish, sign-off, own checks and B0, and ``make
+signoff``.

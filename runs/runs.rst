@@ -1339,3 +1339,14 @@ for runs past the clock tree, which use propagated clocks, and sign-off runs, wh
      - 0
      - 64.9 mW, IR 0.76%
      - `Rebuild on the repaired RTL <rtl-repairs.rst>`_
+   * - R36
+     - c17f8c4 (synthesis), ec026aa (floorplan on), 12 threads
+     - top
+     - synthesis to the global-route stage on the repaired RTL; the stage's repair stopped unfinished after 105 minutes
+     - -34.7 after the clock tree, -158.7 on global-route wires before repair
+     - -0.05 after the clock tree
+     - -38.5 SS, -30.6 FF after the clock tree
+     - 0
+     - not routed
+     - 53,994 cells at synthesis, 70,157 placed, 4,199 hold buffers after the clock tree
+     - `Rebuild on the repaired RTL <rtl-repairs.rst>`_

@@ -9,133 +9,86 @@ copies of the slice `rqc_slice`, with 41 SRAM macros in all.
 
 ![routed slice](runs/images/rqc_slice_routed.png)
 
-The routed slice (run R23, commit 240371a; fillers not drawn): the eight staging macros stand in a row along the
+The routed slice (run R35, commit ec026aa; fillers not drawn): the eight staging macros stand in a row along the
 north edge as four facing pairs, and the data flows from the record pins on the west edge to the line pins on
 the east edge. The scan pins stand at the south end of the west edge.
 
 ## Status
 
-Revision A0 is not signed off. B0 is built by `make` after A0 and signed off by `make signoff`; its ECO has run
-on both levels, and the top's B0 (run E15) has not been signed off. The slice (run R23) is signed off: its sign-off runs S13 (commit 8da8c5d) and S18 (commit b66c37a, both recorded) give
-SIGNOFF PASS with 28 checks, setup +8.9 ps at SS, hold +7.7 ps at FF, IR drop 0.56% against the slice's 1.0%,
-65.0 mW and the die-area goal met at 14,119 um2. Its hold buffers are 1,870, 2.23% of its cell area, and the
-project's floorplan, scan shift and clock checks pass on it.
+Neither revision is signed off. Three faults of the RTL were mended after the top's last routed build: the
+slice's drain now gives a slot row back in the cycle that its read is issued, so that a single-tag stream keeps
+one line per cycle at any write position (commit dbac6f7); a discarded full set no longer leaves its counted
+records in the queue's descriptor entry (f7d9dd1); and the register port serves an access raised just after a
+`reg_clk` reset with its own answer, and a core reset no longer repeats an access or changes its read data while
+the front end copies it (6702f48, ff3f400). Every layout before these commits is of an earlier RTL, and both
+levels are being built again (record Rebuild on the repaired RTL).
 
-B0 of the slice is signed off. Run E14 (`make slice-b0` from the A0 slice and S13's parasitics, commit
-19e8352) and its sign-off run S16 (commit d793eba, recorded) give SIGNOFF PASS with 29 checks: the worst data
-pin at 85.2 ps against 90 ps, setup +15.6 ps and hold +3.6 ps with 10 ps of uncertainty, 1,873 hold buffers
-(2.23% of cell area, 3 of them the ECO's own), 15 of 40,202 instances moved (0.037%), 38 cells added and 20
-resized, and the netlist proved equivalent to A0's.
+On the current RTL the slice is signed off. Run R35 routed it with 0 violations, and its sign-off run S21
+(commit ec026aa, recorded) gives SIGNOFF PASS with 28 checks: setup +24.1 ps at SS, hold +6.1 ps at FF, IR drop
+0.76% against the slice's 1.0%, 64.9 mW and the die-area goal met at 14,128 um2. The project's floorplan, clock
+and scan shift checks pass on it. Its B0 (run E16, the first with the clock nets' wires held fixed) and B0 sign-off run S22
+(recorded) give SIGNOFF PASS with 29 checks: the worst data pin at 88.3 ps against 90 ps, setup +23.7 ps and hold
++5.6 ps with 10 ps of uncertainty, 1,728 hold buffers (2.07% of cell area, 1 of them the ECO's own), 9 of 39,841
+instances moved (0.023%), every clock net's wires equal to A0's and the netlist proved equivalent to A0's.
 
-The top of run R34 is the best routed top. Its global route (R33) gives the write-data macros' clock group a
-`BUFx16f` driver, its detailed routing ran to iteration 7 (commit be9fa14, 2 h 56 min) and left 388 router
-violations (R32: 1,045), most beside the slices' east edge where the line-bus pins leave them, and its finish
-stage now mends setup and hold on the extracted wires by threshold-voltage swaps, which change no wire (commit
-5219415; 1,190 faster and 310 slower cells). Its sign-off run S19 (commit 5219415, recorded) gives SIGNOFF FAIL with 21 checks passed:
-setup -1.4 ps at SS on one endpoint, hold -8.7 ps at FF on 42 ingress inputs, 2 pins over 120 ps, 11 LVS shorts
-and 7 DRC markers at the open router violations, 361 router markers in the routing check, 369 port registers
-beyond the window at SS (59.3 ps against 47.2 ps) and 9 register clock pins over 60 ps at TT. Hold is met at SS
-and TT (+13.0 and +1.6 ps). The levels check failed only because the pending list still held its row from S17,
-which the check asks to remove (removed). Most router markers stand at x = 227.7 um, where the top's wires to
-the slices' M4 and M6 line-bus pins come within spacing of the slice's own M6 supply stripes' ends and its
-edge obstructions.
+The top is synthesized on the current RTL (53,994 cells with the slices as blocks) and was taken through
+placement, with setup +9.0 ps at ideal clocks, and its clock tree in run R36, the first top with its grid kept
+0.25 um from the slices and each ingress port in a half of the west edge's pin span. Its global route had no
+overflow, and on its wires setup read -158.7 ps and hold -31.5 ps before the stage's repair, which had not ended
+after 105 minutes when the run was stopped so that this work could land. The top's detailed routing, its
+sign-off, the top's B0 and `make signoff` have not run on the current RTL, because the top's detailed routing alone takes about 3 hours. The figures of R35, S21, E16 and S22 come
+from commit ec026aa, and R36's from commits c17f8c4 (synthesis) and ec026aa.
 
-Sign-off reads the top's IR drop at 1.71% on VDD and 1.92% on VSS (S19, as S17), but it joins each slice's whole current to the middle of each of its
-M6 supply stripes, and 11 of its 12 mV fall in 2.4 um of stripe that the slice never carries (trial T5, run record
-Top IR drop at the slices). That item therefore stays open as a `tool:` row in `signoff/pending`, and the project's own
-check `scripts/ir_block_pins.tcl` stands in: with each slice's current drawn along its stripes at its 4.32 um
-strap pitch it gives 1.05% on VDD and 0.94% on VSS on R34 (S19's power), at the write-data macros, within the
-top's 1.5%.
-
-The project's own checks on R34: the floorplan check passes; the clock report gives skew 101.9 ps at SS against
-90 ps (registers at 687.3 to 789.2 ps) and 51.5 ps at FF; flat timing gives setup -11.1 ps at SS (flush_req into
-u_slice0), hold -19.8 ps at FF and shift hold -46.7 ps at SS on `scan_en` into the core reset synchronizer,
-whose paths the flow marks false. The top's hold buffers are 4,075, 2.83% of its cell area.
-
-The top's B0 has run once (run E15, commit 55677c5, record Top B0 on a routed top): one round on R34 with
-S19's parasitics and the B0 slice's views. Its round routes the changed nets by a plain global route (the
-incremental one did not end in trial T4), cuts the top's M6 VSS stripes back to 0.25 um from the slices' east
-edges, and, after the router stopped on a pin of an unchanged net (DRT-1231), routes the whole top again on its
-guides (3 h 20 min). It leaves 443 router violations against R34's 388: the slices' east edge is clean (4 against
-330), and 425 stand in one 20 um tile of the west strip at u_ingress0's second-level clock buffers, where R34 had
-51. Those detours lengthen other nets: on the finish stage's extraction 1,279 data pins stand over B0's 90 ps
-(worst 330.8 ps), and after its threshold-voltage repair setup is -0.1 ps at SS and hold with 10 ps of
-uncertainty -1.0 ps at FF. It keeps its hold buffers at 2.95% of cell area (322 its own) and moved 466
-instances (0.506%).
-
-Trial T9 found the cause of R34's east-edge violations: the top's own M6 VSS stripes, which pdngen started
-0.104 um outside the slices under a VSS M7 strap that straddles their east edge, block the slices' M6 line-bus
-pins beside them. The top's grid now keeps a 0.25 um halo from the slices (trial T10), and each ingress port now
-takes a half of the west edge's pin span (trials T11 and T12: 21% fewer guides across the west strip's dense
-band at placement); the top has not been built with either. Sign-off's IR check, run again alone as its notes
-ask of every `tool:` row (run S20), gives the same 1.71% and 1.92%. `make handoff-rqc` built the top's A0
-hand-off views from R34 and S19, which is not signed off.
-
-Closure of the A0 design, the top's B0 sign-off, `make signoff` with B0, and the release stay open, and no
-release has been made: a clean `make signoff` rebuilds both levels and signs off four configurations, which
-takes longer than a working session (the top's detailed routing alone about 3 hours, each top sign-off run about
-2 h 15 min). The top's figures above come from commits be9fa14 and 5219415 (R34, S19), 3e79634 (T7), 25c47a0
-(T5), b66c37a (C15, R33, S17, T4), 6118f06 (S20, T8, T9, T10), 55677c5 (E15, T11) and b465682 (T12), the
-slice's B0 from 19e8352 (E14) and d793eba (S16), and the slice's A0 from 8da8c5d (S13).
-
-Every stage runs on 12 threads (`flow/platform.mk`), and every run recorded since R21 used that count, but
-for the clock trials C9 and C10, the repair trial G1, the hold repair trials I1 and I2 and two B0 ECO runs of
-the slice (E4, E5), which ran on 4 threads beside other runs for memory, the global-route trial R31 on 3, the
-B0 trials T1 (2 threads), T2 and T4 and the clock trial T3 (3 threads), the repair trial T7 (3 threads) and the
-IR check T5 (1 thread, which the solver uses alone), the global-route and grid trials T8 and T10 (2 threads) and
-the IR check S20 (2 jobs).
+The best routed top is run R34, on the RTL of commit 2476e4d. Its sign-off run S19 (commit 5219415) gives
+SIGNOFF FAIL with 21 checks passed: setup -1.4 ps at SS on one endpoint, hold -8.7 ps at FF on 42 ingress
+inputs, 2 pins over 120 ps, 388 router violations with 11 LVS shorts and 7 DRC markers at them, 369 port
+registers beyond the window at SS, and IR drop read at 1.71% and 1.92% (a `tool:` row, since sign-off joins each
+slice's current to the middle of its stripes; the project's own check gives 1.05% and 0.94%). Most of its router
+violations stood beside the top's own M6 supply stripes at the slices' east edge (trial T9), which the top's grid
+now keeps 0.25 um from the slices, and among u_ingress0's second-level clock buffers in the west strip, whose
+crossings the ingress pins in halves of the west edge reduce (trials T11 and T12). Its B0 (run E15) took the
+wires off every net, the clock nets among them, and routed the whole top again, so it is not a B0 under the
+specification's ECO rules. The ECO now keeps every clock net's wires and routes only the nets that it changed,
+and `scripts/clock_wires.py` fails a B0 whose clock wires differ from A0's.
 
 ![routed top](runs/images/rqc_routed_R34.png)
 
-The routed top (run R34, cells drawn from its database, wires not drawn): the four slices stand in a column
-between the west strip on the ingress side and the east strip on the AXI side, beside the column of nine
-write-data macros. Repeaters stand in the channels between the slices, and the rows beside the slices' pin
-spans are cut back. Flops are dark blue, other cells light blue and clock gates red.
+The routed top (run R34, on the earlier RTL; cells drawn from its database, wires not drawn): the four slices
+stand in a column between the west strip on the ingress side and the east strip on the AXI side, beside the
+column of nine write-data macros. Flops are dark blue, other cells light blue and clock gates red.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| records per cycle, workload | at least 4.0 | 4.000 | testbench workload, S13 |
-| lines per cycle, workload | at least 1.0 | 1.000 | testbench workload, S13 |
-| mutants caught, all and control, slice | 85% and 70% | 93.3% and 90.0% | S13 |
-| mutants caught, all and control, top | 85% and 70% | 96.7% and 95.0% | S9 |
-| slice outline | at most 14,200 um2 | 14,119 um2 (166.5 by 84.8 um) | R23 |
-| top outline | at most 110,200 um2 | 110,099 um2 (288.8 by 381.2 um) | P18 |
-| slice cells at synthesis | at most 78,000 | 30,526 | S6 |
-| top logic cells at synthesis | at most 135,000 (target 90,000) | 47,848 | S7 |
-| slice setup and hold, finish stage | 0 ps or better | +14.2 ps SS, +7.7 ps FF | R23 |
-| slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks; setup +8.9 ps, hold +7.7 ps | S13 |
-| slice IR drop | at most 1.0% | 0.56% (3.9 mV), 65.0 mW | S13 |
-| slice hold buffers, share of cell area | B0 under 8% | 1,870, 2.23% | R23 |
-| slice insertion delay and skew, own report | at most 400 ps and 90 ps | 299.3 to 381.7 ps, 82.4 ps | R23 |
-| scan shift through every slice chain | pass | 14 chains pass, final netlist | R23 |
-| top setup at placement, ideal clocks | 0 ps or better | +8.5 ps | P19 |
-| top logic in channel rows, floorplan check | none | none; check passes on the placed and routed top | P18, R32, R34 |
-| top clock tree, slow corner | at most 700 ps, skew 90 ps | 687.3 to 789.2 ps, skew 101.9 ps on routed wires; FF 51.5 ps | R34 |
-| top global routing | no overflow | 0 | R32, R33 |
-| top setup, global routing | 0 ps or better | -8.5 ps (command_queue[3] to u_slice0), TNS -0.03 ns (R32: -16.4 ps) | R33 |
-| top setup at the scan ports, functional mode | 0 ps or better | met | R28, R32 |
-| top hold, global routing | 0 ps or better | +12.0 ps SS, +3.0 ps FF | R33 |
-| top transition, global routing | at most 120 ps | 3 pins over | R33 |
-| top hold buffers, share of cell area | B0 under 8% | 4,075, 2.83% of 13,783 um2 | R34 |
-| top detailed routing | no violations | 388 after iterations 0 to 7 (R32: 1,045 after 0 to 4) | R34 |
-| top setup and hold, sign-off | 0 ps or better | -1.4 ps SS (one endpoint), hold +13.0 ps SS, +1.6 ps TT, -8.7 ps FF (42 endpoints) | S19 |
-| top transition, sign-off | at most 120 ps | 2 pins over (worst 139.3 ps, a clock trunk buffer input) | S19 |
-| top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 21 checks pass (R34's database); routing, DRC, LVS, slack, clocks, electrical and IR open, levels failed on a stale pending row (removed) | S19 |
-| top IR drop, sign-off | at most 1.5% | 1.71% VDD, 1.92% VSS, with each slice's current at the middle of its stripes (a `tool:` row) | S19 |
-| top IR drop, own check with the slices' current along their stripes | at most 1.5% | 1.05% VDD, 0.94% VSS (write-data macros) | R34, S19 |
-| top flat timing | 0 ps or better | setup -11.1 ps SS, hold -19.8 ps FF, shift hold -46.7 ps SS | S19, S13 |
-| B0 slice: setup, hold at 10 ps | 0 ps or better | +15.6 ps SS, +3.6 ps FF | E14, S16 |
-| B0 slice: transition on data nets | at most 90 ps | 85.2 ps SS, 73.1 ps TT, 72.7 ps FF | E14, S16 |
-| B0 slice: hold buffers, A0's included | under 8% of cell area | 1,873, 2.23% (ECO's own: 3) | E14 |
-| B0 slice: instances moved | at most 2% | 15 of 40,202 (0.037%), 38 added, 20 resized | E14 |
-| B0 slice: equivalence with A0's netlist | proved | proved | E14, S16 |
-| B0 slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | S16 |
-| B0 top: setup, hold at 10 ps | 0 ps or better | -0.1 ps SS, hold +10.4 ps SS, -1.0 ps FF (function mode, finish extraction) | E15 |
-| B0 top: transition on data nets | at most 90 ps | 1,279 pins over at SS, worst 330.8 ps | E15 |
-| B0 top: hold buffers, A0's included | under 8% of cell area | 4,397, 2.95% (ECO's own: 322) | E15 |
-| B0 top: instances moved | at most 2% | 466 of 92,180 (0.506%), 1,135 added, 1,318 resized | E15 |
-| B0 top: detailed routing | no violations | 443, 433 of them in the west strip's dense band | E15 |
-| B0 top sign-off | SIGNOFF PASS | not run | - |
+| records per cycle, workload | at least 4.0 | 4.000 | testbench workload, S21 |
+| lines per cycle, workload and single tag | at least 1.0 | 1.000 and 1.000 (three tags with random lane patterns) | S21 |
+| mutants caught, all and control, slice | 85% and 70% | 93.3% and 90.0% | S21 |
+| mutants caught, all and control, top | 85% and 70% | 96.7% and 95.0% | mutant run of the top configuration, commit c17f8c4 |
+| slice outline | at most 14,200 um2 | 14,128 um2 (166.6 by 84.8 um) | S21 |
+| top outline | at most 110,200 um2 | 110,140 um2 (288.9 by 381.2 um) | R36 |
+| slice cells at synthesis | at most 78,000 | 30,621 | R35 |
+| top cells at synthesis, slices as blocks | at most 135,000 (target 90,000) | 53,994 | R36 |
+| slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks; setup +24.1 ps SS, hold +6.1 ps FF | S21 |
+| slice IR drop | at most 1.0% | 0.76% (5.3 mV), 64.9 mW | S21 |
+| slice insertion delay and skew, own report | at most 400 ps and 90 ps | 248.5 to 310.3 ps, 61.8 ps | R35 |
+| scan shift through every slice chain | pass | 14 chains pass | R35 |
+| slice hold buffers, share of cell area | B0 under 8% | 1,727, 2.07% | R35 |
+| B0 slice: setup, hold at 10 ps | 0 ps or better | +23.7 ps SS, +5.6 ps FF | S22 |
+| B0 slice: transition on data nets | at most 90 ps | 88.3 ps SS | E16 |
+| B0 slice: hold buffers, A0's included | under 8% of cell area | 1,728, 2.07% (ECO's own: 1) | E16 |
+| B0 slice: instances moved | at most 2% | 9 of 39,841 (0.023%), 33 added, 13 resized | E16 |
+| B0 slice: clock nets' wires against A0's | unchanged | 1,279 of 1,279 unchanged | E16 |
+| B0 slice: equivalence with A0's netlist | proved | proved | E16, S22 |
+| B0 slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | S22 |
+| top setup at placement, ideal clocks | 0 ps or better | +9.0 ps | R36 |
+| top clock tree stage | 0 ps or better | setup -34.7 ps SS (command_queue[3] to u_slice0), hold -38.5 ps SS, -30.6 ps FF | R36 |
+| top global routing | no overflow | 0 after 13 extra iterations; repair stopped unfinished | R36 |
+| top detailed routing | no violations | 388 after iterations 0 to 7 (earlier RTL) | R34 |
+| top setup and hold, sign-off | 0 ps or better | -1.4 ps SS, hold -8.7 ps FF (earlier RTL) | S19 |
+| top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 21 checks pass (earlier RTL) | S19 |
+| top IR drop, sign-off and own check | at most 1.5% | 1.71% and 1.92% in sign-off (a `tool:` row), 1.05% and 0.94% in the own check (earlier RTL) | S19 |
+| top clock tree, own report | at most 700 ps, skew 90 ps | 687.3 to 789.2 ps, skew 101.9 ps at SS (earlier RTL) | R34 |
+| top flat timing | 0 ps or better | setup -11.1 ps SS, hold -19.8 ps FF, shift hold -46.7 ps SS (earlier RTL) | S19, S13 |
+| B0 top sign-off | SIGNOFF PASS | not run on the current RTL | - |
 
 The run names refer to `runs/runs.rst`, which gives each run's commit and record.
 
@@ -155,18 +108,29 @@ is read in place from `$FLOW_HOME/platforms/asap7`.
 | `make slice-STAGE`, `make top-STAGE` | one level up to a stage: `synth`, `floorplan`, `pdn`, `global-place`, `resize`, `place`, `cts`, `global-route`, `detail-route-start` (the first iterations of detailed routing as a stage of their own, which no level uses now), `detail-route`, `final` (database and GDS) or `abstract` (LEF and one Liberty view a corner) |
 | `make scan-check-slice` | the scan shift simulation through every chain of the placed slice |
 | `make xcheck` | the four-state simulation: no control output unknown after both resets |
+| `make reg-port-check` | the register front end and core alone, across resets of either domain at four clock pairs |
 | `make -f flow/level.mk LEVEL=rqc paths STAGE=global_place` | worst setup paths of one stage's database |
 
 Every stage runs on 12 threads (`THREADS` in `flow/platform.mk`), since global placement and detailed routing
-repeat exactly only at one count. The top's detailed routing took 2 h 35 min to iteration 4 on 12 threads in run R32 and 2 h 56 min to
-iteration 7 in run R34, and holds up to 30 GB, so nothing large may run beside it on a 47 GB machine; the top's sign-off run took about 2 h 15 min beside other runs (S17). The slice builds in about an hour and its sign-off takes 7 to 20 minutes.
+repeat exactly only at one count. The top's detailed routing took 2 h 56 min to iteration 7 in run R34 and holds
+up to 30 GB, so nothing large may run beside it on a 47 GB machine, and the top's sign-off run took about
+2 h 15 min (S17). The slice builds in about 1 h 45 min (run R35, whose detailed routing took 1 h 13 min beside
+other runs) and its sign-off took 31 minutes on 4 jobs (S21).
 
 `make slice-b0` and `make top-b0` run the B0 ECO (`eco/eco.tcl`) on each level's routed A0 database, and
 `make slice-b0-checks` and `make top-b0-checks` time B0 with its limits (`eco/b0.sdc`), prove its netlist
 equivalent to A0's (`scripts/netlist_equivalence.py`), count the instances that moved
-(`scripts/moved_instances.py`) and the hold buffers' share of cell area (`scripts/hold_buffer_share.py`).
+(`scripts/moved_instances.py`), compare every clock net's wires with A0's (`scripts/clock_wires.py`) and
+report the hold buffers' share of cell area (`scripts/hold_buffer_share.py`). The ECO routes only the nets that
+it changed and holds the clock nets' wires fixed while the router runs. When the router stops on a pin without
+an access point (DRT-1231), the nets that it names lose their wires too and it runs again, up to four times.
 Without `A0_PARASITICS` (a sign-off run's `parasitics` folder, which `make signoff` passes), the ECO first
-extracts A0's parasitics with the sign-off command's parasitics check. `make signoff` has not yet run with B0.
+extracts A0's parasitics with the sign-off command's parasitics check. `make signoff` records a sign-off run as
+PASS only on its SIGNOFF PASS verdict, and has not yet run with B0.
+
+`eco/supply_clearance.tcl` cuts the top's M6 supply stripes back from the slices' east edges. It served the B0
+of run R34's top, built before the top's grid kept its own halo from the slices, and runs at commit 2476e4d
+(`ECO_SUPPLY_CLEARANCE_rqc = M6 0.25 0.15` in `eco/level.mk`). No level sets it now.
 
 Every stage writes a database under `build/LEVEL/`. A stage is redone when the content of a project file that
 it reads changes, or the value of a setting that its scripts read, and not when only a date changes, so a fresh
@@ -178,11 +142,11 @@ settings. Because they are compared when make runs, `make -n` lists every stage 
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog of both levels, one module a file; `rtl/macros/` holds the SRAM macro models |
-| `tb/`, `model/`, `tests/cases/` | the testbench, the Python reference model and the generated test cases with their generator |
+| `tb/`, `model/`, `tests/cases/` | the testbench, the register port's unit bench, the Python reference model and the generated test cases with their generator |
 | `constraints/` | SDC for each level and mode |
 | `flow/` | Yosys and OpenROAD stage scripts and the settings of each level |
 | `signoff/` | sign-off configurations, the specification's limits and the pending list |
-| `scripts/` | the floorplan, scan, clock, flat-timing and four-state checks, the hold-buffer share, moved-instance and netlist equivalence checks of the ECO, the pin order of the hand-off, and the report excerpt, congestion tile and routing violation tile generators |
+| `scripts/` | the floorplan, scan, clock, flat-timing and four-state checks, the hold-buffer share, moved-instance, clock-wire and netlist equivalence checks of the ECO, the pin order of the hand-off, and the report excerpt, congestion tile and routing violation tile generators |
 | `eco/` | the B0 ECO: its script, its SDC additions and its make rules |
 | `doc/` | specification, interface, design review and integration notes |
 | `runs/` | the table of runs, their records, report excerpts and layout pictures |
@@ -190,53 +154,42 @@ settings. Because they are compared when make runs, `make -n` lists every stage 
 ## Known weaknesses
 
 - At power-up `reg_rst_n` must have been low for 4 `reg_clk` cycles before `core_rst_n` rises, because the
-  core samples the register front end's request as soon as it leaves reset (design review DR19). A synchronized copy of `reg_rst_n` in the
-  core would remove the rule and is not built yet.
-- Six mutants of the current draw survive, none of which changes what the ports can see: a write-data buffer
-  macro's write clock inverted (an entry is never read until two edges after its write), the line queue's idle
-  term stuck busy at both levels (a line of the same set is then still awaiting its B response, so idle already
-  reads busy), the slice's drain-state hold (no row can arrive while a flush holds the distributor), a bank
-  write enable that is not reset (a repeated write lands only in slots whose strobes are low) and an early
-  drain-queue write (it lands only in a free entry, which the push then overwrites).
+  core samples the register front end's request as soon as it leaves reset (design review DR19). The register
+  core's flag that marks a request as served has no reset for the same reason, so that a core reset never
+  answers a request twice.
+- After a `reg_clk` reset the front end sends a probe round the core before it takes a request, so the first
+  access after the reset is acknowledged within 10 `reg_clk` cycles at the rated clocks, against 8 for every
+  other plain access.
+- Five mutants of the current draw survive (S21 and a mutant run of the top configuration at commit c17f8c4), none
+  of which changes what the ports can see: a write-data buffer macro's write clock inverted (an entry is never
+  read until two edges after its write), the line queue's idle term stuck busy at both levels (a line of the same
+  set is then still awaiting its B response, so idle already reads busy), a bank write enable that is not reset (a
+  repeated write lands only in slots whose strobes are low) and an early drain-queue write (it lands only in a
+  free entry, which the push then overwrites).
+- The reference model does not keep the old records that a shorter set later leaves in a line set that a
+  discarded set's flush wrote, so a memory image checked at that point would fail on a correct design. No case
+  checks it there.
 - The SRAM wrappers rely on the macros holding their read data between reads, which the macros' abstract views
   do not state. Timing at every macro rests on a typical-only Liberty view and is an estimate.
 - With 8 queues a slice, half of each staging macro and of the descriptor table is unused.
-- The top's clock paths run through up to 23 cells from `core_clk` to a flop (run R20), and the project's
-  floorplan check traced only 20 until it was mended after run S9.
-- The top's clock tree is 724 to 773 ps long after balancing (run C12), above the specification's 700 ps.
-  Before balancing the west strip's registers arrive at about 460 ps and the east strip's gated subtrees at up
-  to 755 ps, which sets the 99th-percentile target for every other register. Two restructurings of the trunk
-  (runs C9 and C10) did not make it earlier (design review DR21), and the tree is balanced on placement
-  estimates only (DR23). On R26's wires two flops of one unit are clocked 97.5 ps apart at FF, and a shift path
-  between them misses hold by 35.3 ps. A tree this long also asks for hold delay on every ingress input, which
-  crowds the west edge (run R27).
-- The slice's placement drives 122 of its macros' 1,168 input pins from more than 20 um away, most across a
-  bank's macro pair from the next channel. A0 and B0 meet their limits there, but an ECO that changes those
-  nets depends on the M6 tracks over the macros (trial T1).
-- The top's detailed routing stops after iteration 7 by its settings, with 388 violations in R34, and the
-  sign-off misses of routing, DRC and LVS all stand at them. 283 of them lie at the slices' east edge, on the
-  nets of the 101 M6 line-bus pins beside the top's own M6 VSS stripes, which pdngen started 0.104 um outside
-  the slices (trial T9). The top's grid now keeps a 0.25 um halo from the slices (trial T10), but the top has not
-  been built with it; B0 cuts the same stripes back by script instead (`eco/supply_clearance.tcl`). 58 more
-  stand in the west strip at y = 220 to 240 um, where a later global route of the B0 round's nets also
-  overflowed.
+- The top's clock tree is longer than the specification's 700 ps (687.3 to 789.2 ps at SS in run R34, skew
+  101.9 ps against the project's 90 ps), because the east strip's gated subtrees and the write-data macros set
+  the balancing target (design review DR21), and it is balanced on placement estimates only (DR23). A tree this
+  long also asks for hold delay on every ingress input, which crowds the west edge (run R27).
+- The top's detailed routing stops after iteration 7 by its settings. In R34 it left 388 violations, 283 of
+  them at the slices' east edge beside the top's own M6 VSS stripes, which pdngen started 0.104 um outside the
+  slices (trial T9), and 51 among u_ingress0's second-level clock buffers in the west strip (trial T11). The
+  top's grid now keeps a 0.25 um halo from the slices and each ingress port takes a half of the west edge's
+  pin span; neither has been through a detailed routing, and spreading those clock buffers has not been tried.
 - The second legalization that keeps logic out of the channel rows moves cells by up to 33 um (29 cells in run
   P18), some of them flops of the slice status reports that the placer had put in the middle of a channel.
 - The slice's 20 ps hold budget on register-fed inputs assumes the top's launching register and the slice pin
-  on their targets; where they are not, hold delay moves into the top's west strip (DR25). The slice's own
-  skew rose from 56.9 to 82.4 ps with this rebuild (limit 90 ps).
+  on their targets; where they are not, hold delay moves into the top's west strip (DR25).
 - The pin keep-out bands beside the slices are 4.5 um, sized from every vertical track; the usable tracks
   would ask about 5.4 um (DR26).
 - The top's own scan chains are cut into bands across the whole die, and the chains of the east strip end
-  up to 250 um from their scan ports below the west strip; in the functional mode those paths miss their tenth
-  of the period by up to 280.2 ps on global-route wires (run R26). The committed change that puts those pins
-  below their chain ends was tried only on P18's database, not through a build, and the pins' positions then
-  change with every placement (DR29).
-- The command unit now reads the west strip's emptiness through a register (RTL after freeze, for run R26's
-  -86.8 ps); the top's bench passes on it, and its timing effect has not been through a build.
-- The slice's stages were kept, not rebuilt, when later script changes touched only the top's code (channel
-  legalization, the global-route hold repair and the scan pins, all guarded by settings the slice does not
-  use): its stamps were brought up to date by hand. A clean checkout rebuilds both from the committed scripts.
+  up to 250 um from their scan ports below the west strip; the scan pins are put below their chain ends, so
+  their positions change with every placement (DR29).
 - Sign-off joins each slice's whole current to the middle of each of its M6 supply stripes, so its IR figure
   at the top is high by about 11 mV (trial T5). The project's own check that stands in cuts the stripes at the
   slice's strap pitch and ties the pieces together as the solver ties an instance's pins, so it treats each
@@ -245,14 +198,12 @@ settings. Because they are compared when make runs, `make -n` lists every stage 
 - The B0 ECO runs each round in a session of its own, since a third round in one session stopped on an
   incomplete global route of an earlier round's new net (RSZ-0074, runs E3 to E6). On the top its incremental
   global route did not end within 2 hours (trial T4), so the top's round routes its changed nets by a plain
-  global route, which leaves every net that has a wire alone (trial T8), and its detailed routing stopped on a
-  pin of an unchanged net (DRT-1231) until every wire was taken off and the whole top routed again on its
-  guides (run E15). The top's B0 is therefore a full detailed routing of about 3 hours, one round only, with
-  its last misses mended by threshold-voltage swaps. The 90 ps
-  limit cannot be set in the B0 sign-off configurations beside the locked 120 ps, so it is carried by
-  `eco/b0.sdc`, and the moved-instance count and the hold-buffer share are the project's own scripts. The ECO now reads sign-off's
-  parasitics with the clock tree's slashed names escaped and stops if any net is left unannotated; whether
-  sign-off's own timing annotates those 791 nets has not been checked.
+  global route, which leaves every net that has a wire alone (trial T8). The top's round has not run since it
+  stopped taking every wire off (run E15 did, and rerouted the frozen clock nets with them), so its retry on
+  DRT-1231 and its fixed clock wires are untried on the top. With the clock wires fixed, the router cannot
+  clear a violation against one of them. The 90 ps limit cannot be set in the B0 sign-off configurations beside
+  the locked 120 ps, so it is carried by `eco/b0.sdc`, and the moved-instance count, the hold-buffer share and
+  the clock-wire comparison are the project's own scripts.
 - A router started on a routed database kept its violations unchanged through two iterations (run R18), so a
   top route cannot be split over sessions, and it needs about 30 GB: beside a sign-off run on the 47 GB
   machine it was killed for memory (run R19).
@@ -262,5 +213,4 @@ settings. Because they are compared when make runs, `make -n` lists every stage 
   take a slower threshold voltage in the same pass (R34: -1.4 ps on one endpoint), and it cannot mend the
   ingress hold paths whose hold and port buffers already have the slowest threshold voltage.
 - The flow marks `scan_en`'s own paths false, so their hold is never repaired, and flat timing in the shift mode
-  misses hold into the core reset synchronizer's first flop (-46.7 ps on R34). Timing them in the flow would
-  change `flow/constraints.tcl`, which both levels read, and so rebuild the slice too.
+  misses hold into the core reset synchronizer's first flop (-46.7 ps on R34).
