@@ -36,8 +36,9 @@ placement, with setup +9.0 ps at ideal clocks, and its clock tree in run R36, th
 0.25 um from the slices and each ingress port in a half of the west edge's pin span. Its global route had no
 overflow, and on its wires setup read -158.7 ps and hold -31.5 ps before the stage's repair, which had not ended
 after 105 minutes when the run was stopped so that this work could land. The top's detailed routing, its
-sign-off, the top's B0 and `make signoff` have not run on the current RTL, because the top's detailed routing alone takes about 3 hours. The figures of R35, S21, E16 and S22 come
-from commit ec026aa, and R36's from commits c17f8c4 (synthesis) and ec026aa.
+sign-off, the top's B0 and `make signoff` have not run on the current RTL, because the top's detailed routing
+alone takes about 3 hours. R35 was built at commit d13984a with its finish repair at ec026aa, S21, E16 and S22
+ran at ec026aa, and R36 at c17f8c4 (synthesis) and ec026aa.
 
 The best routed top is run R34, on the RTL of commit 2476e4d. Its sign-off run S19 (commit 5219415) gives
 SIGNOFF FAIL with 21 checks passed: setup -1.4 ps at SS on one endpoint, hold -8.7 ps at FF on 42 ingress
