@@ -16,6 +16,24 @@ foreach {layer adjustment} $::env(ROUTING_ADJUSTMENTS) {
 
 set reports $out/reports
 file mkdir $reports
+
+# The repairs run in the router's incremental mode, which routes their new and moved cells on the other nets'
+# fixed routes. With GLOBAL_ROUTE_REROUTE = full the incremental route is cut short, overflow allowed, and the
+# whole level is then routed again. At the top the incremental route after the first repair's 1,514 new
+# buffers ended with congestion (GRT-0116, run R36), where a whole route of the same level clears its overflow
+# in 13 extra iterations in under 8 minutes (trial T13); with these whole routes the top's stage ended with no
+# overflow (run R37).
+proc reroute_start {} {
+  global_route -start_incremental
+}
+proc reroute_end {args} {
+  if {$::env(GLOBAL_ROUTE_REROUTE) eq "full"} {
+    global_route -end_incremental -congestion_iterations 5 -allow_congestion
+    global_route {*}$args
+  } else {
+    global_route -end_incremental {*}$args
+  }
+}
 global_route -congestion_report_file $reports/global_route_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_worst_slack -max
@@ -28,14 +46,14 @@ report_worst_slack -min
 set repair $::env(GLOBAL_ROUTE_REPAIR)
 source flow/hold_repair.tcl
 if {$repair eq "hold"} {
-  global_route -start_incremental
+  reroute_start
   repair_hold $::env(GLOBAL_ROUTE_HOLD_MARGIN)
   source flow/channels.tcl
   detailed_placement_outside_channels
   check_placement -verbose
-  global_route -end_incremental -congestion_report_file $reports/global_route_repair_congestion.rpt
+  reroute_end -congestion_report_file $reports/global_route_repair_congestion.rpt
 } elseif {$repair eq "hold_last" || $repair} {
-  global_route -start_incremental
+  reroute_start
   repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns $::env(REPAIR_TNS_PCT)
   if {$repair ne "hold_last"} {
@@ -49,7 +67,7 @@ if {$repair eq "hold"} {
   check_port_buffers
   detailed_placement_outside_channels
   check_placement -verbose
-  global_route -end_incremental -congestion_report_file $reports/global_route_repair_congestion.rpt
+  reroute_end -congestion_report_file $reports/global_route_repair_congestion.rpt
 
   # Nets that the repairs made were estimated from placement until now: on their routed wires a few drivers
   # can still be over the slew limit, so slew is repaired on the routed wires until none is, three rounds at most.
@@ -58,19 +76,19 @@ if {$repair eq "hold"} {
     set violations [sta::max_slew_violation_count]
     utl::report "slew repair round $round: $violations pins over the slew limit on routed wires"
     if {$violations == 0} break
-    global_route -start_incremental
+    reroute_start
     repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
     detailed_placement_outside_channels
-    global_route -end_incremental
+    reroute_end
   }
 
   if {$repair eq "hold_last"} {
     estimate_parasitics -global_routing
-    global_route -start_incremental
+    reroute_start
     repair_hold $::env(GLOBAL_ROUTE_HOLD_MARGIN)
     detailed_placement_outside_channels
     check_placement -verbose
-    global_route -end_incremental
+    reroute_end
   }
 }
 

@@ -35,6 +35,9 @@ export DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN*
 
 export TAP_CELL = TAPCELL_ASAP7_75t_L
 
+# how each global-route repair's cells are routed again: incremental or full (flow/global_route.tcl)
+export GLOBAL_ROUTE_REROUTE = incremental
+
 export SRAM_128_LEF = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 export SRAM_128_LIB = $(LIB_DIR)/fakeregfile_128x64.lib
 export SRAM_64_LEF = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef

@@ -109,6 +109,7 @@ export HOLD_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R 
 # this order leaves 11 pins and -10.4 ps (run R31).
 export GLOBAL_ROUTE_REPAIR = hold_last
 export GLOBAL_ROUTE_HOLD_MARGIN = 5
+export GLOBAL_ROUTE_REROUTE = full
 # As in the slice on M2 and M3. With the ingress pins one track apart, 10% held back on M4 and M6 had left global
 # routing 44 tracks short at the west edge (run R10); four tracks apart they route with these (run R15).
 export ROUTING_ADJUSTMENTS = M2 0.30 M3 0.20 M4 0.05 M5 0.05 M6 0.05 M7 0.05
