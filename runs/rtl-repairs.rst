@@ -121,10 +121,58 @@ that R33 and trial T12 also found worst, and hold -38.5 ps at SS and -30.6 ps at
 ingress inputs into ``u_ingress0/e0_record`` after 1,693 hold buffers; the stage's setup repair had started
 from -130.3 ps at the enable of ``u_axi_write/u_head_gate``. The global route used M3 at 38.0% and M5 at
 27.2% with no overflow, and on its wires setup read -158.7 ps and hold -31.5 ps before the stage's repair.
-The repair (1,007 slew violations, 216 setup endpoints) and the incremental routing after it had not ended
-after 105 minutes, when the run was stopped so that the session's work could land, so the stage wrote no
-database and the west strip's crossings and the repaired slack were not measured. R32's repair of the same
-stage took 48 minutes.
+The repair (1,007 slew violations, 1,502 buffers, then setup from -135.0 ps to +10.2 ps) ended, but the
+incremental route of its new and moved cells on the other nets' fixed routes ended with congestion
+(GRT-0116, 81 minutes into the stage); the run was stopped 24 minutes later, so the stage wrote no database
+and the west strip's crossings and the repaired slack were not measured. R32's repair of the same stage took
+48 minutes.
 
-Not run on the current RTL: the top's detailed routing, finish, sign-off, own checks and B0, and ``make
-signoff``.
+Trial T13 routed R36's clock-tree database again in scratch sessions (the stage's settings, commit a6c69eb).
+Without overflow removal, 594 gcells were over capacity, most of them in the west strip at x = 30 to 70 um,
+y = 140 to 220 um (vertical, on u_distributor's nets), the rest at the slices' edges, and setup read -39.2 ps.
+The flow's route removes the overflow in 13 extra iterations, and the -158.7 ps that follows is one scan
+shift hop from ``u_arbiter/boundary_data[1980]`` to ``u_distributor/rec_data[1982]``, whose one detoured
+net carries 183 ps (34.1 fF, against 15.0 fF without overflow removal). Marking the worst 10% of nets as
+critical (``-critical_nets_percentage 10``) gave the same worst slacks and the same 46 pins over the slew limit.
+
+Trial T14 ran the stage with each repair outside the router's incremental mode and a whole route after it.
+Its first slew repair legalized the whole level 11 times for 133 new cells in its first hour, and the trial
+was stopped there; the stage run in the incremental mode later did the same, to the cell, so the stop showed
+nothing against that mode and the trial's repair time was not measured. Each repair of the stage runs in the
+incremental mode; with ``GLOBAL_ROUTE_REROUTE = full`` its incremental route is cut short at 5 extra
+iterations with overflow allowed, and it is followed by a whole route of the level, which clears its overflow
+as the first route did. The top sets it; the slice keeps the incremental route, whose path through the
+script is unchanged, so R35 was not built again for it.
+
+Run R37: the top's global route with whole routes
+-------------------------------------------------
+
+R37 ran the global-route stage again on R36's clock-tree database with the top's new setting (``make
+top-global-route``, commit cfe6729, 12 threads, 1 h 58 min). Its first route and first repair repeat R36's to
+the cell (1,007 slew violations, 1,502 buffers, setup repaired to +10.2 ps). Each of the five routes after a
+repair ended with no overflow once the whole level was routed again; the three slew rounds on routed wires
+found 3, 2 and 2 pins over the limit and, at the repair's 35% margin, added 392, 254 and 158 buffers, and hold
+repair last added 215 hold buffers for -35.0 ps at the start.
+
+=====================================  ====================
+Figure, global-route wires             R37
+=====================================  ====================
+setup WNS, TNS, slow corner            -35.2 ps, -0.15 ns
+hold WNS, slow and fast corner         +17.5 ps, -2.7 ps
+pins over the slew limit               2
+overflow                               0
+instances, hold buffers                81,194, 4,401
+=====================================  ====================
+
+The worst setup path runs from ``u_ingress0/read_select[5]`` through a hold buffer of the clock stage into
+``u_distributor/rec_data[1930]``; setup was met after the repair and was lost on the later whole routes, which
+route each net again. The fast-corner hold misses are on the slices' outputs into ``u_arbiter/boundary_data``
+(-2.7 ps, TNS -8.2 ps). The project's floorplan check passes on the stage's database (commit cfe6729,
+1 thread).
+
+R37's detailed routing started on this database (commit cfe6729, 12 threads) and was stopped unfinished when
+this work landed, since the top's detailed routing takes about 3 hours; its first iterations are compared with
+R34's below where they ended.
+
+Not run on the current RTL: the top's detailed routing to its end, finish, sign-off, own checks after routing
+and B0, and ``make signoff``.

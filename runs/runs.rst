@@ -1342,11 +1342,44 @@ for runs past the clock tree, which use propagated clocks, and sign-off runs, wh
    * - R36
      - c17f8c4 (synthesis), ec026aa (floorplan on), 12 threads
      - top
-     - synthesis to the global-route stage on the repaired RTL; the stage's repair stopped unfinished after 105 minutes
+     - synthesis to the global-route stage on the repaired RTL; the incremental route after the stage's first repair ended with congestion (GRT-0116), no database
      - -34.7 after the clock tree, -158.7 on global-route wires before repair
      - -0.05 after the clock tree
      - -38.5 SS, -30.6 FF after the clock tree
      - 0
      - not routed
      - 53,994 cells at synthesis, 70,157 placed, 4,199 hold buffers after the clock tree
+     - `Rebuild on the repaired RTL <rtl-repairs.rst>`_
+   * - T13
+     - a6c69eb's global-route stage settings, R36's clock-tree database, 8 and 4 threads
+     - top
+     - global routes of R36's clock-tree database, timed: without overflow removal, as the flow routes, and with 10% of the nets marked critical
+     - -39.2 without overflow removal, -158.7 as the flow routes and with critical nets
+     - -
+     - -25.9 and -31.5 SS
+     - 594 gcells over capacity before removal, 0 after 13 extra iterations
+     - -
+     - the -158.7 ps path is a scan shift hop from u_arbiter to u_distributor whose one detoured net carries 183 ps; -critical_nets_percentage 10 changed nothing
+     - `Rebuild on the repaired RTL <rtl-repairs.rst>`_
+   * - T14
+     - the global-route stage with each repair outside the router's incremental mode (not committed), R36's clock-tree database, 12 threads
+     - top
+     - global route, then the first slew repair on routed wires; stopped after 82 minutes
+     - -158.7 before repair
+     - -
+     - -31.5 SS before repair
+     - 0 after 13 extra iterations
+     - -
+     - the slew repair legalized the whole level 11 times for 133 new cells in an hour, as it does in the incremental mode; stopped too early to compare
+     - `Rebuild on the repaired RTL <rtl-repairs.rst>`_
+   * - R37
+     - cfe6729, on R36's clock-tree database, 12 threads
+     - top
+     - global-route stage with a whole route after each repair (1 h 58 min); detailed routing started after it
+     - -35.2 (+10.2 after the setup repair, before the later routes)
+     - -0.15
+     - +17.5 SS, -2.7 FF
+     - 0
+     - 2 pins over the slew limit on routed wires
+     - 81,194 instances, 4,401 hold buffers; floorplan check passes
      - `Rebuild on the repaired RTL <rtl-repairs.rst>`_

@@ -33,12 +33,14 @@ instances moved (0.023%), every clock net's wires equal to A0's and the netlist 
 
 The top is synthesized on the current RTL (53,994 cells with the slices as blocks) and was taken through
 placement, with setup +9.0 ps at ideal clocks, and its clock tree in run R36, the first top with its grid kept
-0.25 um from the slices and each ingress port in a half of the west edge's pin span. Its global route had no
-overflow, and on its wires setup read -158.7 ps and hold -31.5 ps before the stage's repair, which had not ended
-after 105 minutes when the run was stopped so that this work could land. The top's detailed routing, its
-sign-off, the top's B0 and `make signoff` have not run on the current RTL, because the top's detailed routing
-alone takes about 3 hours. R35 was built at commit d13984a with its finish repair at ec026aa, S21, E16 and S22
-ran at ec026aa, and R36 at c17f8c4 (synthesis) and ec026aa.
+0.25 um from the slices and each ingress port in a half of the west edge's pin span. R36's global-route stage
+stopped on congestion in the incremental route after its first repair; the stage now routes the whole top again
+after each repair, and run R37 (commit cfe6729) ended it with no overflow, setup -35.2 ps at SS (TNS -0.15 ns),
+hold +17.5 ps at SS and -2.7 ps at FF, and 2 pins over the slew limit. The project's floorplan check passes on
+it. The top's detailed routing, which takes about 3 hours, was started on R37 and stopped unfinished when this
+work landed, so the top is not routed, finished or signed off on the current RTL, and its B0 and `make
+signoff` have not run on it. R35 was built at commit d13984a with its finish repair at ec026aa, S21, E16 and
+S22 ran at ec026aa, R36 at c17f8c4 (synthesis) and ec026aa, and R37 at cfe6729.
 
 The best routed top is run R34, on the RTL of commit 2476e4d. Its sign-off run S19 (commit 5219415) gives
 SIGNOFF FAIL with 21 checks passed: setup -1.4 ps at SS on one endpoint, hold -8.7 ps at FF on 42 ingress
@@ -82,7 +84,7 @@ column of nine write-data macros. Flops are dark blue, other cells light blue an
 | B0 slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | S22 |
 | top setup at placement, ideal clocks | 0 ps or better | +9.0 ps | R36 |
 | top clock tree stage | 0 ps or better | setup -34.7 ps SS (command_queue[3] to u_slice0), hold -38.5 ps SS, -30.6 ps FF | R36 |
-| top global routing | no overflow | 0 after 13 extra iterations; repair stopped unfinished | R36 |
+| top global routing | no overflow | 0 after every route; setup -35.2 ps SS, hold +17.5 ps SS, -2.7 ps FF, 2 pins over the slew limit | R37 |
 | top detailed routing | no violations | 388 after iterations 0 to 7 (earlier RTL) | R34 |
 | top setup and hold, sign-off | 0 ps or better | -1.4 ps SS, hold -8.7 ps FF (earlier RTL) | S19 |
 | top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 21 checks pass (earlier RTL) | S19 |
