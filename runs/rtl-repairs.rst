@@ -171,8 +171,10 @@ route each net again. The fast-corner hold misses are on the slices' outputs int
 1 thread).
 
 R37's detailed routing started on this database (commit cfe6729, 12 threads) and was stopped unfinished when
-this work landed, since the top's detailed routing takes about 3 hours; its first iterations are compared with
-R34's below where they ended.
+this work landed, since the top's detailed routing takes about 3 hours. Its iteration 0 left 55,866
+violations (R34: 62,010) in 50.6 minutes (R34: 24.9), with a clean-checkout test run of 15 minutes beside it
+and at most 26.3 GB, most of them end-of-line keep-out (14,685 on M2) and spacing and shorts on M2 and M3;
+the router's later iterations, which R34 needed to come down to 388, did not run.
 
 Not run on the current RTL: the top's detailed routing to its end, finish, sign-off, own checks after routing
 and B0, and ``make signoff``.

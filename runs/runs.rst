@@ -1375,7 +1375,7 @@ for runs past the clock tree, which use propagated clocks, and sign-off runs, wh
    * - R37
      - cfe6729, on R36's clock-tree database, 12 threads
      - top
-     - global-route stage with a whole route after each repair (1 h 58 min); detailed routing started after it
+     - global-route stage with a whole route after each repair (1 h 58 min); detailed routing stopped after its iteration 0 (55,866 violations; R34: 62,010)
      - -35.2 (+10.2 after the setup repair, before the later routes)
      - -0.15
      - +17.5 SS, -2.7 FF
