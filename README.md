@@ -179,6 +179,10 @@ settings. Because they are compared when make runs, `make -n` lists every stage 
   101.9 ps against the project's 90 ps), because the east strip's gated subtrees and the write-data macros set
   the balancing target (design review DR21), and it is balanced on placement estimates only (DR23). A tree this
   long also asks for hold delay on every ingress input, which crowds the west edge (run R27).
+- At the top each repair of the global-route stage is followed by a whole route of the level, which routes
+  every net again and can take a repaired path round another way. In run R37 setup went from +10.2 ps after the
+  stage's setup repair to -35.2 ps at its end (u_ingress0/read_select[5] through a clock-stage hold buffer into
+  u_distributor), and no setup repair follows the last route.
 - The top's detailed routing stops after iteration 7 by its settings. In R34 it left 388 violations, 283 of
   them at the slices' east edge beside the top's own M6 VSS stripes, which pdngen started 0.104 um outside the
   slices (trial T9), and 51 among u_ingress0's second-level clock buffers in the west strip (trial T11). The
