@@ -39,8 +39,9 @@ after each repair, and run R37 (commit cfe6729) ended it with no overflow, setup
 hold +17.5 ps at SS and -2.7 ps at FF, and 2 pins over the slew limit. The project's floorplan check passes on
 it. The top's detailed routing, which takes about 3 hours, was started on R37 and stopped after its first
 iteration (55,866 violations, against R34's 62,010) when this work landed, so the top is not routed, finished
-or signed off on the current RTL, and its B0 and `make signoff` have not run on it. R35 was built at commit d13984a with its finish repair at ec026aa, S21, E16 and
-S22 ran at ec026aa, R36 at c17f8c4 (synthesis) and ec026aa, and R37 at cfe6729.
+or signed off on the current RTL, and its B0 and `make signoff` have not run on it. R35 was built at commit
+d13984a with its finish repair at ec026aa, S21, E16 and S22 ran at ec026aa, R36 at c17f8c4 (synthesis) and
+ec026aa, and R37 at cfe6729.
 
 The best routed top is run R34, on the RTL of commit 2476e4d. Its sign-off run S19 (commit 5219415) gives
 SIGNOFF FAIL with 21 checks passed: setup -1.4 ps at SS on one endpoint, hold -8.7 ps at FF on 42 ingress
