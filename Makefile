@@ -72,11 +72,12 @@ signoff:
 # B0 of each level from the parasitics of its A0 sign-off run, with the ECO's own checks, then its sign-off
 signoff-slice-b0:
 	$(call step,b0_rqc_slice,$(MAKE) --no-print-directory slice-b0 slice-b0-checks \
-	  A0_PARASITICS=build/signoff/rqc_slice/parasitics)
+	  A0_PARASITICS_rqc_slice=build/signoff/rqc_slice/parasitics)
 	$(call signoff_step,signoff_rqc_slice_b0,signoff run signoff/rqc_slice_b0.toml -j $(SIGNOFF_JOBS) --record)
 
 signoff-top-b0:
-	$(call step,b0_rqc,$(MAKE) --no-print-directory top-b0 top-b0-checks A0_PARASITICS=build/signoff/rqc/parasitics)
+	$(call step,b0_rqc,$(MAKE) --no-print-directory top-b0 top-b0-checks \
+	  A0_PARASITICS_rqc=build/signoff/rqc/parasitics A0_PARASITICS_rqc_slice=build/signoff/rqc_slice/parasitics)
 	{ $(call signoff_step,signoff_rqc_b0,signoff run signoff/rqc_b0.toml -j $(SIGNOFF_JOBS) --record); } & top=$$!; \
 	  $(MAKE) --no-print-directory signoff-b0-own-checks; status=$$?; wait $$top; exit $$status
 	$(call step,ir_rqc_b0,$(LEVEL_MAKE) LEVEL=rqc ir_check BUILD_DIR=build/rqc_b0 SLICE_DIR=build/rqc_slice_b0 \

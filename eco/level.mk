@@ -17,11 +17,16 @@ LOGS = $(BUILD_DIR)/logs
 OPENROAD = openroad -no_init -no_splash -threads $(THREADS) -exit
 ODB_PYTHON = openroad -python -exit
 
+# content and settings stamps, as in the flow
+include flow/stamps.mk
+
 # The ECO starts from the parasitics that sign-off extracts from the A0 layout. By default they are extracted here by
-# the sign-off command's own parasitics check; A0_PARASITICS may name the folder of a whole A0 sign-off run instead.
-A0_PARASITICS ?= $(BUILD_DIR)/a0_signoff/parasitics
-export ECO_SPEF_SLOW = $(A0_PARASITICS)/SS.spef
-export ECO_SPEF_FAST = $(A0_PARASITICS)/FF.spef
+# the sign-off command's own parasitics check. A0_PARASITICS_rqc_slice and A0_PARASITICS_rqc may name the parasitics
+# folder of a whole A0 sign-off run of each level instead. They are set by level, since the top's B0 makes the
+# slice's B0 first in a make of its own, which inherits the command line's settings.
+A0_PARASITICS_$(LEVEL) ?= $(BUILD_DIR)/a0_signoff/parasitics
+export ECO_SPEF_SLOW = $(A0_PARASITICS_$(LEVEL))/SS.spef
+export ECO_SPEF_FAST = $(A0_PARASITICS_$(LEVEL))/FF.spef
 
 $(BUILD_DIR)/a0_signoff/parasitics/SS%spef $(BUILD_DIR)/a0_signoff/parasitics/FF%spef: $(BASE_DIR)/final.odb $(BASE_DIR)/final.gds
 	mkdir -p $(LOGS)
@@ -91,9 +96,17 @@ SLICE_VIEWS = $(SLICE_DIR)/rqc_slice.lef $(foreach corner,slow fast,$(SLICE_DIR)
 lef_pins = sed -n -e '/^ *SIZE /p' -e '/^  PIN /,/^  END /p' $(1)
 endif
 
+# each step's own files
+SDC_FILES = $(SDC_FUNC) $(SDC_SHIFT)
+ECO_FILES = eco/eco.tcl eco/supply_clearance.tcl eco/finish.tcl $(ECO_FINISH_REPAIR) eco/b0.sdc scripts/unannotated.tcl \
+  flow/corners.tcl flow/constraints.tcl flow/report.tcl flow/corner_report.tcl flow/port_buffers.tcl flow/channels.tcl \
+  $(SDC_FILES)
+VIEWS_FILES = flow/abstract.tcl flow/libraries.tcl $(SDC_FILES)
+TIMING_FILES = eco/timing.tcl eco/b0.sdc flow/corners.tcl flow/report.tcl flow/corner_report.tcl $(SDC_FILES)
+$(foreach step,eco views timing,$(eval $(call settings_stamp,$(step),$($(shell echo $(step) | tr a-z A-Z)_FILES))))
+
 # Each round runs in a session of its own, and the rounds stop at the first that finds every limit met.
-$(BUILD_DIR)/final.odb: $(BASE_DIR)/final.odb $(ECO_SPEF_SLOW) $(ECO_SPEF_FAST) eco/level.mk eco/eco.tcl eco/supply_clearance.tcl eco/finish.tcl $(ECO_FINISH_REPAIR) eco/b0.sdc \
-  scripts/unannotated.tcl flow/channels.tcl $(SLICE_VIEWS)
+$(BUILD_DIR)/final.odb: $(BASE_DIR)/final.odb $(ECO_SPEF_SLOW) $(ECO_SPEF_FAST) $(call inputs,ECO,eco) $(SLICE_VIEWS)
 	mkdir -p $(LOGS)
 ifeq ($(LEVEL),rqc)
 	diff <($(call lef_pins,$(SLICE_BASE_LEF))) <($(call lef_pins,$(SLICE_DIR)/rqc_slice.lef)) > $(LOGS)/slice_pins.diff \
@@ -122,18 +135,18 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(KLAYOUT_
 	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(LOGS)/stream.log 2>&1 || (tail $(LOGS)/stream.log; false)
 
 # hand-off views, each corner in a session of its own
-$(BUILD_DIR)/$(LEVEL).lef: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.spef flow/abstract.tcl
+$(BUILD_DIR)/$(LEVEL).lef: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.spef $(call inputs,VIEWS,views)
 	for corner in slow typical fast; do \
 	  ABSTRACT_SOURCE=final VIEW_DIR=$(@D) CORNER=$$corner $(OPENROAD) -log $(LOGS)/abstract_$$corner.log flow/abstract.tcl; \
 	done
 
 # each mode at both corners on the B0 wires, with the B0 limits
-$(BUILD_DIR)/b0_%_summary.txt: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.spef eco/timing.tcl eco/b0.sdc
+$(BUILD_DIR)/b0_%_summary.txt: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.spef $(call inputs,TIMING,timing)
 	ECO_MODE=$* $(OPENROAD) -log $(LOGS)/timing_$*.log eco/timing.tcl
 	cat $@
 
 # Hold buffers, A0's included, against 8% of the standard-cell area, with the ECO's own beside them.
-$(BUILD_DIR)/hold_buffer_share.txt: $(BUILD_DIR)/final.odb $(BASE_DIR)/final.odb
+$(BUILD_DIR)/hold_buffer_share.txt: $(BUILD_DIR)/final.odb $(BASE_DIR)/final.odb $(call stamps,scripts/hold_buffer_share.py)
 	$(ODB_PYTHON) scripts/hold_buffer_share.py $< --base $(BASE_DIR)/final.odb --out $@.new > /dev/null
 	awk '$$1 == "hold_buffer_share_pct" { found = 1; if ($$2 >= 8) { print "hold buffers over 8% of cell area"; exit 1 } } \
 	  END { if (!found) exit 1 }' $@.new
@@ -141,19 +154,19 @@ $(BUILD_DIR)/hold_buffer_share.txt: $(BUILD_DIR)/final.odb $(BASE_DIR)/final.odb
 	cat $@
 
 # at most 2% of the A0 instances moved
-$(BUILD_DIR)/moved_instances.txt: $(BUILD_DIR)/final.odb $(BASE_DIR)/final.odb scripts/moved_instances.py
+$(BUILD_DIR)/moved_instances.txt: $(BUILD_DIR)/final.odb $(BASE_DIR)/final.odb $(call stamps,scripts/moved_instances.py)
 	$(ODB_PYTHON) scripts/moved_instances.py $(BASE_DIR)/final.odb $< --max-pct 2 --out $@.new
 	mv $@.new $@
 
 # every clock net's wires as A0's
-$(BUILD_DIR)/clock_wires.txt: $(BUILD_DIR)/final.odb $(BASE_DIR)/final.odb scripts/clock_wires.py
+$(BUILD_DIR)/clock_wires.txt: $(BUILD_DIR)/final.odb $(BASE_DIR)/final.odb $(call stamps,scripts/clock_wires.py)
 	$(ODB_PYTHON) scripts/clock_wires.py $(BASE_DIR)/final.odb $< --sink-pins $(CLOCK_SINK_PINS) --out $@.new
 	mv $@.new $@
 
 # B0's netlist against A0's, with the registers, clock gates, macros and blocks as cut points
 SEQUENTIAL_LIBS = $(foreach lib,$(SLOW_LIBS),$(if $(findstring _SEQ_,$(lib)),$(lib)))
 LOGIC_LIBS = $(filter-out $(SEQUENTIAL_LIBS),$(SLOW_LIBS))
-$(BUILD_DIR)/equivalence/result.txt: $(BASE_DIR)/final.v $(BUILD_DIR)/final.v scripts/netlist_equivalence.py
+$(BUILD_DIR)/equivalence/result.txt: $(BASE_DIR)/final.v $(BUILD_DIR)/final.v $(call stamps,scripts/netlist_equivalence.py)
 	python3 scripts/netlist_equivalence.py $(BASE_DIR)/final.v $(BUILD_DIR)/final.v --top $(LEVEL) \
 	  --lib $(LOGIC_LIBS) --cut-lib $(SEQUENTIAL_LIBS) $(subst CORNER,slow,$(MACRO_LIBS)) --out $(@D)
 

@@ -15,26 +15,7 @@ include flow/$(LEVEL)/config.mk
 LOGS = $(BUILD_DIR)/logs
 OPENROAD = openroad -no_init -no_splash -threads $(THREADS) -exit
 
-# A stage depends on stamps that change only with content: one for each project file it reads, and one for the
-# values of the settings that its scripts read. A fresh checkout, or a change to a later stage's settings, then
-# reruns nothing.
-STAMPS = $(BUILD_DIR)/stamps
-stamps = $(patsubst %,$(STAMPS)/%.md5,$(1))
-
-.PHONY: FORCE
-FORCE:
-
-$(STAMPS)/%.md5: % FORCE
-	@mkdir -p $(@D)
-	@md5sum $< | cmp -s - $@ || md5sum $< > $@
-
-# stage name, then the project files whose settings it reads
-define settings_stamp
-$(STAMPS)/$(1).settings: FORCE
-	@mkdir -p $$(@D)
-	@printf '%s\n' $$(foreach name,$$(shell grep -ho 'env([A-Z0-9_]*)' $(2) | sort -u),'$$(name)=$$($$(patsubst env(%),%,$$(name)))') > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
-endef
+include flow/stamps.mk
 
 # each stage's own files
 SDC_FILES = $(SDC_FUNC) $(SDC_SHIFT)
@@ -54,7 +35,6 @@ ABSTRACT_FILES = flow/abstract.tcl flow/libraries.tcl $(SDC_FILES)
 
 $(foreach stage,synth floorplan pdn global_place resize detail_place cts global_route detail_route_start detail_route finish abstract,\
   $(eval $(call settings_stamp,$(stage),$($(shell echo $(stage) | tr a-z A-Z)_FILES))))
-inputs = $(call stamps,$($(1)_FILES)) $(STAMPS)/$(2).settings
 
 $(BUILD_DIR)/synth.v: $(call inputs,SYNTH,synth)
 	mkdir -p $(LOGS)

@@ -128,18 +128,19 @@ equivalent to A0's (`scripts/netlist_equivalence.py`), count the instances that 
 report the hold buffers' share of cell area (`scripts/hold_buffer_share.py`). The ECO routes only the nets that
 it changed and holds the clock nets' wires fixed while the router runs. When the router stops on a pin without
 an access point (DRT-1231), the nets that it names lose their wires too and it runs again, up to four times.
-Without `A0_PARASITICS` (a sign-off run's `parasitics` folder, which `make signoff` passes), the ECO first
-extracts A0's parasitics with the sign-off command's parasitics check. `make signoff` records a sign-off run as
+Without `A0_PARASITICS_rqc_slice` or `A0_PARASITICS_rqc` (the `parasitics` folder of that level's sign-off
+run, which `make signoff` passes), the ECO first extracts A0's parasitics with the sign-off command's
+parasitics check. `make signoff` records a sign-off run as
 PASS only on its SIGNOFF PASS verdict, and has not yet run with B0.
 
 `eco/supply_clearance.tcl` cuts the top's M6 supply stripes back from the slices' east edges. It served the B0
 of run R34's top, built before the top's grid kept its own halo from the slices, and runs at commit 2476e4d
 (`ECO_SUPPLY_CLEARANCE_rqc = M6 0.25 0.15` in `eco/level.mk`). No level sets it now.
 
-Every stage writes a database under `build/LEVEL/`. A stage is redone when the content of a project file that
-it reads changes, or the value of a setting that its scripts read, and not when only a date changes, so a fresh
-checkout reuses the databases of an earlier build. Stamps under `build/LEVEL/stamps/` hold the checksums and
-settings. Because they are compared when make runs, `make -n` lists every stage as due.
+Every stage writes a database under `build/LEVEL/`, and each B0 step under `build/LEVEL_b0/`. A stage is
+redone when the content of a project file that it reads changes, or the value of a setting that its scripts
+read, and not when only a date changes, so a fresh checkout reuses the databases of an earlier build. Stamps
+under `build/LEVEL/stamps/` and `build/LEVEL_b0/stamps/` hold the checksums and settings. Because they are compared when make runs, `make -n` lists every stage as due.
 
 ## Layout of the repository
 
