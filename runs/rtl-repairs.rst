@@ -176,5 +176,120 @@ violations (R34: 62,010) in 50.6 minutes (R34: 24.9), with a clean-checkout test
 and at most 26.3 GB, most of them end-of-line keep-out (14,685 on M2) and spacing and shorts on M2 and M3;
 the router's later iterations, which R34 needed to come down to 388, did not run.
 
-Not run on the current RTL: the top's detailed routing to its end, finish, sign-off, own checks after routing
-and B0, and ``make signoff``.
+Run R38: the top's detailed routing, stopped in iteration 2
+-----------------------------------------------------------
+
+R38 routed R37's global-route database in detail again (``make top-detail-route``, commit 5a52869, 12 threads,
+on a machine of 15 cores at 2.0 GHz). Iteration 0 left 55,866 violations, as in R37, so the router repeats
+itself at this thread count. Iteration 1 took about 70 minutes and left 17,155 (R34: 20,545), and iteration 2
+stood at 16,190 at 70% of its work, about 3 h 35 min into the run, with up to about 27 GB held. Each iteration
+took two to two and a half times as long as R34's, so the whole run would have taken about 6.5 to 7 hours. The
+run was stopped in iteration 2 when its machine was replaced, and its database was lost with the rest of the
+build folder, so the top is again built from synthesis (record `Rebuild on a new machine`_).
+
+Rebuild on a new machine
+------------------------
+
+The build folder did not survive the change of machine, so both levels were built again from an empty build
+folder at commit e4bc899, on a machine of 15 cores at 2.6 GHz and 47 GB, with ``make slice-final
+slice-abstract`` and then ``make top-final`` (12 threads).
+
+Run R39 repeats R35 up to global routing: the same 30,621 cells at synthesis, 37,877 instances and 1,727 hold
+buffers after the global-route stage, and the same layout picture. The detailed router did not repeat R35's
+route on this machine, although the thread count is the same: its first iteration left 14,573 violations
+(R35: 14,709) and the second 2,140 (R35: 2,285), and it ended with 0 after iterations 0 to 6 in 36 minutes. The
+finish stage's extraction gave -4.0 ps of setup at SS, and the finish repair's 8 faster cells gave +21.4 ps. The
+project's floorplan check, clock report (flops clocked at 249.5 to 309.8 ps at SS, skew 60.3 ps, SLVT 0.7%) and
+scan shift through all 14 chains pass on it.
+
+``signoff run signoff/rqc_slice.toml -j 3 --record`` on R39 (run S23, beside the top's placement) gave SIGNOFF
+PASS with 28 checks in 24 minutes::
+
+    PASS  slack        36 of 36 items passed, 433 s
+    PASS  ir           2 of 2 items passed, 1018 s
+    PASS  drc          3 of 3 items passed, 1278 s
+    PASS  mutants      2 of 2 items passed, 1457 s
+    SIGNOFF PASS rqc_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+=====================  ==================  ==================
+Figure                 R35, S21            R39, S23
+=====================  ==================  ==================
+setup at SS            +24.1 ps            +21.4 ps
+hold at FF             +6.1 ps             +5.5 ps
+IR drop                0.76%               0.76% (5.3 mV)
+power                  64.9 mW             64.9 mW
+wire length            291,428 um          291,455 um
+mutants, all/control   93.3% / 90.0%       93.3% / 90.0%
+=====================  ==================  ==================
+
+Run E17 made the slice's B0 on R39 with S23's parasitics (``make slice-b0 slice-b0-checks``, 4 threads beside
+the top's stages, 1 h 32 min). Its first round found 22 pins over 90 ps and hold at +0.5 ps against 10 ps of
+uncertainty; it sized 11 drivers up to ``BUFx8``, added 33 slew buffers and 1 hold buffer, and routed 93 nets
+again. The router's first attempt stopped in its iteration 2 on a pin that it could not reach::
+
+    [INFO DRT-0199]   Number of violations = 496.
+    [INFO DRT-0199]   Number of violations = 44.
+    [ERROR DRT-1231] Pin u_transpose/block\[1282\]$_DFF_P_/SE does not have access point
+
+The pin's scan-enable net lost its wire as well and the router ran again. The second attempt began at 537
+violations and kept 37 from its iteration 3 to its last, iteration 44: 25 cut spacing markers on V5,
+8 end-of-line markers on M2, 3 shorts and 1 spacing marker, on the nets of the resized drivers and slew
+buffers (``place4781``'s output net among them). The second round found every limit met.
+
+=====================================  ===================  ===================
+Figure                                 E16, on R35          E17, on R39
+=====================================  ===================  ===================
+setup at SS, 30 ps uncertainty         +23.7 ps             +21.3 ps
+hold at FF, 10 ps uncertainty          +5.8 ps              +6.2 ps
+worst data pin at SS                   88.3 ps              87.7 ps (90 ps)
+hold buffers, share of cell area       1,728, 2.07%         1,728, 2.07%
+instances added, resized, moved        33, 13, 9 (0.023%)   34, 12, 9 (0.023%)
+clock nets with other wires than A0's  0 of 1,279           0 of 1,279
+netlist against A0's                   equivalent           equivalent
+router violations left                 0                    37
+=====================================  ===================  ===================
+
+``signoff run signoff/rqc_slice_b0.toml -j 3 --record`` on E17 (run S24) gave SIGNOFF PASS with 29 checks.
+Its routing check counts 0 rule violations and 0 shorts, and its LVS trace 0 shorts and 0 opens, so the
+37 markers of the router's own report were not found by sign-off; its DRC deck ran on 36 of the die's 153
+windows, as in every slice sign-off run. The 37 are listed as a weakness, since the router's report and
+sign-off's checks disagree on them and the cause has not been traced::
+
+    PASS  routing      6 of 6 items passed, 1047 s
+    PASS  drc          3 of 3 items passed, 1427 s
+    SIGNOFF PASS rqc_slice_b0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Run R40 built the top from synthesis on R39's views (``make top-final``, 12 threads). Synthesis gave the same
+53,994 cells as R36, and the floorplan and grid are R36's. The placement differs from R36's, since the slice's
+timing views changed with its routing, and from there every figure is new:
+
+=====================================  ====================  ====================
+Figure                                 R36, R37              R40
+=====================================  ====================  ====================
+setup at detailed placement            +9.0 ps               -56.6 ps
+setup after the clock tree, SS         -34.7 ps              -13.8 ps
+hold after the clock tree, SS and FF   -38.5 ps, -30.6 ps    -37.6 ps, -31.2 ps
+hold buffers after the clock tree      4,199                 4,099
+setup on global-route wires, before    -158.7 ps             -102.2 ps
+setup after the stage's setup repair   +10.2 ps              +10.3 ps
+setup at the stage's end, SS           -35.2 ps (-0.15 ns)   -43.6 ps (-0.34 ns)
+hold at the stage's end, SS and FF     +17.5 ps, -2.7 ps     +19.9 ps, +0.5 ps
+pins over the slew limit               2                     0
+overflow                               0                     0
+instances, hold buffers                81,194, 4,401         81,111, 4,315
+time from floorplan to global route    -                     1 h 42 min
+=====================================  ====================  ====================
+
+The -56.6 ps at placement is a scan shift hop from ``u_arbiter/boundary_data[1972]`` to
+``u_distributor/rec_data[1992]``, 34 wire buffers across the die, which the flow times at the functional
+period because it leaves ``scan_en`` free; the clock stage's repair mended it. At the global-route stage's end
+the worst path runs from ``u_ingress1/candidate_slice[7]`` into ``u_distributor/rec_data[2000]``, and as in R37
+the setup met after the repair was lost on the later whole routes. The project's floorplan check passes on the
+stage's database.
+
+Detailed routing was first started with the router's last iteration raised from 7 to 15 (not committed). Its
+iteration 0 left 54,745 violations (R37: 55,866) in 31 minutes (R34: 24.9), so sixteen iterations would not
+have ended within the working session, and the run was stopped and started again with the committed 7.
+
+Not run on the current RTL when this was written: the end of R40's detailed routing, its finish, the top's
+sign-off, its own checks after routing and its B0, and ``make signoff``.

@@ -1383,3 +1383,69 @@ for runs past the clock tree, which use propagated clocks, and sign-off runs, wh
      - 2 pins over the slew limit on routed wires
      - 81,194 instances, 4,401 hold buffers; floorplan check passes
      - `Rebuild on the repaired RTL <rtl-repairs.rst>`_
+   * - R38
+     - 5a52869, on R37's global-route database, 12 threads, 15 cores at 2.0 GHz
+     - top
+     - detailed routing, stopped in iteration 2 (3 h 35 min) when the machine was replaced; no database
+     - -
+     - -
+     - -
+     - -
+     - 55,866 after iteration 0, 17,155 after iteration 1 (R34: 20,545), 16,190 at 70% of iteration 2
+     - -
+     - `Rebuild on the repaired RTL <rtl-repairs.rst>`_
+   * - R39
+     - e4bc899, 12 threads, 15 cores at 2.6 GHz
+     - slice
+     - synthesis to GDS from an empty build folder on a new machine, finish, threshold-voltage repair (8 faster cells)
+     - +21.4 (-4.0 before the repair)
+     - 0
+     - +14.1 SS, +5.5 FF
+     - 0
+     - 0 router violations after iterations 0 to 6 (36 min; 14,573 after the first, R35: 14,709)
+     - 30,621 cells at synthesis, 37,877 placed, 1,727 hold buffers (2.07%); floorplan, clock and scan checks pass
+     - `Rebuild on the repaired RTL <rtl-repairs.rst>`_
+   * - S23
+     - e4bc899, on R39, 3 jobs
+     - slice
+     - sign-off run, SIGNOFF PASS with 28 checks (recorded)
+     - +21.4
+     - 0
+     - +5.5 FF
+     - -
+     - 0
+     - 64.9 mW, IR 0.76%, 14,128 um2
+     - `Rebuild on the repaired RTL <rtl-repairs.rst>`_
+   * - E17
+     - e4bc899, on R39, 4 threads, S23's parasitics
+     - slice
+     - B0 ECO, two rounds: 11 drivers sized up, 33 slew buffers and 1 hold buffer, 93 nets routed again, once more after DRT-1231 with one more net
+     - +21.3
+     - 0
+     - +6.2 FF at 10 ps uncertainty
+     - -
+     - 37 in the router's report, the same from its iteration 3 to its last (44)
+     - worst data pin 87.7 ps; 1,728 hold buffers (2.07%); 9 of 39,842 moved (0.023%); clock wires equal to A0's; equivalent to A0
+     - `Rebuild on the repaired RTL <rtl-repairs.rst>`_
+   * - S24
+     - e4bc899, on E17, 3 jobs
+     - slice B0
+     - sign-off run, SIGNOFF PASS with 29 checks (recorded); routing and LVS count 0 shorts
+     - +21.3
+     - 0
+     - +6.0 FF
+     - -
+     - 0 in sign-off
+     - 64.9 mW
+     - `Rebuild on the repaired RTL <rtl-repairs.rst>`_
+   * - R40
+     - e4bc899, 12 threads, 15 cores at 2.6 GHz, on R39's views
+     - top
+     - synthesis to global routing (1 h 42 min from floorplan); detailed routing to iteration 15 stopped after its iteration 0 and started again to iteration 7
+     - -43.6 (+10.3 after the setup repair, before the later routes; -56.6 at placement, -13.8 after the clock tree)
+     - -0.34
+     - +19.9 SS, +0.5 FF
+     - 0
+     - 54,745 after iteration 0 (R37: 55,866)
+     - 53,994 cells at synthesis, 81,111 instances, 4,315 hold buffers; floorplan check passes
+     - `Rebuild on the repaired RTL <rtl-repairs.rst>`_

@@ -9,7 +9,7 @@ copies of the slice `rqc_slice`, with 41 SRAM macros in all.
 
 ![routed slice](runs/images/rqc_slice_routed.png)
 
-The routed slice (run R35, commit ec026aa; fillers not drawn): the eight staging macros stand in a row along the
+The routed slice (run R39, commit e4bc899; fillers not drawn): the eight staging macros stand in a row along the
 north edge as four facing pairs, and the data flows from the record pins on the west edge to the line pins on
 the east edge. The scan pins stand at the south end of the west edge.
 
@@ -20,28 +20,26 @@ slice's drain now gives a slot row back in the cycle that its read is issued, so
 one line per cycle at any write position (commit dbac6f7); a discarded full set no longer leaves its counted
 records in the queue's descriptor entry (f7d9dd1); and the register port serves an access raised just after a
 `reg_clk` reset with its own answer, and a core reset no longer repeats an access or changes its read data while
-the front end copies it (6702f48, ff3f400). Every layout before these commits is of an earlier RTL, and both
-levels are being built again (record Rebuild on the repaired RTL).
+the front end copies it (6702f48, ff3f400). Every layout before these commits is of an earlier RTL. The build
+folder was lost with a change of machine, so both levels were built again from an empty folder at commit
+e4bc899 (record Rebuild on the repaired RTL, section Rebuild on a new machine).
 
-On the current RTL the slice is signed off. Run R35 routed it with 0 violations, and its sign-off run S21
-(commit ec026aa, recorded) gives SIGNOFF PASS with 28 checks: setup +24.1 ps at SS, hold +6.1 ps at FF, IR drop
-0.76% against the slice's 1.0%, 64.9 mW and the die-area goal met at 14,128 um2. The project's floorplan, clock
-and scan shift checks pass on it. Its B0 (run E16, the first with the clock nets' wires held fixed) and B0 sign-off run S22
-(recorded) give SIGNOFF PASS with 29 checks: the worst data pin at 88.3 ps against 90 ps, setup +23.7 ps and hold
-+5.6 ps with 10 ps of uncertainty, 1,728 hold buffers (2.07% of cell area, 1 of them the ECO's own), 9 of 39,841
-instances moved (0.023%), every clock net's wires equal to A0's and the netlist proved equivalent to A0's.
+On the current RTL the slice is signed off. Run R39 routed it with 0 violations, and its sign-off run S23
+(recorded) gives SIGNOFF PASS with 28 checks: setup +21.4 ps at SS, hold +5.5 ps at FF, IR drop 0.76% against
+the slice's 1.0%, 64.9 mW and the die-area goal met at 14,128 um2. The project's floorplan, clock and scan shift
+checks pass on it. Its B0 (run E17) and B0 sign-off run S24 (recorded) give SIGNOFF PASS with 29 checks: the
+worst data pin at 87.7 ps against 90 ps, setup +21.3 ps and hold +6.0 ps with 10 ps of uncertainty, 1,728 hold
+buffers (2.07% of cell area, 1 of them the ECO's own), 9 of 39,842 instances moved (0.023%), every clock net's
+wires equal to A0's and the netlist proved equivalent to A0's. The router's own report on E17 lists 37
+violations that sign-off's routing and LVS checks do not find (Known weaknesses).
 
-The top is synthesized on the current RTL (53,994 cells with the slices as blocks) and was taken through
-placement, with setup +9.0 ps at ideal clocks, and its clock tree in run R36, the first top with its grid kept
-0.25 um from the slices and each ingress port in a half of the west edge's pin span. R36's global-route stage
-stopped on congestion in the incremental route after its first repair; the stage now routes the whole top again
-after each repair, and run R37 (commit cfe6729) ended it with no overflow, setup -35.2 ps at SS (TNS -0.15 ns),
-hold +17.5 ps at SS and -2.7 ps at FF, and 2 pins over the slew limit. The project's floorplan check passes on
-it. The top's detailed routing, which takes about 3 hours, was started on R37 and stopped after its first
-iteration (55,866 violations, against R34's 62,010) when this work landed, so the top is not routed, finished
-or signed off on the current RTL, and its B0 and `make signoff` have not run on it. R35 was built at commit
-d13984a with its finish repair at ec026aa, S21, E16 and S22 ran at ec026aa, R36 at c17f8c4 (synthesis) and
-ec026aa, and R37 at cfe6729.
+The top was built again on the current RTL in run R40 (53,994 cells with the slices as blocks). The
+global-route stage ended with no overflow, setup -43.6 ps at SS (TNS -0.34 ns; +10.3 ps after its setup repair,
+before the later whole routes), hold +19.9 ps at SS and +0.5 ps at FF, and no pin over the slew limit. Its
+detailed routing to iteration 7 was still running when this was written, so the top is not routed,
+finished or signed off on the current RTL, and its B0 and `make signoff` have not run on it. The earlier
+machine's run R38 had reached the router's iteration 2 on R37's database (17,155 violations after iteration 1,
+against R34's 20,545) when it stopped.
 
 The best routed top is run R34, on the RTL of commit 2476e4d. Its sign-off run S19 (commit 5219415) gives
 SIGNOFF FAIL with 21 checks passed: setup -1.4 ps at SS on one endpoint, hold -8.7 ps at FF on 42 ingress
@@ -63,29 +61,29 @@ column of nine write-data macros. Flops are dark blue, other cells light blue an
 
 | target | limit | measured | run |
 |---|---|---|---|
-| records per cycle, workload | at least 4.0 | 4.000 | testbench workload, S21 |
-| lines per cycle, workload and single tag | at least 1.0 | 1.000 and 1.000 (three tags with random lane patterns) | S21 |
-| mutants caught, all and control, slice | 85% and 70% | 93.3% and 90.0% | S21 |
+| records per cycle, workload | at least 4.0 | 4.000 | testbench workload, S23 |
+| lines per cycle, workload and single tag | at least 1.0 | 1.000 and 1.000 (three tags with random lane patterns) | S23 |
+| mutants caught, all and control, slice | 85% and 70% | 93.3% and 90.0% | S23 |
 | mutants caught, all and control, top | 85% and 70% | 96.7% and 95.0% | mutant run of the top configuration, commit c17f8c4 |
-| slice outline | at most 14,200 um2 | 14,128 um2 (166.6 by 84.8 um) | S21 |
-| top outline | at most 110,200 um2 | 110,140 um2 (288.9 by 381.2 um) | R36 |
-| slice cells at synthesis | at most 78,000 | 30,621 | R35 |
-| top cells at synthesis, slices as blocks | at most 135,000 (target 90,000) | 53,994 | R36 |
-| slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks; setup +24.1 ps SS, hold +6.1 ps FF | S21 |
-| slice IR drop | at most 1.0% | 0.76% (5.3 mV), 64.9 mW | S21 |
-| slice insertion delay and skew, own report | at most 400 ps and 90 ps | 248.5 to 310.3 ps, 61.8 ps | R35 |
-| scan shift through every slice chain | pass | 14 chains pass | R35 |
-| slice hold buffers, share of cell area | B0 under 8% | 1,727, 2.07% | R35 |
-| B0 slice: setup, hold at 10 ps | 0 ps or better | +23.7 ps SS, +5.6 ps FF | S22 |
-| B0 slice: transition on data nets | at most 90 ps | 88.3 ps SS | E16 |
-| B0 slice: hold buffers, A0's included | under 8% of cell area | 1,728, 2.07% (ECO's own: 1) | E16 |
-| B0 slice: instances moved | at most 2% | 9 of 39,841 (0.023%), 33 added, 13 resized | E16 |
-| B0 slice: clock nets' wires against A0's | unchanged | 1,279 of 1,279 unchanged | E16 |
-| B0 slice: equivalence with A0's netlist | proved | proved | E16, S22 |
-| B0 slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | S22 |
-| top setup at placement, ideal clocks | 0 ps or better | +9.0 ps | R36 |
-| top clock tree stage | 0 ps or better | setup -34.7 ps SS (command_queue[3] to u_slice0), hold -38.5 ps SS, -30.6 ps FF | R36 |
-| top global routing | no overflow | 0 after every route; setup -35.2 ps SS, hold +17.5 ps SS, -2.7 ps FF, 2 pins over the slew limit | R37 |
+| slice outline | at most 14,200 um2 | 14,128 um2 (166.6 by 84.8 um) | S23 |
+| top outline | at most 110,200 um2 | 110,140 um2 (288.9 by 381.2 um) | R40 |
+| slice cells at synthesis | at most 78,000 | 30,621 | R39 |
+| top cells at synthesis, slices as blocks | at most 135,000 (target 90,000) | 53,994 | R40 |
+| slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks; setup +21.4 ps SS, hold +5.5 ps FF | S23 |
+| slice IR drop | at most 1.0% | 0.76% (5.3 mV), 64.9 mW | S23 |
+| slice insertion delay and skew, own report | at most 400 ps and 90 ps | 249.5 to 309.8 ps, 60.3 ps | R39 |
+| scan shift through every slice chain | pass | 14 chains pass | R39 |
+| slice hold buffers, share of cell area | B0 under 8% | 1,727, 2.07% | R39 |
+| B0 slice: setup, hold at 10 ps | 0 ps or better | +21.3 ps SS, +6.0 ps FF | S24 |
+| B0 slice: transition on data nets | at most 90 ps | 87.7 ps SS | E17 |
+| B0 slice: hold buffers, A0's included | under 8% of cell area | 1,728, 2.07% (ECO's own: 1) | E17 |
+| B0 slice: instances moved | at most 2% | 9 of 39,842 (0.023%), 34 added, 12 resized | E17 |
+| B0 slice: clock nets' wires against A0's | unchanged | 1,279 of 1,279 unchanged | E17 |
+| B0 slice: equivalence with A0's netlist | proved | proved | E17, S24 |
+| B0 slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | S24 |
+| top setup at placement, ideal clocks | 0 ps or better | -56.6 ps (a scan shift hop from u_arbiter to u_distributor, timed at the functional period by the flow) | R40 |
+| top clock tree stage | 0 ps or better | setup -13.8 ps SS (command_queue[2] to u_slice0), hold -37.6 ps SS, -31.2 ps FF | R40 |
+| top global routing | no overflow | 0 after every route; setup -43.6 ps SS, hold +19.9 ps SS, +0.5 ps FF, no pin over the slew limit | R40 |
 | top detailed routing | no violations | 388 after iterations 0 to 7 (earlier RTL) | R34 |
 | top setup and hold, sign-off | 0 ps or better | -1.4 ps SS, hold -8.7 ps FF (earlier RTL) | S19 |
 | top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 21 checks pass (earlier RTL) | S19 |
@@ -116,10 +114,12 @@ is read in place from `$FLOW_HOME/platforms/asap7`.
 | `make -f flow/level.mk LEVEL=rqc paths STAGE=global_place` | worst setup paths of one stage's database |
 
 Every stage runs on 12 threads (`THREADS` in `flow/platform.mk`), since global placement and detailed routing
-repeat exactly only at one count. The top's detailed routing took 2 h 56 min to iteration 7 in run R34 and holds
-up to 30 GB, so nothing large may run beside it on a 47 GB machine, and the top's sign-off run took about
-2 h 15 min (S17). The slice builds in about 1 h 45 min (run R35, whose detailed routing took 1 h 13 min beside
-other runs) and its sign-off took 31 minutes on 4 jobs (S21).
+repeat exactly only at one count on one machine (the slice's router gave other results on a new machine, run
+R39). The top's detailed routing took 2 h 56 min to iteration 7 in run R34 and holds up to 30 GB, so nothing
+large may run beside it on a 47 GB machine, and the top's sign-off run took about 2 h 15 min (S17). On the
+current machine (15 cores at 2.6 GHz) the slice builds in 50 minutes (run R39, whose detailed routing took 36
+minutes) and its sign-off took 24 minutes on 3 jobs (S23), and the top reaches detailed routing in 1 h 42 min
+from its floorplan (run R40).
 
 `make slice-b0` and `make top-b0` run the B0 ECO (`eco/eco.tcl`) on each level's routed A0 database, and
 `make slice-b0-checks` and `make top-b0-checks` time B0 with its limits (`eco/b0.sdc`), prove its netlist
@@ -165,7 +165,7 @@ under `build/LEVEL/stamps/` and `build/LEVEL_b0/stamps/` hold the checksums and 
 - After a `reg_clk` reset the front end sends a probe round the core before it takes a request, so the first
   access after the reset is acknowledged within 10 `reg_clk` cycles at the rated clocks, against 8 for every
   other plain access.
-- Five mutants of the current draw survive (S21 and a mutant run of the top configuration at commit c17f8c4), none
+- Five mutants of the current draw survive (S23 and a mutant run of the top configuration at commit c17f8c4), none
   of which changes what the ports can see: a write-data buffer macro's write clock inverted (an entry is never
   read until two edges after its write), the line queue's idle term stuck busy at both levels (a line of the same
   set is then still awaiting its B response, so idle already reads busy), a bank write enable that is not reset (a
@@ -182,14 +182,21 @@ under `build/LEVEL/stamps/` and `build/LEVEL_b0/stamps/` hold the checksums and 
   the balancing target (design review DR21), and it is balanced on placement estimates only (DR23). A tree this
   long also asks for hold delay on every ingress input, which crowds the west edge (run R27).
 - At the top each repair of the global-route stage is followed by a whole route of the level, which routes
-  every net again and can take a repaired path round another way. In run R37 setup went from +10.2 ps after the
-  stage's setup repair to -35.2 ps at its end (u_ingress0/read_select[5] through a clock-stage hold buffer into
-  u_distributor), and no setup repair follows the last route.
-- The top's detailed routing stops after iteration 7 by its settings. In R34 it left 388 violations, 283 of
-  them at the slices' east edge beside the top's own M6 VSS stripes, which pdngen started 0.104 um outside the
-  slices (trial T9), and 51 among u_ingress0's second-level clock buffers in the west strip (trial T11). The
-  top's grid now keeps a 0.25 um halo from the slices and each ingress port takes a half of the west edge's
-  pin span; neither has been through a detailed routing, and spreading those clock buffers has not been tried.
+  every net again and can take a repaired path round another way. In run R40 setup went from +10.3 ps after the
+  stage's setup repair to -43.6 ps at its end (u_ingress1/candidate_slice[7] into u_distributor/rec_data), as
+  it did in R37, and no setup repair follows the last route.
+- The top's detailed routing stops after iteration 7 by its settings. In R34 it left 388 violations, 283 of them
+  at the slices' east edge beside the top's own M6 VSS stripes, which pdngen started 0.104 um outside the slices
+  (trial T9), and 51 among u_ingress0's second-level clock buffers in the west strip (trial T11). The top's grid
+  now keeps a 0.25 um halo from the slices and each ingress port takes a half of the west edge's pin span;
+  neither has been through a whole detailed routing, and spreading those clock buffers has not been tried. On
+  the current machine the router's iteration 0 took 31 minutes (R34: 24.9), so more iterations would not end
+  within one working session.
+- The slice's B0 of run E17 ended its routing with 37 violations in the router's own report (25 cut spacing
+  markers on V5, 3 shorts), unchanged from its iteration 3 to its last, on the nets of its resized drivers and
+  slew buffers. Sign-off run S24 finds no routing violation and no short on the same database, and the cause of
+  the difference has not been traced. The router reached them on its second attempt, after a DRT-1231 stop had
+  taken the wire off a scan-enable net as well.
 - The second legalization that keeps logic out of the channel rows moves cells by up to 33 um (29 cells in run
   P18), some of them flops of the slice status reports that the placer had put in the middle of a channel.
 - The slice's 20 ps hold budget on register-fed inputs assumes the top's launching register and the slice pin
