@@ -234,7 +234,8 @@ again. The router's first attempt stopped in its iteration 2 on a pin that it co
 The pin's scan-enable net lost its wire as well and the router ran again. The second attempt began at 537
 violations and kept 37 from its iteration 3 to its last, iteration 44: 25 cut spacing markers on V5,
 8 end-of-line markers on M2, 3 shorts and 1 spacing marker, on the nets of the resized drivers and slew
-buffers (``place4781``'s output net among them). The second round found every limit met.
+buffers (``place4781``'s output net among them). Every V5 marker stands over the staging macros' row (y = 54.9
+to 75.1 um), most of them 0.6 to 1.0 um east of a macro's west edge. The second round found every limit met.
 
 =====================================  ===================  ===================
 Figure                                 E16, on R35          E17, on R39

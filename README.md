@@ -193,10 +193,10 @@ under `build/LEVEL/stamps/` and `build/LEVEL_b0/stamps/` hold the checksums and 
   the current machine the router's iteration 0 took 31 minutes (R34: 24.9), so more iterations would not end
   within one working session.
 - The slice's B0 of run E17 ended its routing with 37 violations in the router's own report (25 cut spacing
-  markers on V5, 3 shorts), unchanged from its iteration 3 to its last, on the nets of its resized drivers and
-  slew buffers. Sign-off run S24 finds no routing violation and no short on the same database, and the cause of
-  the difference has not been traced. The router reached them on its second attempt, after a DRT-1231 stop had
-  taken the wire off a scan-enable net as well.
+  markers on V5 over the staging macros' row, 3 shorts), unchanged from its iteration 3 to its last, on the
+  nets of its resized drivers and slew buffers. Sign-off run S24 finds no routing violation and no short on the
+  same database, and the cause of the difference has not been traced. The router reached them on its second
+  attempt, after a DRT-1231 stop had taken the wire off a scan-enable net as well.
 - The second legalization that keeps logic out of the channel rows moves cells by up to 33 um (29 cells in run
   P18), some of them flops of the slice status reports that the placer had put in the middle of a channel.
 - The slice's 20 ps hold budget on register-fed inputs assumes the top's launching register and the slice pin
