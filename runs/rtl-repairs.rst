@@ -290,7 +290,10 @@ stage's database.
 
 Detailed routing was first started with the router's last iteration raised from 7 to 15 (not committed). Its
 iteration 0 left 54,745 violations (R37: 55,866) in 31 minutes (R34: 24.9), so sixteen iterations would not
-have ended within the working session, and the run was stopped and started again with the committed 7.
+have ended within the working session, and the run was stopped and started again with the committed 7. The
+router repeats itself: iteration 0 left 54,745 violations again, and iterations 1 and 2 left 16,577 and 15,555
+(R34: 20,545 and 18,846). The three iterations took 29, 40 and 42 minutes, with up to 29.0 GB held. Iteration 3
+was running when this was written.
 
 Not run on the current RTL when this was written: the end of R40's detailed routing, its finish, the top's
 sign-off, its own checks after routing and its B0, and ``make signoff``.

@@ -1446,6 +1446,6 @@ for runs past the clock tree, which use propagated clocks, and sign-off runs, wh
      - -0.34
      - +19.9 SS, +0.5 FF
      - 0
-     - 54,745 after iteration 0 (R37: 55,866)
+     - 54,745, 16,577 and 15,555 after iterations 0 to 2 (R34: 62,010, 20,545, 18,846); iteration 3 running when recorded
      - 53,994 cells at synthesis, 81,111 instances, 4,315 hold buffers; floorplan check passes
      - `Rebuild on the repaired RTL <rtl-repairs.rst>`_

@@ -36,8 +36,9 @@ violations that sign-off's routing and LVS checks do not find (Known weaknesses)
 The top was built again on the current RTL in run R40 (53,994 cells with the slices as blocks). The
 global-route stage ended with no overflow, setup -43.6 ps at SS (TNS -0.34 ns; +10.3 ps after its setup repair,
 before the later whole routes), hold +19.9 ps at SS and +0.5 ps at FF, and no pin over the slew limit. Its
-detailed routing to iteration 7 was still running when this was written, so the top is not routed,
-finished or signed off on the current RTL, and its B0 and `make signoff` have not run on it. The earlier
+detailed routing to iteration 7 was still running when this was written, after 54,745, 16,577 and 15,555
+violations in iterations 0 to 2 (R34: 62,010, 20,545 and 18,846), so the top is not routed, finished or signed
+off on the current RTL, and its B0 and `make signoff` have not run on it. The earlier
 machine's run R38 had reached the router's iteration 2 on R37's database (17,155 violations after iteration 1,
 against R34's 20,545) when it stopped.
 
