@@ -292,8 +292,25 @@ Detailed routing was first started with the router's last iteration raised from 
 iteration 0 left 54,745 violations (R37: 55,866) in 31 minutes (R34: 24.9), so sixteen iterations would not
 have ended within the working session, and the run was stopped and started again with the committed 7. The
 router repeats itself: iteration 0 left 54,745 violations again, and iterations 1 and 2 left 16,577 and 15,555
-(R34: 20,545 and 18,846). The three iterations took 29, 40 and 42 minutes, with up to 29.0 GB held. Iteration 3
-was running when this was written.
+(R34: 20,545 and 18,846). The three iterations took 29, 40 and 42 minutes, with up to 29.0 GB held. Iterations
+3 to 7 left 1,454, 323, 204, 165 and 81 (R34: 2,464, 835, 537, 441 and 388), and the router ended 3 h 17 min
+after its start. Counted over 20 um tiles (``runs/excerpts/R40_top_detail_route_violations.txt``), 72 of the 81
+stand in one spot of u_axi_write at x = 251.6 to 254.3 um, y = 174.3 to 178.4 um, among the write-data entries'
+clock gates and their gated clock nets, 6 at x = 240 to 260 um, y = 60 to 80 um, and 3 in the west strip. The
+slices' east edge, where R34 left 283, is clean.
 
-Not run on the current RTL when this was written: the end of R40's detailed routing, its finish, the top's
-sign-off, its own checks after routing and its B0, and ``make signoff``.
+=====================================  ====================  ====================
+Figure, finish stage's extraction      before the repair     after the repair
+=====================================  ====================  ====================
+setup WNS, slow corner                 -83.5 ps              +2.5 ps
+hold WNS, slow and fast corner         -8.7 ps, -5.4 ps      +3.1 ps, -2.6 ps
+pins over the slew limit               59                    60
+threshold-voltage swaps                -                     1,394
+=====================================  ====================  ====================
+
+The project's floorplan check passes on the finished top. Its clock report gives core_clk flops at 657.4 to
+767.7 ps at SS, a skew of 110.3 ps against the project's 90 ps (fails), and port registers within 109.0 ps; at
+FF 407.0 to 465.0 ps and 58.0 ps (passes), with SLVT at 3.4% of the top and 1.7% flat.
+
+Not run on the current RTL: the top's sign-off, its scan shift check and flat timing, its B0, and ``make
+signoff``.

@@ -1441,11 +1441,11 @@ for runs past the clock tree, which use propagated clocks, and sign-off runs, wh
    * - R40
      - e4bc899, 12 threads, 15 cores at 2.6 GHz, on R39's views
      - top
-     - synthesis to global routing (1 h 42 min from floorplan); detailed routing to iteration 15 stopped after its iteration 0 and started again to iteration 7
+     - synthesis to GDS (1 h 42 min from floorplan to global routing, 3 h 17 min of detailed routing); a start of detailed routing to iteration 15 was stopped after its iteration 0
      - -43.6 (+10.3 after the setup repair, before the later routes; -56.6 at placement, -13.8 after the clock tree)
      - -0.34
      - +19.9 SS, +0.5 FF
      - 0
-     - 54,745, 16,577 and 15,555 after iterations 0 to 2 (R34: 62,010, 20,545, 18,846); iteration 3 running when recorded
+     - 81 after iterations 0 to 7 (R34: 388), 72 of them in one spot of u_axi_write; after the finish repair setup +2.5 SS, hold -2.6 FF, 60 pins over the slew limit
      - 53,994 cells at synthesis, 81,111 instances, 4,315 hold buffers; floorplan check passes
      - `Rebuild on the repaired RTL <rtl-repairs.rst>`_

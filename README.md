@@ -36,9 +36,12 @@ violations that sign-off's routing and LVS checks do not find (Known weaknesses)
 The top was built again on the current RTL in run R40 (53,994 cells with the slices as blocks). The
 global-route stage ended with no overflow, setup -43.6 ps at SS (TNS -0.34 ns; +10.3 ps after its setup repair,
 before the later whole routes), hold +19.9 ps at SS and +0.5 ps at FF, and no pin over the slew limit. Its
-detailed routing to iteration 7 was still running when this was written, after 54,745, 16,577 and 15,555
-violations in iterations 0 to 2 (R34: 62,010, 20,545 and 18,846), so the top is not routed, finished or signed
-off on the current RTL, and its B0 and `make signoff` have not run on it. The earlier
+detailed routing ended after iteration 7 with 81 violations (R34: 388), 72 of them in one spot of u_axi_write
+at x = 252 to 254 um, y = 174 to 178 um. On the finish stage's extraction setup read -83.5 ps at SS, and the
+finish repair's 1,394 threshold-voltage swaps left setup +2.5 ps at SS and hold +3.1 ps at SS and -2.6 ps at
+FF, with 60 pins over the slew limit. The project's floorplan check passes on it, and its clock report gives
+flops at 657.4 to 767.7 ps at SS with a skew of 110.3 ps against 90 ps (fails). The top's sign-off run, its
+B0 and `make signoff` have not run on the current RTL. The earlier
 machine's run R38 had reached the router's iteration 2 on R37's database (17,155 violations after iteration 1,
 against R34's 20,545) when it stopped.
 
@@ -54,9 +57,9 @@ wires off every net, the clock nets among them, and routed the whole top again, 
 specification's ECO rules. The ECO now keeps every clock net's wires and routes only the nets that it changed,
 and `scripts/clock_wires.py` fails a B0 whose clock wires differ from A0's.
 
-![routed top](runs/images/rqc_routed_R34.png)
+![routed top](runs/images/rqc_routed_R40.png)
 
-The routed top (run R34, on the earlier RTL; cells drawn from its database, wires not drawn): the four slices
+The routed top (run R40, commit e4bc899; cells drawn from its database, wires not drawn): the four slices
 stand in a column between the west strip on the ingress side and the east strip on the AXI side, beside the
 column of nine write-data macros. Flops are dark blue, other cells light blue and clock gates red.
 
@@ -85,11 +88,12 @@ column of nine write-data macros. Flops are dark blue, other cells light blue an
 | top setup at placement, ideal clocks | 0 ps or better | -56.6 ps (a scan shift hop from u_arbiter to u_distributor, timed at the functional period by the flow) | R40 |
 | top clock tree stage | 0 ps or better | setup -13.8 ps SS (command_queue[2] to u_slice0), hold -37.6 ps SS, -31.2 ps FF | R40 |
 | top global routing | no overflow | 0 after every route; setup -43.6 ps SS, hold +19.9 ps SS, +0.5 ps FF, no pin over the slew limit | R40 |
-| top detailed routing | no violations | 388 after iterations 0 to 7 (earlier RTL) | R34 |
+| top detailed routing | no violations | 81 after iterations 0 to 7 | R40 |
+| top setup and hold, finish stage's extraction | 0 ps or better | +2.5 ps SS, hold -2.6 ps FF, after 1,394 threshold-voltage swaps; 60 pins over the slew limit | R40 |
 | top setup and hold, sign-off | 0 ps or better | -1.4 ps SS, hold -8.7 ps FF (earlier RTL) | S19 |
 | top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 21 checks pass (earlier RTL) | S19 |
 | top IR drop, sign-off and own check | at most 1.5% | 1.71% and 1.92% in sign-off (a `tool:` row), 1.05% and 0.94% in the own check (earlier RTL) | S19 |
-| top clock tree, own report | at most 700 ps, skew 90 ps | 687.3 to 789.2 ps, skew 101.9 ps at SS (earlier RTL) | R34 |
+| top clock tree, own report | at most 700 ps, skew 90 ps | 657.4 to 767.7 ps, skew 110.3 ps at SS | R40 |
 | top flat timing | 0 ps or better | setup -11.1 ps SS, hold -19.8 ps FF, shift hold -46.7 ps SS (earlier RTL) | S19, S13 |
 | B0 top sign-off | SIGNOFF PASS | not run on the current RTL | - |
 
@@ -189,10 +193,10 @@ under `build/LEVEL/stamps/` and `build/LEVEL_b0/stamps/` hold the checksums and 
 - The top's detailed routing stops after iteration 7 by its settings. In R34 it left 388 violations, 283 of them
   at the slices' east edge beside the top's own M6 VSS stripes, which pdngen started 0.104 um outside the slices
   (trial T9), and 51 among u_ingress0's second-level clock buffers in the west strip (trial T11). The top's grid
-  now keeps a 0.25 um halo from the slices and each ingress port takes a half of the west edge's pin span;
-  neither has been through a whole detailed routing, and spreading those clock buffers has not been tried. On
-  the current machine the router's iteration 0 took 31 minutes (R34: 24.9), so more iterations would not end
-  within one working session.
+  now keeps a 0.25 um halo from the slices and each ingress port takes a half of the west edge's pin span, and
+  run R40 left 81, none at the slices' east edge and 3 in the west strip, with 72 in one spot among
+  u_axi_write's clock gates. On the current machine the router's iteration 0 took 29 to 31 minutes (R34:
+  24.9), so more iterations would not end within one working session.
 - The slice's B0 of run E17 ended its routing with 37 violations in the router's own report (25 cut spacing
   markers on V5 over the staging macros' row, 3 shorts), unchanged from its iteration 3 to its last, on the
   nets of its resized drivers and slew buffers. Sign-off run S24 finds no routing violation and no short on the
