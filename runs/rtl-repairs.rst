@@ -283,10 +283,10 @@ time from floorplan to global route    -                     1 h 42 min
 
 The -56.6 ps at placement is a scan shift hop from ``u_arbiter/boundary_data[1972]`` to
 ``u_distributor/rec_data[1992]``, 34 wire buffers across the die, which the flow times at the functional
-period because it leaves ``scan_en`` free; the clock stage's repair mended it. At the global-route stage's end
-the worst path runs from ``u_ingress1/candidate_slice[7]`` into ``u_distributor/rec_data[2000]``, and as in R37
-the setup met after the repair was lost on the later whole routes. The project's floorplan check passes on the
-stage's database.
+period because it leaves ``scan_en`` free; it is not among the clock stage's failing paths. At the global-route
+stage's end the worst path runs from ``u_ingress1/candidate_slice[7]`` into ``u_distributor/rec_data[2000]``,
+and as in R37 the setup met after the repair was lost on the later whole routes. The project's floorplan check
+passes on the stage's database.
 
 Detailed routing was first started with the router's last iteration raised from 7 to 15 (not committed). Its
 iteration 0 left 54,745 violations (R37: 55,866) in 31 minutes (R34: 24.9), so sixteen iterations would not

@@ -41,9 +41,8 @@ at x = 252 to 254 um, y = 174 to 178 um. On the finish stage's extraction setup 
 finish repair's 1,394 threshold-voltage swaps left setup +2.5 ps at SS and hold +3.1 ps at SS and -2.6 ps at
 FF, with 60 pins over the slew limit. The project's floorplan check passes on it, and its clock report gives
 flops at 657.4 to 767.7 ps at SS with a skew of 110.3 ps against 90 ps (fails). The top's sign-off run, its
-B0 and `make signoff` have not run on the current RTL. The earlier
-machine's run R38 had reached the router's iteration 2 on R37's database (17,155 violations after iteration 1,
-against R34's 20,545) when it stopped.
+B0 and `make signoff` have not run on the current RTL. The earlier machine's run R38 had reached the router's
+iteration 2 on R37's database (17,155 violations after iteration 1, against R34's 20,545) when it stopped.
 
 The best routed top is run R34, on the RTL of commit 2476e4d. Its sign-off run S19 (commit 5219415) gives
 SIGNOFF FAIL with 21 checks passed: setup -1.4 ps at SS on one endpoint, hold -8.7 ps at FF on 42 ingress
