@@ -98,6 +98,16 @@ signoff-own-checks:
 	  $(foreach slice,0 1 2 3,--chains build/rqc_slice/scan_chains.txt@$(shell expr $(TOP_CHAINS) + $(SLICE_CHAINS) \* $(slice))) \
 	  --verilog build/rqc_slice/final.v --clocks $(TOP_SCAN_CLOCKS) --out build/signoff/scan)
 	$(call step,xcheck,python3 scripts/xcheck.py)
+	$(call step,metal_spacing_rqc_slice,$(call metal_spacing,rqc_slice,rqc_slice,$(SLICE_METALS)))
+	$(call step,metal_spacing_rqc,$(call metal_spacing,rqc,rqc,$(TOP_METALS)))
+
+# Sign-off's drc reads a sample of a large die's windows, and its deck's M1 to M3 spacing rules can miss a gap
+# at an edge of 36 nm or less, so the whole GDS is also searched for gaps below each layer's smallest spacing.
+# Arguments: the build folder, the top cell and the layers.
+SLICE_METALS = M1 M2 M3 M4 M5 M6
+TOP_METALS = M1 M2 M3 M4 M5 M6 M7
+metal_spacing = python3 scripts/metal_spacing.py build/$(1)/final.gds --top $(2) --layers $(3) \
+  --report build/signoff/metal_spacing/$(1).txt
 
 # the floorplan and scan shift of the B0 databases, whose hold buffers stand in the chains
 signoff-b0-own-checks:
@@ -108,9 +118,11 @@ signoff-b0-own-checks:
 	$(call step,scan_rqc_b0,python3 scripts/scan_check.py rqc build/rqc_b0/final.odb --chains build/rqc/scan_chains.txt \
 	  $(foreach slice,0 1 2 3,--chains build/rqc_slice/scan_chains.txt@$(shell expr $(TOP_CHAINS) + $(SLICE_CHAINS) \* $(slice))) \
 	  --verilog build/rqc_slice_b0/final.v --clocks $(TOP_SCAN_CLOCKS) --out build/signoff/scan_b0)
+	$(call step,metal_spacing_rqc_slice_b0,$(call metal_spacing,rqc_slice_b0,rqc_slice,$(SLICE_METALS)))
+	$(call step,metal_spacing_rqc_b0,$(call metal_spacing,rqc_b0,rqc,$(TOP_METALS)))
 
 # CI: the function checks of both levels beside the flow; run with make -j4 ci
-ci: ci-function ci-slice-function ci-early ci-scan xcheck reg-port-check
+ci: ci-function ci-slice-function ci-early ci-scan xcheck reg-port-check metal-spacing-cases
 
 ci-scan: ci-flow
 	$(MAKE) --no-print-directory scan-check-slice
@@ -155,6 +167,17 @@ scan-check-slice:
 # no unknown control output after both resets, in Icarus
 xcheck:
 	python3 scripts/xcheck.py $(XCHECK_ARGS)
+
+# the whole-GDS spacing search on its two cases: one with four gaps under 18 nm, which it must report, and one
+# with every gap at 18 nm, which it must pass
+.PHONY: metal-spacing-cases
+SPACING_CASES = build/metal_spacing_cases
+metal-spacing-cases:
+	python3 tests/cases/metal_spacing_cases.py $(SPACING_CASES)
+	! python3 scripts/metal_spacing.py $(SPACING_CASES)/below.gds --top below --layers M2 M3 --report $(SPACING_CASES)/below.txt
+	grep -qx 'M2: 2 gaps below 18 nm' $(SPACING_CASES)/below.txt
+	grep -qx 'M3: 2 gaps below 18 nm' $(SPACING_CASES)/below.txt
+	python3 scripts/metal_spacing.py $(SPACING_CASES)/at_floor.gds --top at_floor --layers M2 M3 --report $(SPACING_CASES)/at_floor.txt
 
 # the register front end and core alone, across core and reg_clk resets
 .PHONY: reg-port-check

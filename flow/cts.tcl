@@ -49,9 +49,15 @@ if {$::env(CLOCK_TRUNK_BUFFER) ne ""} {
   set split [clock_trunk $clock_net $::env(SLICES)]
   set tree_nets [list [[[$block findInst clkbuf_trunk_west] findITerm Y] getNet] \
     [[[$block findInst clkbuf_trunk_east] findITerm Y] getNet]]
+  # A gate of only a few registers drives them itself. The tree builder gave each write-data entry's gate
+  # (6 flops) three BUFx12 of its own, and those buffers crowded u_axi_write until detailed routing left
+  # spacing faults there (run R40).
   foreach inst [$block getInsts] {
     if {[string match ICG* [[$inst getMaster] getName]]} {
-      lappend tree_nets [[$inst findITerm GCLK] getNet]
+      set gated [[$inst findITerm GCLK] getNet]
+      if {[llength [$gated getITerms]] - 1 > $::env(CLOCK_GATE_DIRECT_SINKS)} {
+        lappend tree_nets $gated
+      }
     }
   }
   # the other clocks keep their stock trees
@@ -93,15 +99,37 @@ proc gate_input {net} {
   return ""
 }
 
+# nets reached from the clock port through buffers and inverters alone, so never behind a clock gate
+proc free_running_nets {root} {
+  set reached [dict create $root 1]
+  set pending [list $root]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
+      set output [[$inst findITerm Y] getNet]
+      if {$output eq "NULL" || [dict exists $reached $output]} continue
+      dict set reached $output 1
+      lappend pending $output
+    }
+  }
+  return $reached
+}
+
 # A macro whose write data comes through logic (the descriptor table) takes the leaf clock net of the
-# nearest flop directly, and its hold is repaired with buffers.
-proc nearest_flop_clock {macro} {
+# nearest flop directly, and its hold is repaired with buffers. The net must run free and come from a tree
+# buffer, since a small gate's own net carries no tree (CLOCK_GATE_DIRECT_SINKS).
+proc nearest_flop_clock {macro root} {
+  set free [free_running_nets $root]
   lassign [[$macro findITerm $::env(MACRO_WRITE_PIN)] getAvgXY] -> x y
   set best ""
   foreach inst [[ord::get_db_block] getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} { continue }
     set net [[$inst findITerm CLK] getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} { continue }
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || ![dict exists $free $net]} { continue }
     lassign [$inst getLocation] fx fy
     set distance [expr {abs($fx - $x) + abs($fy - $y)}]
     if {$best eq "" || $distance < $best_distance} {
@@ -119,7 +147,7 @@ foreach macro [lsort -unique [lmap iterm $macro_clocks {$iterm getInst}]] {
   set pins [lmap iterm $macro_clocks {expr {[$iterm getInst] eq $macro ? $iterm : [continue]}}]
   set flop [driving_flop [[$macro findITerm $::env(MACRO_WRITE_PIN)] getNet]]
   if {$flop eq ""} {
-    set leaf [nearest_flop_clock $macro]
+    set leaf [nearest_flop_clock $macro $clock_net]
     if {$leaf eq ""} {
       utl::error FLW 20 "No clocked flop found near $name"
     }

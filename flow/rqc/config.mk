@@ -1,3 +1,6 @@
+# The top is routed alone on the machine, so it takes more threads than the slice.
+export THREADS = 14
+
 # synthesis
 export RTL_FILES = rtl/rqc_pkg.sv $(filter-out rtl/rqc_pkg.sv,$(wildcard rtl/rqc*.sv))
 export SYNTH_BLACKBOXES = rqc_slice
@@ -82,6 +85,8 @@ export CTS_OPTIONS =
 # the top's own trunk up the west strip to the middle channel (flow/clock_trunk.tcl)
 export CLOCK_TRUNK_BUFFER = BUFx12_ASAP7_75t_L
 export CLOCK_TRUNK_SPACING = 60
+# a clock gate of at most this many registers drives them without a tree of its own (flow/cts.tcl)
+export CLOCK_GATE_DIRECT_SINKS = 8
 # The gated and free-running registers are then balanced by delay buffers ahead of the earliest subtrees
 # (flow/clock_balance.tcl).
 export CLOCK_BALANCE_PERCENTILE = 0.99
@@ -116,11 +121,10 @@ export ROUTING_ADJUSTMENTS = M2 0.30 M3 0.20 M4 0.05 M5 0.05 M6 0.05 M7 0.05
 export ANTENNA_ITERATIONS = 5
 
 # Detailed routing in one run: started again on a database of its first three iterations, the router kept the
-# same 18,360 violations through its next two iterations (run R18), so it goes on from global routing. It stops
-# after its iterations 0 to 7 (counted from 0). Run R32 still fell from 2,495 to 1,045 violations in its
-# iteration 4, in 21 minutes, while run R14 fell by only about 150 an iteration from its sixth on, so three more
-# iterations are about an hour for what they can still repair. What it leaves stands as a miss of sign-off's DRC.
-export ROUTE_END_ITERATION = 7
+# same 18,360 violations through its next two iterations (run R18), so it goes on from global routing. Run R40
+# still fell from 165 to 81 violations in its iteration 7, the last then allowed, and what it left stood in the
+# GDS as spacing faults, so the router may go on to its iteration 10 and stops earlier once it is clean.
+export ROUTE_END_ITERATION = 10
 
 # finish, with the routed slice's layout merged in, then setup and hold mended on the extracted wires by threshold
 # voltage swaps, which change no wire (trial T4 met R32's setup mostly by such swaps)

@@ -61,6 +61,17 @@ the clock cells around the violation spot from 132 to 61, with no `BUFx12` left 
 arrivals where R40's offsets would balance them, at the cost of 300 hold buffers that the estimate asked for. `make
 signoff` has not run on a full build.
 
+R40's GDS also holds metal gaps under the kit's 18 nm floor that sign-off run S25 did not report: 2 on M2 and 6
+on M3, 5 of them in the u_axi_write spot, 2 at x = 248 um, y = 78 to 80 um, and 1 in the west strip at (40.915,
+235.980) um. Sign-off's drc reads only a sample of a large die's windows, and its deck's M1 to M3 spacing rules
+can miss a gap at an edge of 36 nm or less, such as a line end. This stands as a `tool:` row on drc, and the
+project's search of the whole GDS (`scripts/metal_spacing.py`) stands in. It finds every gap below each metal
+layer's smallest spacing, whatever the edges' lengths, and is run by `make signoff` on every level and seen to
+fail on its case with four such gaps in `make ci`. It has not yet run on a routed top. Seven of the eight gaps
+lie in the two 20 um tiles where R40's router left violations after its last allowed iteration, and the cause of
+the eighth is not known. The top's clock stage now lets a gate of up to 8 registers drive them without a tree
+of its own, and its router may go on to iteration 10. A routed top with these changes has not been built yet.
+
 ![routed top](runs/images/rqc_routed_R40.png)
 
 The routed top (run R40, commit e4bc899; cells drawn from its database, wires not drawn): the four slices
@@ -98,6 +109,7 @@ column of nine write-data macros. Flops are dark blue, other cells light blue an
 | top transition on data nets | at most 120 ps | 60 pins over, worst 159.4 ps SS | S25 |
 | top port registers' clock window, SS | within 47.2 ps of the mean | 388 of 1,777 beyond, 67.3 ps | S25 |
 | top routing, DRC and LVS in sign-off | none | 67 router markers, 7 DRC markers, 8 shorts | S25 |
+| top metal gaps below the layers' smallest spacing, whole GDS | none | not run on a routed top; 8 gaps under 18 nm were reported on R40's GDS (2 on M2, 6 on M3) | R40 |
 | top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 22 checks pass | S25 |
 | top IR drop, sign-off and own check | at most 1.5% | 1.73% and 1.93% in sign-off (a `tool:` row), 1.04% and 1.24% in the own check | S25 |
 | top clock tree, own report | at most 700 ps, skew 90 ps | 657.4 to 767.7 ps, skew 110.3 ps at SS | R40 |
@@ -116,9 +128,9 @@ is read in place from `$FLOW_HOME/platforms/asap7`.
 | command | what it does |
 |---|---|
 | `.ci/run` | the test command: `make -j4 ci` after a tool check |
-| `make ci` | function checks (lock, design, bench, mutants) of both levels, the slice to placement with its stage, floorplan and scan checks, the four-state check, and the early sign-off runs of both levels |
+| `make ci` | function checks (lock, design, bench, mutants) of both levels, the slice to placement with its stage, floorplan and scan checks, the four-state check, the metal spacing search on its two cases, and the early sign-off runs of both levels |
 | `make` | A0 of both levels to GDS (the slice first, then the top on the routed slice's views), then B0 of both |
-| `make signoff` | A0 of both levels, then `signoff run` in full on the slice (beside the top's last stages) and on the top (beside the project's own checks of the routed databases: floorplan, clocks and SLVT share, scan shift through every chain of both levels, the four-state check, and the slice's B0 ECO from its A0 sign-off run's parasitics with its sign-off); then the top's IR check with each slice's current drawn along its supply stripes (`make -f flow/level.mk LEVEL=rqc ir_check`); then the top's B0 with its sign-off and the B0 floorplan and scan checks; then flat timing of each revision at both corners on the sign-off runs' parasitics; `build/signoff/summary.txt` lists each with its verdict |
+| `make signoff` | A0 of both levels, then `signoff run` in full on the slice (beside the top's last stages) and on the top (beside the project's own checks of the routed databases: floorplan, clocks and SLVT share, scan shift through every chain of both levels, the four-state check, the search of each GDS for metal gaps below the layers' smallest spacing, and the slice's B0 ECO from its A0 sign-off run's parasitics with its sign-off); then the top's IR check with each slice's current drawn along its supply stripes (`make -f flow/level.mk LEVEL=rqc ir_check`); then the top's B0 with its sign-off and the B0 floorplan and scan checks; then flat timing of each revision at both corners on the sign-off runs' parasitics; `build/signoff/summary.txt` lists each with its verdict |
 | `make handoff` | the hand-off views of A0 and B0 at both levels in `build/handoff/NAME` (integration notes, section Hand-off views), with each level's pin order from `scripts/pin_order.py` |
 | `make slice-STAGE`, `make top-STAGE` | one level up to a stage: `synth`, `floorplan`, `pdn`, `global-place`, `resize`, `place`, `cts`, `global-route`, `detail-route-start` (the first iterations of detailed routing as a stage of their own, which no level uses now), `detail-route`, `final` (database and GDS) or `abstract` (LEF and one Liberty view a corner) |
 | `make scan-check-slice` | the scan shift simulation through every chain of the placed slice |
@@ -126,8 +138,9 @@ is read in place from `$FLOW_HOME/platforms/asap7`.
 | `make reg-port-check` | the register front end and core alone, across resets of either domain at four clock pairs |
 | `make -f flow/level.mk LEVEL=rqc paths STAGE=global_place` | worst setup paths of one stage's database |
 
-Every stage runs on 12 threads (`THREADS` in `flow/platform.mk`), since global placement and detailed routing
-repeat exactly only at one count on one machine (the slice's router gave other results on a new machine, run
+Every stage of the slice runs on 12 threads (`THREADS` in `flow/platform.mk`) and every stage of the top on 14
+(`flow/rqc/config.mk`), since global placement and detailed routing repeat exactly only at one count on one
+machine (the slice's router gave other results on a new machine, run
 R39). The top's detailed routing took 2 h 56 min to iteration 7 in run R34 and holds up to 30 GB, so nothing
 large may run beside it on a 47 GB machine, and the top's sign-off run takes about 2 h 15 min (S17, S25). On
 the current machine (15 cores at 2.6 GHz) the slice builds in 50 minutes (run R39, whose detailed routing took
@@ -165,7 +178,7 @@ under `build/LEVEL/stamps/` and `build/LEVEL_b0/stamps/` hold the checksums and 
 | `constraints/` | SDC for each level and mode |
 | `flow/` | Yosys and OpenROAD stage scripts and the settings of each level |
 | `signoff/` | sign-off configurations, the specification's limits and the pending list |
-| `scripts/` | the floorplan, scan, clock, flat-timing and four-state checks, the hold-buffer share, moved-instance, clock-wire and netlist equivalence checks of the ECO, the pin order of the hand-off, and the report excerpt, congestion tile and routing violation tile generators |
+| `scripts/` | the floorplan, scan, clock, flat-timing, four-state and metal spacing checks, the hold-buffer share, moved-instance, clock-wire and netlist equivalence checks of the ECO, the pin order of the hand-off, and the report excerpt, congestion tile and routing violation tile generators |
 | `eco/` | the B0 ECO: its script, its SDC additions and its make rules |
 | `doc/` | specification, interface, design review and integration notes |
 | `runs/` | the table of runs, their records, report excerpts and layout pictures |
@@ -200,13 +213,13 @@ under `build/LEVEL/stamps/` and `build/LEVEL_b0/stamps/` hold the checksums and 
   every net again and can take a repaired path round another way. In run R40 setup went from +10.3 ps after the
   stage's setup repair to -43.6 ps at its end (u_ingress1/candidate_slice[7] into u_distributor/rec_data), as
   it did in R37, and no setup repair follows the last route.
-- The top's detailed routing stops after iteration 7 by its settings. In R34 it left 388 violations, 283 of them
+- The top's detailed routing stops after iteration 10 by its settings (iteration 7 up to R40). In R34 it left 388 violations, 283 of them
   at the slices' east edge beside the top's own M6 VSS stripes, which pdngen started 0.104 um outside the slices
   (trial T9), and 51 among u_ingress0's second-level clock buffers in the west strip (trial T11). The top's grid
   now keeps a 0.25 um halo from the slices and each ingress port takes a half of the west edge's pin span, and
   run R40 left 81, none at the slices' east edge and 3 in the west strip, with 72 in one spot among
   u_axi_write's clock gates and the trees that the tree builder gave them. On the current machine the router's
-  iteration 0 took 29 to 31 minutes (R34: 24.9), so more iterations would not end within one working session.
+  iteration 0 took 29 to 31 minutes (R34: 24.9) on 12 threads.
 - The slice's B0 of run E17 ended its routing with 37 violations in the router's own report (25 cut spacing
   markers on V5 over the staging macros' row, 3 shorts), unchanged from its iteration 3 to its last, on the
   nets of its resized drivers and slew buffers. Sign-off run S24 finds no routing violation and no short on the
@@ -239,6 +252,9 @@ under `build/LEVEL/stamps/` and `build/LEVEL_b0/stamps/` hold the checksums and 
 - A router started on a routed database kept its violations unchanged through two iterations (run R18), so a
   top route cannot be split over sessions, and it needs about 30 GB: beside a sign-off run on the 47 GB
   machine it was killed for memory (runs R19 and E18).
+- The metal spacing search measures only each layer's smallest spacing (18 nm on M1 to M3). The kit's larger
+  spacings for short edges and line ends (25 to 31 nm on M1 to M3) stay with sign-off's deck, in the windows
+  that it reads.
 - The layout pictures are drawn by `flow/layout_image.py` from the database, because the GUI image writer does not
   run headless here.
 - The finish stage's threshold-voltage repair can cost setup with its hold swaps, since two cells of one path may
