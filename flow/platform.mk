@@ -45,3 +45,7 @@ export SRAM_64_LIB = $(LIB_DIR)/fakeregfile_64x64.lib
 
 export RC_SETTINGS = $(PLATFORM_DIR)/setRC.tcl
 export KLAYOUT_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
+# Every DEF pin is streamed onto its metal layer as well as onto the pin layer, which the kit's rules and
+# connections do not read. On the pin layer alone, each slice pin left the slice's wire and the top's 9 nm apart on
+# M6 and 48 nm on M4 (run R42).
+STREAM_PINS_DRAWN = -e "s|'M\([1-9]\)\.PIN : \([0-9]*\)/251'|&;'+M\1.PIN : \2/0'|g"

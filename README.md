@@ -49,32 +49,39 @@ Two causes were found on R40 (record Rebuild on the repaired RTL, section Causes
 builder gave each of the 64 write-data entries' clock gates, of 6 flops each, a tree of three `BUFx12` of its
 own, and these crowd the violation spot. The placement estimate on which the tree is balanced holds the east
 strip's registers about 47 ps late against the west strip's, so on the routed wires the AXI port registers come
-early. Both need the top built again from its clock tree stage.
+early. The flow now mends the first (commit e1f7845), and the second stands.
 
 The top's B0 has no result on the current RTL. Its round on R40 (runs E18 and E19) added 576 slew and 202 hold
 buffers and routed 2,546 nets again with the clock nets' wires held fixed, but the router works over the whole die,
 so each iteration takes about as long as in the A0 routing, and it stopped twice on a data pin without access point
 (DRT-1231), once among the write-data entries beside R40's violation spot and once above a buffer that the round
 had sized up, after which the retry starts it again from iteration 0. The third attempt could not end within the
-working session and was stopped. A trial of both clock-stage changes at global routing (T15, not committed) took
-the clock cells around the violation spot from 132 to 61, with no `BUFx12` left there, and put the strips' mean
-arrivals where R40's offsets would balance them, at the cost of 300 hold buffers that the estimate asked for. `make
+working session and was stopped. A trial of two clock-stage changes at global routing (T15) took the clock cells
+around the violation spot from 132 to 61, with no `BUFx12` left there, and put the strips' mean arrivals where
+R40's offsets would balance them, at the cost of 300 hold buffers that the estimate asked for. The first of them
+is now in the flow, and the east strip's balancing is not. `make
 signoff` has not run on a full build.
 
-R40's GDS also holds metal gaps under the kit's 18 nm floor that sign-off run S25 did not report: 2 on M2 and 6
-on M3, 5 of them in the u_axi_write spot, 2 at x = 248 um, y = 78 to 80 um, and 1 in the west strip at (40.915,
-235.980) um. Sign-off's drc reads only a sample of a large die's windows, and its deck's M1 to M3 spacing rules
-can miss a gap at an edge of 36 nm or less, such as a line end. This stands as a `tool:` row on drc, and the
-project's search of the whole GDS (`scripts/metal_spacing.py`) stands in. It finds every gap below each metal
-layer's smallest spacing, whatever the edges' lengths, and is run by `make signoff` on every level and seen to
-fail on its case with four such gaps in `make ci`. It has not yet run on a routed top. Seven of the eight gaps
-lie in the two 20 um tiles where R40's router left violations after its last allowed iteration, and the cause of
-the eighth is not known. The top's clock stage now lets a gate of up to 8 registers drive them without a tree
-of its own, and its router may go on to iteration 10. A routed top with these changes has not been built yet.
+R40's GDS also held metal gaps under the kit's 18 nm floor that sign-off run S25 did not report: 2 on M2 and 6
+on M3, 7 of them where R40's router stopped with violations after its last allowed iteration. Sign-off's drc
+reads only a sample of a large die's windows, and its deck's M1 to M3 spacing rules can miss a gap at an edge of
+36 nm or less, such as a line end. This stands as a `tool:` row on drc, and the project's search of the whole
+GDS (`scripts/metal_spacing.py`) stands in. It finds every gap below each metal layer's smallest spacing,
+whatever the edges' lengths, is run by `make signoff` on every level, and is seen to fail on its case with four
+such gaps in `make ci` (record Metal gaps outside sign-off's windows).
 
-![routed top](runs/images/rqc_routed_R40.png)
+Both levels were then built again from an empty build folder at commit e1f7845, with the top's clock gates of up
+to 8 registers driving them without a tree and its router allowed to iteration 10. The slice (run R41) repeats
+R39. The top (run R42) routed clean after iteration 9. On its GDS the search found 940 gaps of 9 nm on M6 at the
+slices' east edge, because the stream-out had drawn the slices' pins on the pin layer alone, which left the
+slice's and the top's wires apart at every slice pin. Every pin is now drawn on its metal layer too, and the
+search passes on both levels. The slice's sign-off run S26 on its new GDS gives SIGNOFF PASS with 28 checks. No
+sign-off run of the top has judged R42 yet. Its finish stage gives setup +0.1 ps at SS and hold -21.1 ps at FF,
+on the scan inputs of u_slice3.
 
-The routed top (run R40, commit e4bc899; cells drawn from its database, wires not drawn): the four slices
+![routed top](runs/images/rqc_routed_R42.png)
+
+The routed top (run R42, commit e1f7845; cells drawn from its database, wires not drawn): the four slices
 stand in a column between the west strip on the ingress side and the east strip on the AXI side, beside the
 column of nine write-data macros. Flops are dark blue, other cells light blue and clock gates red.
 
@@ -103,13 +110,13 @@ column of nine write-data macros. Flops are dark blue, other cells light blue an
 | top setup at placement, ideal clocks | 0 ps or better | -56.6 ps (a scan shift hop from u_arbiter to u_distributor, timed at the functional period by the flow) | R40 |
 | top clock tree stage | 0 ps or better | setup -13.8 ps SS (command_queue[2] to u_slice0), hold -37.6 ps SS, -31.2 ps FF | R40 |
 | top global routing | no overflow | 0 after every route; setup -43.6 ps SS, hold +19.9 ps SS, +0.5 ps FF, no pin over the slew limit | R40 |
-| top detailed routing | no violations | 81 after iterations 0 to 7 | R40 |
+| top detailed routing | no violations | 0 after iterations 0 to 9 | R42 |
 | top setup and hold, finish stage's extraction | 0 ps or better | +2.5 ps SS, hold -2.6 ps FF, after 1,394 threshold-voltage swaps; 60 pins over the slew limit | R40 |
 | top setup and hold, sign-off | 0 ps or better | +2.5 ps SS, hold -4.4 ps FF on 35 ingress inputs | S25 |
 | top transition on data nets | at most 120 ps | 60 pins over, worst 159.4 ps SS | S25 |
 | top port registers' clock window, SS | within 47.2 ps of the mean | 388 of 1,777 beyond, 67.3 ps | S25 |
 | top routing, DRC and LVS in sign-off | none | 67 router markers, 7 DRC markers, 8 shorts | S25 |
-| top metal gaps below the layers' smallest spacing, whole GDS | none | not run on a routed top; 8 gaps under 18 nm were reported on R40's GDS (2 on M2, 6 on M3) | R40 |
+| metal gaps below the layers' smallest spacing, whole GDS, own search | none | none in the slice and the top | R41, R42 |
 | top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 22 checks pass | S25 |
 | top IR drop, sign-off and own check | at most 1.5% | 1.73% and 1.93% in sign-off (a `tool:` row), 1.04% and 1.24% in the own check | S25 |
 | top clock tree, own report | at most 700 ps, skew 90 ps | 657.4 to 767.7 ps, skew 110.3 ps at SS | R40 |
@@ -213,7 +220,8 @@ under `build/LEVEL/stamps/` and `build/LEVEL_b0/stamps/` hold the checksums and 
   every net again and can take a repaired path round another way. In run R40 setup went from +10.3 ps after the
   stage's setup repair to -43.6 ps at its end (u_ingress1/candidate_slice[7] into u_distributor/rec_data), as
   it did in R37, and no setup repair follows the last route.
-- The top's detailed routing stops after iteration 10 by its settings (iteration 7 up to R40). In R34 it left 388 violations, 283 of them
+- The top's detailed routing stops after iteration 10 by its settings (iteration 7 up to R40), and R42 ended
+  clean after iteration 9. In R34 it left 388 violations, 283 of them
   at the slices' east edge beside the top's own M6 VSS stripes, which pdngen started 0.104 um outside the slices
   (trial T9), and 51 among u_ingress0's second-level clock buffers in the west strip (trial T11). The top's grid
   now keeps a 0.25 um halo from the slices and each ingress port takes a half of the west edge's pin span, and
