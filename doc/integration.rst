@@ -219,8 +219,10 @@ sign-off command's timing group alone is run for them.
      - Content
    * - ``gds/NAME.gds``
      - Layout, with the standard cells streamed from the kit's GDS. The top
-       merges the four slices. The SRAM macros have no layout in the kit and
-       stay empty.
+       merges the four slices. Every pin is drawn on its metal layer (such as
+       40/0 for M4) and again on the pin layer (40/251), so a wire that reaches
+       any part of a pin joins it. The SRAM macros have no layout in the kit
+       and stay empty.
    * - ``lef/LEVEL.lef``
      - Abstract with pins, obstructions and the supply straps.
    * - ``lib/LEVEL_slow.lib``, ``_typical``, ``_fast``

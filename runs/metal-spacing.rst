@@ -132,3 +132,50 @@ the top, and the search passes on both levels::
 The search took 1 minute on the slice and 5 minutes on the top. The slice's sign-off run S26 on its GDS with the
 pins drawn (``signoff run signoff/rqc_slice.toml -j 12 --record``, 9 minutes) gives SIGNOFF PASS with 28 checks,
 drc and lvs among them, setup +21.4 ps at SS and hold +5.5 ps at FF.
+
+Sign-off run S27 of the top
+---------------------------
+
+``signoff run signoff/rqc.toml -j 10 --record`` on R42 with its GDS streamed again (1 h 37 min, alone) gave
+SIGNOFF FAIL with 23 checks passed::
+
+    FAIL  lvs          7 of 8 items passed, 635 s
+            fail pending/*: nothing fails under the pending row rqc:lvs: remove the row
+    PASS  drc          3 of 3 items passed, 1635 s
+            note: the deck ran on 227 of the die's 1131 windows; --seed draws others
+    OPEN  electrical   7 of 13 items passed, 1765 s
+    OPEN  slack        31 of 36 items passed, 1766 s
+    OPEN  clocks       13 of 16 items passed, 5251 s
+    OPEN  ir           0 of 2 items passed, 5541 s
+    FAIL  routing      6 of 7 items passed, 5835 s
+            fail pending/*: nothing fails under the pending row rqc:routing: remove the row
+    SIGNOFF FAIL rqc (not signed off): 23 passed; failed: routing, lvs; open: ir, slack, clocks, electrical; ...
+
+Routing, DRC and LVS find nothing on R42, so the pending rows of routing and LVS are removed. The drc row stays,
+as a ``tool:`` row, since the deck still reads a sample of the die and can miss a gap at a short edge. The
+verdicts are in ``runs/excerpts/S27_top_signoff.txt``, the worst paths in
+``runs/excerpts/S27_top_signoff_paths.txt`` and the search's report in ``runs/excerpts/R42_metal_spacing.txt``.
+
+The project's own checks on R42 were run by hand as ``make signoff`` runs them:
+
+=======================================  ============================  ============================
+Figure                                   R40, S25                      R42, S27
+=======================================  ============================  ============================
+setup, sign-off, SS                      +2.5 ps                       -4.0 ps (1 endpoint)
+hold, sign-off, SS, TT and FF            +7.8, +3.2, -4.4 ps           +4.0, -9.4, -16.1 ps
+hold misses at FF                        35 ingress inputs             42 scan inputs of u_slice3
+data pins over 120 ps, SS                60, worst 159.4 ps            27, worst 140.1 ps
+clock pins over 60 ps, TT                10                            103
+port registers beyond the window, SS     388, 67.3 ps                  388, 67.7 ps
+routing, DRC and LVS in sign-off         67, 7 and 8 shorts            none
+IR drop, sign-off and own check          1.73%, 1.93%; 1.04%, 1.24%    1.73%, 1.93%; 1.03%, 1.24%
+clock report, SS                         657.4 to 767.7 ps, 110.3 ps   670.5 to 787.6 ps, 117.1 ps
+flat timing, func setup SS, hold FF      +2.5 ps, -1.3 ps              -29.3 ps, -3.1 ps
+flat timing, shift hold SS               -54.5 ps                      -66.1 ps
+floorplan check, scan shift (83 chains)  pass, pass                    pass, pass
+=======================================  ============================  ============================
+
+The new setup miss runs from ``axi_wready`` into the enable of the clock gate ``u_axi_write/u_skid_gate``. The
+hold misses run from ``scan_in[70]`` to ``scan_in[80]`` at the south edge into the scan inputs of u_slice3, the
+slice nearest to them. Neither cause was traced, nor the rise in clock pins over 60 ps at TT, whose list
+sign-off does not give. The top's B0 did not run on R42, so ``make signoff`` with B0 has not run either.

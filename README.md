@@ -24,7 +24,9 @@ the front end copies it (6702f48, ff3f400). Every layout before these commits is
 folder was lost with a change of machine, so both levels were built again from an empty folder at commit
 e4bc899 (record Rebuild on the repaired RTL, section Rebuild on a new machine).
 
-On the current RTL the slice is signed off. Run R39 routed it with 0 violations, and its sign-off run S23
+On the current RTL the slice is signed off. Run R41, built again from an empty build folder, repeats R39, and
+its sign-off run S26 on the GDS with its pins drawn on their metal layers gives SIGNOFF PASS with 28 checks and
+the figures below. Run R39 routed it with 0 violations, and its sign-off run S23
 (recorded) gives SIGNOFF PASS with 28 checks: setup +21.4 ps at SS, hold +5.5 ps at FF, IR drop 0.76% against
 the slice's 1.0%, 64.9 mW and the die-area goal met at 14,128 um2. The project's floorplan, clock and scan shift
 checks pass on it. Its B0 (run E17) and B0 sign-off run S24 (recorded) give SIGNOFF PASS with 29 checks: the
@@ -33,36 +35,38 @@ buffers (2.07% of cell area, 1 of them the ECO's own), 9 of 39,842 instances mov
 wires equal to A0's and the netlist proved equivalent to A0's. The router's own report on E17 lists 37
 violations that sign-off's routing and LVS checks do not find (Known weaknesses).
 
-The top was built again on the current RTL in run R40 (53,994 cells with the slices as blocks). Global routing
-ended with no overflow, detailed routing after iteration 7 with 81 violations, 72 of them in one spot of
-u_axi_write at x = 252 to 254 um, y = 174 to 178 um, and the finish repair's 1,394 threshold-voltage swaps took
-setup from -83.5 ps to +2.5 ps at SS. Its sign-off run S25 (recorded) gives SIGNOFF OPEN with 22 checks passed:
-setup +2.5 ps at SS, hold -4.4 ps at FF on 35 ingress inputs, 60 data pins over 120 ps, 67 router markers with 7
-DRC markers and 8 LVS shorts, nearly all in that spot, 388 port registers beyond the window at SS, and IR drop
-read at 1.73% and 1.93% (a `tool:` row, since sign-off joins each slice's current to the middle of its stripes;
-the project's own check gives 1.04% and 1.24%). The project's floorplan and scan shift checks pass on it, its
-clock report gives flops at 657.4 to 767.7 ps at SS with a skew of 110.3 ps against 90 ps (fails), and flat
-timing misses hold by 1.3 ps at FF and, in the shift mode, by 54.5 ps on `scan_en`. R40 is the best routed top
-and replaces R34, of the RTL of commit 2476e4d, in the targets table.
+The top was last built in run R42 (commit e1f7845, 53,994 cells with the slices as blocks), from an empty build
+folder together with the slice's run R41, which repeats R39. Global routing ended with no overflow, detailed
+routing clean after iteration 9, and the finish repair's 1,221 threshold-voltage swaps took setup from -47.4 ps
+to +0.1 ps at SS. Its sign-off run S27 (recorded) gives SIGNOFF FAIL with 23 checks passed. Routing, DRC and LVS
+find nothing, and routing and LVS fail only because their pending rows, now removed, had nothing under them.
+Open are setup -4.0 ps at SS on one endpoint (`axi_wready` into a clock gate's enable), hold -16.1 ps at FF on
+42 scan inputs of u_slice3, 27 data pins over 120 ps, 388 port registers beyond the window at SS, 103 register
+clock pins over 60 ps at TT, and IR drop read at 1.73% and 1.93% (a `tool:` row, since sign-off joins each
+slice's current to the middle of its stripes; the project's own check gives 1.03% and 1.24%). The project's
+floorplan and scan shift checks pass on it, its clock report gives flops at 670.5 to 787.6 ps at SS with a skew
+of 117.1 ps against 90 ps (fails), and flat timing misses setup by 29.3 ps at SS on `axi_wready`, hold by 3.1 ps
+at FF and, in the shift mode, hold by 66.1 ps on `scan_en`. R42 replaces R40 in the targets table. Against R40's
+sign-off run S25 it clears the routing, DRC and LVS faults and more than halves the slew misses (60 pins), and it
+loses 6.5 ps of setup and 11.7 ps of hold at FF.
 
 Two causes were found on R40 (record Rebuild on the repaired RTL, section Causes found on R40). The tree
 builder gave each of the 64 write-data entries' clock gates, of 6 flops each, a tree of three `BUFx12` of its
-own, and these crowd the violation spot. The placement estimate on which the tree is balanced holds the east
+own, and these crowded the violation spot. The placement estimate on which the tree is balanced holds the east
 strip's registers about 47 ps late against the west strip's, so on the routed wires the AXI port registers come
 early. The flow now mends the first (commit e1f7845), and the second stands.
 
-The top's B0 has no result on the current RTL. Its round on R40 (runs E18 and E19) added 576 slew and 202 hold
-buffers and routed 2,546 nets again with the clock nets' wires held fixed, but the router works over the whole die,
-so each iteration takes about as long as in the A0 routing, and it stopped twice on a data pin without access point
+The top's B0 has no result on the current RTL and has not run on R42. Its round on R40 (runs E18 and E19)
+added 576 slew and 202 hold buffers and routed 2,546 nets again with the clock nets' wires held fixed, but the
+router works over the whole die, so each iteration takes about as long as in the A0 routing, and it stopped twice on a data pin without access point
 (DRT-1231), once among the write-data entries beside R40's violation spot and once above a buffer that the round
 had sized up, after which the retry starts it again from iteration 0. The third attempt could not end within the
 working session and was stopped. A trial of two clock-stage changes at global routing (T15) took the clock cells
 around the violation spot from 132 to 61, with no `BUFx12` left there, and put the strips' mean arrivals where
 R40's offsets would balance them, at the cost of 300 hold buffers that the estimate asked for. The first of them
-is now in the flow, and the east strip's balancing is not. `make
-signoff` has not run on a full build.
+is now in the flow, and the east strip's balancing is not. `make signoff` has not run on a full build.
 
-R40's GDS also held metal gaps under the kit's 18 nm floor that sign-off run S25 did not report: 2 on M2 and 6
+R40's GDS held metal gaps under the kit's 18 nm floor that sign-off run S25 did not report: 2 on M2 and 6
 on M3, 7 of them where R40's router stopped with violations after its last allowed iteration. Sign-off's drc
 reads only a sample of a large die's windows, and its deck's M1 to M3 spacing rules can miss a gap at an edge of
 36 nm or less, such as a line end. This stands as a `tool:` row on drc, and the project's search of the whole
@@ -70,14 +74,10 @@ GDS (`scripts/metal_spacing.py`) stands in. It finds every gap below each metal 
 whatever the edges' lengths, is run by `make signoff` on every level, and is seen to fail on its case with four
 such gaps in `make ci` (record Metal gaps outside sign-off's windows).
 
-Both levels were then built again from an empty build folder at commit e1f7845, with the top's clock gates of up
-to 8 registers driving them without a tree and its router allowed to iteration 10. The slice (run R41) repeats
-R39. The top (run R42) routed clean after iteration 9. On its GDS the search found 940 gaps of 9 nm on M6 at the
-slices' east edge, because the stream-out had drawn the slices' pins on the pin layer alone, which left the
-slice's and the top's wires apart at every slice pin. Every pin is now drawn on its metal layer too, and the
-search passes on both levels. The slice's sign-off run S26 on its new GDS gives SIGNOFF PASS with 28 checks. No
-sign-off run of the top has judged R42 yet. Its finish stage gives setup +0.1 ps at SS and hold -21.1 ps at FF,
-on the scan inputs of u_slice3.
+R42's first GDS showed more faults of the same kind: 940 gaps of 9 nm on M6 at the slices' east edge, because the
+stream-out had drawn the slices' pins on the pin layer alone, which the kit's rules and connections do not read,
+and so left the slice's and the top's wires apart at every slice pin (9 nm on M6, 48 nm on M4). Every pin is now
+drawn on its metal layer too, and the search passes on both levels.
 
 ![routed top](runs/images/rqc_routed_R42.png)
 
@@ -92,9 +92,9 @@ column of nine write-data macros. Flops are dark blue, other cells light blue an
 | mutants caught, all and control, slice | 85% and 70% | 93.3% and 90.0% | S23 |
 | mutants caught, all and control, top | 85% and 70% | 96.7% and 95.0% | mutant run of the top configuration, commit c17f8c4 |
 | slice outline | at most 14,200 um2 | 14,128 um2 (166.6 by 84.8 um) | S23 |
-| top outline | at most 110,200 um2 | 110,140 um2 (288.9 by 381.2 um) | R40 |
+| top outline | at most 110,200 um2 | 110,140 um2 (288.9 by 381.2 um) | R42, S27 |
 | slice cells at synthesis | at most 78,000 | 30,621 | R39 |
-| top cells at synthesis, slices as blocks | at most 135,000 (target 90,000) | 53,994 | R40 |
+| top cells at synthesis, slices as blocks | at most 135,000 (target 90,000) | 53,994 | R42 |
 | slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks; setup +21.4 ps SS, hold +5.5 ps FF | S23 |
 | slice IR drop | at most 1.0% | 0.76% (5.3 mV), 64.9 mW | S23 |
 | slice insertion delay and skew, own report | at most 400 ps and 90 ps | 249.5 to 309.8 ps, 60.3 ps | R39 |
@@ -107,21 +107,21 @@ column of nine write-data macros. Flops are dark blue, other cells light blue an
 | B0 slice: clock nets' wires against A0's | unchanged | 1,279 of 1,279 unchanged | E17 |
 | B0 slice: equivalence with A0's netlist | proved | proved | E17, S24 |
 | B0 slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | S24 |
-| top setup at placement, ideal clocks | 0 ps or better | -56.6 ps (a scan shift hop from u_arbiter to u_distributor, timed at the functional period by the flow) | R40 |
-| top clock tree stage | 0 ps or better | setup -13.8 ps SS (command_queue[2] to u_slice0), hold -37.6 ps SS, -31.2 ps FF | R40 |
-| top global routing | no overflow | 0 after every route; setup -43.6 ps SS, hold +19.9 ps SS, +0.5 ps FF, no pin over the slew limit | R40 |
+| top setup at placement, ideal clocks | 0 ps or better | -56.6 ps (a scan shift hop from u_arbiter to u_distributor, timed at the functional period by the flow) | R42 |
+| top clock tree stage | 0 ps or better | setup -11.3 ps SS, hold -38.5 ps SS, -30.2 ps FF | R42 |
+| top global routing | no overflow | 0 after every route; setup -14.7 ps SS, hold +18.3 ps SS, -2.1 ps FF, 2 pins over the slew limit | R42 |
 | top detailed routing | no violations | 0 after iterations 0 to 9 | R42 |
-| top setup and hold, finish stage's extraction | 0 ps or better | +2.5 ps SS, hold -2.6 ps FF, after 1,394 threshold-voltage swaps; 60 pins over the slew limit | R40 |
-| top setup and hold, sign-off | 0 ps or better | +2.5 ps SS, hold -4.4 ps FF on 35 ingress inputs | S25 |
-| top transition on data nets | at most 120 ps | 60 pins over, worst 159.4 ps SS | S25 |
-| top port registers' clock window, SS | within 47.2 ps of the mean | 388 of 1,777 beyond, 67.3 ps | S25 |
-| top routing, DRC and LVS in sign-off | none | 67 router markers, 7 DRC markers, 8 shorts | S25 |
+| top setup and hold, finish stage's extraction | 0 ps or better | +0.1 ps SS, hold -21.1 ps FF, after 1,221 threshold-voltage swaps; 27 pins over the slew limit | R42 |
+| top setup and hold, sign-off | 0 ps or better | -4.0 ps SS on 1 endpoint, hold -16.1 ps FF on 42 scan inputs of u_slice3 | S27 |
+| top transition on data nets | at most 120 ps | 27 pins over, worst 140.1 ps SS | S27 |
+| top port registers' clock window, SS | within 47.2 ps of the mean | 388 of 1,777 beyond, 67.7 ps | S27 |
+| top routing, DRC and LVS in sign-off | none | none (DRC read on 227 of 1,131 windows) | S27 |
 | metal gaps below the layers' smallest spacing, whole GDS, own search | none | none in the slice and the top | R41, R42 |
-| top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 22 checks pass | S25 |
-| top IR drop, sign-off and own check | at most 1.5% | 1.73% and 1.93% in sign-off (a `tool:` row), 1.04% and 1.24% in the own check | S25 |
-| top clock tree, own report | at most 700 ps, skew 90 ps | 657.4 to 767.7 ps, skew 110.3 ps at SS | R40 |
-| top flat timing | 0 ps or better | setup +2.5 ps SS, hold -1.3 ps FF, shift hold -54.5 ps SS | R40 on S25 and S23 |
-| scan shift through every top chain, slices included | pass | 83 chains pass | R40 |
+| top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 23 checks pass; routing and LVS fail only on their stale pending rows, since removed | S27 |
+| top IR drop, sign-off and own check | at most 1.5% | 1.73% and 1.93% in sign-off (a `tool:` row), 1.03% and 1.24% in the own check | S27 |
+| top clock tree, own report | at most 700 ps, skew 90 ps | 670.5 to 787.6 ps, skew 117.1 ps at SS | R42 |
+| top flat timing | 0 ps or better | setup -29.3 ps SS, hold -3.1 ps FF, shift hold -66.1 ps SS | R42 on S27 and S26 |
+| scan shift through every top chain, slices included | pass | 83 chains pass | R42 |
 | B0 top sign-off | SIGNOFF PASS | not run: the top's B0 has no result on the current RTL | E19 |
 
 The run names refer to `runs/runs.rst`, which gives each run's commit and record.
@@ -151,9 +151,9 @@ machine (the slice's router gave other results on a new machine, run
 R39). The top's detailed routing took 2 h 56 min to iteration 7 in run R34 and holds up to 30 GB, so nothing
 large may run beside it on a 47 GB machine, and the top's sign-off run takes about 2 h 15 min (S17, S25). On
 the current machine (15 cores at 2.6 GHz) the slice builds in 50 minutes (run R39, whose detailed routing took
-36 minutes) and its sign-off took 24 minutes on 3 jobs (S23), the top reaches detailed routing in 1 h 42 min
-from its floorplan and routes in 3 h 17 min (run R40), and an iteration of the top's B0 routing takes about as
-long (E19).
+36 minutes) and its sign-off took 24 minutes on 3 jobs (S23), the top reached detailed routing in 1 h 42 min
+from its floorplan and routed in 3 h 17 min on 12 threads (run R40), and in 62 minutes and 1 h 45 min on 14
+(run R42), with up to 29.7 GB. An iteration of the top's B0 routing takes about as long as one of A0's (E19).
 
 `make slice-b0` and `make top-b0` run the B0 ECO (`eco/eco.tcl`) on each level's routed A0 database, and
 `make slice-b0-checks` and `make top-b0-checks` time B0 with its limits (`eco/b0.sdc`), prove its netlist
@@ -211,8 +211,8 @@ under `build/LEVEL/stamps/` and `build/LEVEL_b0/stamps/` hold the checksums and 
 - The SRAM wrappers rely on the macros holding their read data between reads, which the macros' abstract views
   do not state. Timing at every macro rests on a typical-only Liberty view and is an estimate.
 - With 8 queues a slice, half of each staging macro and of the descriptor table is unused.
-- The top's clock tree is longer than the specification's 700 ps (657.4 to 767.7 ps at SS in run R40, skew
-  110.3 ps against the project's 90 ps), because the east strip's gated subtrees and the write-data macros set
+- The top's clock tree is longer than the specification's 700 ps (670.5 to 787.6 ps at SS in run R42, skew
+  117.1 ps against the project's 90 ps), because the east strip's gated subtrees and the write-data macros set
   the balancing target (design review DR21), and it is balanced on placement estimates only (DR23), which hold
   the east strip's registers about 47 ps late against the west strip's on R40's extracted wires. A tree this
   long also asks for hold delay on every ingress input, which crowds the west edge (run R27).
@@ -220,8 +220,9 @@ under `build/LEVEL/stamps/` and `build/LEVEL_b0/stamps/` hold the checksums and 
   every net again and can take a repaired path round another way. In run R40 setup went from +10.3 ps after the
   stage's setup repair to -43.6 ps at its end (u_ingress1/candidate_slice[7] into u_distributor/rec_data), as
   it did in R37, and no setup repair follows the last route.
-- The top's detailed routing stops after iteration 10 by its settings (iteration 7 up to R40), and R42 ended
-  clean after iteration 9. In R34 it left 388 violations, 283 of them
+- The top's detailed routing stops after iteration 10 by its settings (iteration 7 up to R40). R42 ended clean
+  after iteration 9 with 9 violations left after iteration 7, so a layout that needs more iterations would keep
+  faults. In R34 it left 388 violations, 283 of them
   at the slices' east edge beside the top's own M6 VSS stripes, which pdngen started 0.104 um outside the slices
   (trial T9), and 51 among u_ingress0's second-level clock buffers in the west strip (trial T11). The top's grid
   now keeps a 0.25 um halo from the slices and each ingress port takes a half of the west edge's pin span, and
@@ -260,6 +261,12 @@ under `build/LEVEL/stamps/` and `build/LEVEL_b0/stamps/` hold the checksums and 
 - A router started on a routed database kept its violations unchanged through two iterations (run R18), so a
   top route cannot be split over sessions, and it needs about 30 GB: beside a sign-off run on the 47 GB
   machine it was killed for memory (runs R19 and E18).
+- On R42 the scan inputs `scan_in[70]` to `scan_in[80]` miss hold into u_slice3 by up to 16.1 ps at FF in
+  sign-off (S27). Their input delay counts from the register at the mean clock arrival, and their wires from the
+  south edge to the nearest slice are short. On R40 flat timing had one of them at -1.3 ps. The cause of the
+  change was not traced.
+- Sign-off run S27 counts 103 register clock pins over 60 ps at TT on R42, against 10 on R40, and the pins over
+  were not listed or traced.
 - The metal spacing search measures only each layer's smallest spacing (18 nm on M1 to M3). The kit's larger
   spacings for short edges and line ends (25 to 31 nm on M1 to M3) stay with sign-off's deck, in the windows
   that it reads.
@@ -267,7 +274,7 @@ under `build/LEVEL/stamps/` and `build/LEVEL_b0/stamps/` hold the checksums and 
   run headless here.
 - The finish stage's threshold-voltage repair can cost setup with its hold swaps, since two cells of one path may
   take a slower threshold voltage in the same pass (R34: -1.4 ps on one endpoint), and it cannot mend the
-  ingress hold paths whose hold and port buffers already have the slowest threshold voltage (S25: -4.4 ps at FF
-  on 35 of them). It mends no slew, and R40's routed wires left 60 pins over 120 ps.
+  ingress hold paths whose hold and port buffers already have the slowest threshold voltage (S25 on R40: -4.4 ps
+  at FF on 35 of them). It mends no slew, and R42's routed wires left 27 pins over 120 ps (S27).
 - The flow marks `scan_en`'s own paths false, so their hold is never repaired, and flat timing in the shift mode
-  misses hold on them (-54.5 ps at SS on R40, into u_distributor/rec_data[1543]).
+  misses hold on them (-66.1 ps at SS on R42, into u_distributor/rec_data[1543]).
