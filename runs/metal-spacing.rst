@@ -151,7 +151,8 @@ SIGNOFF FAIL with 23 checks passed::
             fail pending/*: nothing fails under the pending row rqc:routing: remove the row
     SIGNOFF FAIL rqc (not signed off): 23 passed; failed: routing, lvs; open: ir, slack, clocks, electrical; ...
 
-Routing, DRC and LVS find nothing on R42, so the pending rows of routing and LVS are removed. The drc row stays,
+Routing, DRC and LVS find nothing on R42, so the pending rows of routing and LVS are removed. A second draw of
+windows (``signoff run signoff/rqc.toml --only drc --seed 1``, 35 minutes) read another 227 and passes too. The drc row stays,
 as a ``tool:`` row, since the deck still reads a sample of the die and can miss a gap at a short edge. The
 verdicts are in ``runs/excerpts/S27_top_signoff.txt``, the worst paths in
 ``runs/excerpts/S27_top_signoff_paths.txt`` and the search's report in ``runs/excerpts/R42_metal_spacing.txt``.
