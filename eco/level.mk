@@ -129,11 +129,7 @@ $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v $(BUILD_DIR)/final.spef: $(BUILD_DIR
 # the GDS as A0's, with the cells streamed from the kit's GDS and absolute LEF paths in the KLayout technology
 $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(KLAYOUT_TECH) \
   $(call stamps,eco/level.mk flow/platform.mk $(filter build/%,$(CELL_GDS)))
-	sed $(STREAM_PINS_DRAWN) -e 's|<lef-files>.*</lef-files>|$(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS),<lef-files>$(abspath $(lef))</lef-files>)|' \
-	  $(KLAYOUT_TECH) > $(BUILD_DIR)/klayout.lyt
-	GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(BUILD_DIR)/final.def \
-	  -rd in_files="$(abspath $(CELL_GDS))" -rd seal_file= -rd out_file=$@ -rd tech_file=$(BUILD_DIR)/klayout.lyt \
-	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(LOGS)/stream.log 2>&1 || (tail $(LOGS)/stream.log; false)
+	$(stream_gds)
 
 # hand-off views, each corner in a session of its own
 $(BUILD_DIR)/$(LEVEL).lef: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.spef $(call inputs,VIEWS,views)

@@ -105,15 +105,9 @@ ifneq ($(FINISH_REPAIR),)
 	cat $(BUILD_DIR)/finish_repair_summary.txt
 endif
 
-# The cells are streamed from the kit's GDS and stay instances, and a slice's GDS is read at the top. The LEF
-# paths in the KLayout technology are made absolute, since KLayout reads relative ones from the DEF's folder and
-# would drop the vias.
+# the cells streamed from the kit's GDS, and a slice's GDS read at the top (flow/platform.mk)
 $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.odb $(KLAYOUT_TECH) $(call stamps,flow/level.mk flow/platform.mk $(filter build/%,$(CELL_GDS)))
-	sed $(STREAM_PINS_DRAWN) -e 's|<lef-files>.*</lef-files>|$(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS),<lef-files>$(abspath $(lef))</lef-files>)|' \
-	  $(KLAYOUT_TECH) > $(BUILD_DIR)/klayout.lyt
-	GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(BUILD_DIR)/final.def \
-	  -rd in_files="$(abspath $(CELL_GDS))" -rd seal_file= -rd out_file=$@ -rd tech_file=$(BUILD_DIR)/klayout.lyt \
-	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(LOGS)/stream.log 2>&1 || (tail $(LOGS)/stream.log; false)
+	$(stream_gds)
 
 .PHONY: synth floorplan pdn global_place resize place abstract placed_views stage_check cts global_route detail_route_start detail_route final
 synth: $(BUILD_DIR)/synth.v

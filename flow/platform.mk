@@ -49,3 +49,14 @@ export KLAYOUT_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
 # connections do not read. On the pin layer alone, each slice pin left the slice's wire and the top's 9 nm apart on
 # M6 and 48 nm on M4 (run R42).
 STREAM_PINS_DRAWN = -e "s|'M\([1-9]\)\.PIN : \([0-9]*\)/251'|&;'+M\1.PIN : \2/0'|g"
+
+# The stream-out of a level's final DEF, as A0's and B0's rules run it. The cells are streamed from the kit's GDS
+# and stay instances. The LEF paths in the KLayout technology are made absolute, since KLayout reads relative ones
+# from the DEF's folder and would drop the vias.
+define stream_gds
+sed $(STREAM_PINS_DRAWN) -e 's|<lef-files>.*</lef-files>|$(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS),<lef-files>$(abspath $(lef))</lef-files>)|' \
+  $(KLAYOUT_TECH) > $(BUILD_DIR)/klayout.lyt
+GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(BUILD_DIR)/final.def \
+  -rd in_files="$(abspath $(CELL_GDS))" -rd seal_file= -rd out_file=$@ -rd tech_file=$(BUILD_DIR)/klayout.lyt \
+  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(LOGS)/stream.log 2>&1 || (tail $(LOGS)/stream.log; false)
+endef
