@@ -101,8 +101,8 @@ signoff-own-checks:
 	$(call step,metal_spacing_rqc_slice,$(call metal_spacing,rqc_slice,rqc_slice,$(SLICE_METALS)))
 	$(call step,metal_spacing_rqc,$(call metal_spacing,rqc,rqc,$(TOP_METALS)))
 
-# Sign-off's drc reads a sample of a large die's windows, and its deck's M1 to M3 spacing rules can miss a gap
-# at an edge of 36 nm or less, so the whole GDS is also searched for gaps below each layer's smallest spacing.
+# Sign-off's drc reads a sample of a large die's windows, and its deck's M1 to M3 spacing rules miss gaps between
+# wires of the smallest width, so the whole GDS is also searched for gaps below each layer's smallest spacing.
 # Arguments: the build folder, the top cell and the layers.
 SLICE_METALS = M1 M2 M3 M4 M5 M6
 TOP_METALS = M1 M2 M3 M4 M5 M6 M7

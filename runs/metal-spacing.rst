@@ -19,8 +19,9 @@ M3     (40.915, 235.980)      the west strip, in no tile with a router violation
 =====  =====================  =====================================================================
 
 Sign-off's drc on a die of this size reads a sample of its 10 um windows (36 of them or a fifth, whichever is
-more), so most of the die is never read. The deck that it runs can also miss a gap at an edge of 36 nm or less,
-such as a line end. Both stand as a ``tool:`` row on drc in the pending list.
+more), so most of the die is never read. The deck that it runs also misses gaps between wires of the smallest
+width, even inside a window that it reads (section The deck on small cases). Both stand as a ``tool:`` row on drc
+in the pending list.
 
 Whole-GDS search
 ----------------
@@ -36,6 +37,30 @@ each level and revision.
 long wires side by side, two line ends on one track and two corners across a diagonal, each 12 nm apart, and the
 search reports 2 gaps on M2 and 2 on M3 and fails. The second holds the same shapes 18 nm apart, and it passes.
 ``make ci`` runs both. On the kit's three cell libraries the search finds no gap on M1 to M3.
+
+The deck on small cases
+-----------------------
+
+The flow's ASAP7 KLayout deck was run flat on a layout small enough to be one window, as sign-off runs it in
+each window (its ``deep``, ``tiles``, ``tile_borders``, ``threads`` and ``verbose`` lines removed). The layout
+holds six pairs of boxes on M2 (20/0) and the same again on M3 (30/0), with wires of the smallest width (18 nm)
+unless stated:
+
+===============================================================  ======  =================  ==================
+Pair                                                             Gap     Deck               Search
+===============================================================  ======  =================  ==================
+two wires, one ending beside the other                           16 nm   nothing            reported
+the same, staggered                                              16 nm   nothing            reported
+a line end beside the side of a long wire                        12 nm   nothing            reported
+a line end beside the side of a long wire                        20 nm   nothing            nothing (25 nm)
+two line ends on one track                                       28 nm   nothing            nothing (31 nm)
+wires 50 and 40 nm wide                                          16 nm   M2.S.1, M3.S.1     reported
+===============================================================  ======  =================  ==================
+
+The deck reports only the last pair. Each of its rules M2.S.1 to M2.S.4-5, and M1's and M3's, which are written
+the same way, drops a marker that touches an edge outside the rule's length class, and a marker beside the end
+of a wire of the smallest width touches both that 18 nm end and a long side. The search reports the four gaps
+under 18 nm and fails. The 20 nm and 28 nm gaps break the kit's rules for line ends, which neither measures.
 
 Cause
 -----
@@ -153,7 +178,7 @@ SIGNOFF FAIL with 23 checks passed::
 
 Routing, DRC and LVS find nothing on R42, so the pending rows of routing and LVS are removed. A second draw of
 windows (``signoff run signoff/rqc.toml --only drc --seed 1``, 35 minutes) read another 227 and passes too. The drc row stays,
-as a ``tool:`` row, since the deck still reads a sample of the die and can miss a gap at a short edge. The
+as a ``tool:`` row, since the deck still reads a sample of the die and misses gaps between wires of the smallest width. The
 verdicts are in ``runs/excerpts/S27_top_signoff.txt``, the worst paths in
 ``runs/excerpts/S27_top_signoff_paths.txt`` and the search's report in ``runs/excerpts/R42_metal_spacing.txt``.
 

@@ -15,14 +15,8 @@ the east edge. The scan pins stand at the south end of the west edge.
 
 ## Status
 
-Neither revision is signed off. Three faults of the RTL were mended after the top's last routed build: the
-slice's drain now gives a slot row back in the cycle that its read is issued, so that a single-tag stream keeps
-one line per cycle at any write position (commit dbac6f7); a discarded full set no longer leaves its counted
-records in the queue's descriptor entry (f7d9dd1); and the register port serves an access raised just after a
-`reg_clk` reset with its own answer, and a core reset no longer repeats an access or changes its read data while
-the front end copies it (6702f48, ff3f400). Every layout before these commits is of an earlier RTL. The build
-folder was lost with a change of machine, so both levels were built again from an empty folder at commit
-e4bc899 (record Rebuild on the repaired RTL, section Rebuild on a new machine).
+Neither revision is signed off. The slice's R39 and R41, its B0 E17, and the top's R40 and R42 and its B0
+attempts E18 and E19 are of the current RTL.
 
 On the current RTL the slice is signed off. Run R41, built again from an empty build folder, repeats R39, and
 its sign-off run S26 on the GDS with its pins drawn on their metal layers gives SIGNOFF PASS with 28 checks and
@@ -66,18 +60,12 @@ around the violation spot from 132 to 61, with no `BUFx12` left there, and put t
 R40's offsets would balance them, at the cost of 300 hold buffers that the estimate asked for. The first of them
 is now in the flow, and the east strip's balancing is not. `make signoff` has not run on a full build.
 
-R40's GDS held metal gaps under the kit's 18 nm floor that sign-off run S25 did not report: 2 on M2 and 6
-on M3, 7 of them where R40's router stopped with violations after its last allowed iteration. Sign-off's drc
-reads only a sample of a large die's windows, and its deck's M1 to M3 spacing rules can miss a gap at an edge of
-36 nm or less, such as a line end. This stands as a `tool:` row on drc, and the project's search of the whole
-GDS (`scripts/metal_spacing.py`) stands in. It finds every gap below each metal layer's smallest spacing,
-whatever the edges' lengths, is run by `make signoff` on every level, and is seen to fail on its case with four
-such gaps in `make ci` (record Metal gaps outside sign-off's windows).
-
-R42's first GDS showed more faults of the same kind: 940 gaps of 9 nm on M6 at the slices' east edge, because the
-stream-out had drawn the slices' pins on the pin layer alone, which the kit's rules and connections do not read,
-and so left the slice's and the top's wires apart at every slice pin (9 nm on M6, 48 nm on M4). Every pin is now
-drawn on its metal layer too, and the search passes on both levels.
+Sign-off's drc stands as a `tool:` row, because it reads only a sample of a large die's windows and its M1 to
+M3 spacing rules miss gaps between wires of the smallest width. The project's search of the whole GDS
+(`scripts/metal_spacing.py`) stands in. It finds every gap below each metal layer's smallest spacing, is run by
+`make signoff` on every level, is seen to fail on its case in `make ci`, and passes on R41 and R42 (record Metal
+gaps outside sign-off's windows). Every pin is drawn on its metal layer as well as on the pin layer (Integration
+Notes, section Hand-off views).
 
 ![routed top](runs/images/rqc_routed_R42.png)
 
@@ -268,8 +256,8 @@ under `build/LEVEL/stamps/` and `build/LEVEL_b0/stamps/` hold the checksums and 
 - Sign-off run S27 counts 103 register clock pins over 60 ps at TT on R42, against 10 on R40, and the pins over
   were not listed or traced.
 - The metal spacing search measures only each layer's smallest spacing (18 nm on M1 to M3). The kit's larger
-  spacings for short edges and line ends (25 to 31 nm on M1 to M3) stay with sign-off's deck, in the windows
-  that it reads.
+  spacings for short edges and line ends (25 to 31 nm on M1 to M3) are measured neither by the search nor by
+  sign-off's deck.
 - The layout pictures are drawn by `flow/layout_image.py` from the database, because the GUI image writer does not
   run headless here.
 - The finish stage's threshold-voltage repair can cost setup with its hold swaps, since two cells of one path may
