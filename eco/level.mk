@@ -98,7 +98,7 @@ endif
 
 # each step's own files
 SDC_FILES = $(SDC_FUNC) $(SDC_SHIFT)
-ECO_FILES = eco/eco.tcl eco/supply_clearance.tcl eco/finish.tcl $(ECO_FINISH_REPAIR) eco/b0.sdc scripts/unannotated.tcl \
+ECO_FILES = eco/eco.tcl flow/eco_steps.tcl eco/supply_clearance.tcl eco/finish.tcl $(ECO_FINISH_REPAIR) eco/b0.sdc scripts/unannotated.tcl \
   flow/corners.tcl flow/constraints.tcl flow/report.tcl flow/corner_report.tcl flow/port_buffers.tcl flow/channels.tcl \
   $(SDC_FILES)
 VIEWS_FILES = flow/abstract.tcl flow/libraries.tcl $(SDC_FILES)

@@ -1,4 +1,5 @@
-set stage finish_repair
+# Run again after the closing ECO under a stage name of its own (REPAIR_STAGE).
+set stage [expr {[info exists ::env(REPAIR_STAGE)] ? $::env(REPAIR_STAGE) : "finish_repair"}]
 set out $::env(BUILD_DIR)
 
 # The kit's cells of one function and drive share their outline and pins in all three threshold voltages, so
@@ -43,9 +44,10 @@ proc swap {inst cell} {
 
 # Data cells on the worst path of each failing endpoint, with the threshold voltage that each would take. Every
 # path is read before any slack is asked for, since a timing update leaves the paths stale.
-proc path_cells {check next} {
+proc path_cells {check next {slack_max 0}} {
   set cells {}
-  foreach end [find_timing_paths -path_delay $check -group_path_count 5000 -endpoint_path_count 1 -slack_max 0] {
+  foreach end [find_timing_paths -path_delay $check -group_path_count 5000 -endpoint_path_count 1 \
+    -slack_max $slack_max] {
     set path_cells {}
     foreach pin [[$end path] pins] {
       if {[get_property $pin direction] ne "output"} continue
@@ -61,12 +63,15 @@ proc path_cells {check next} {
   return $cells
 }
 
-# Setup: every cell of a failing path that keeps 10 ps of hold slack takes the next faster threshold voltage.
+# Setup: every cell of a path under the margin that keeps 10 ps of hold slack takes the next faster threshold
+# voltage. The margin covers sign-off's own extraction, which read R42's worst setup path 4.1 ps slower than this
+# stage's (sign-off run S27).
 set faster {R L L SL}
+set setup_margin [expr {[info exists ::env(FINISH_SETUP_MARGIN)] ? $::env(FINISH_SETUP_MARGIN) : 0}]
 set setup_swaps 0
 for {set pass 1} {$pass <= 5} {incr pass} {
   set swaps {}
-  foreach path_cells [path_cells max $faster] {
+  foreach path_cells [path_cells max $faster $setup_margin] {
     foreach candidate $path_cells {
       lassign $candidate pin inst cell
       if {[sta::time_sta_ui [get_property $pin slack_min]] > 10.0} {

@@ -30,7 +30,9 @@ CTS_FILES = flow/cts.tcl flow/hold_repair.tcl flow/channels.tcl flow/port_buffer
 GLOBAL_ROUTE_FILES = flow/global_route.tcl flow/hold_repair.tcl flow/channels.tcl flow/port_buffers.tcl $(POST_PLACE_FILES)
 DETAIL_ROUTE_FILES = flow/detail_route.tcl
 DETAIL_ROUTE_START_FILES = flow/detail_route_start.tcl
-FINISH_FILES = flow/finish.tcl $(FINISH_REPAIR) $(POST_PLACE_FILES)
+CLOSING_ECO_FILES = $(if $(CLOSING_ECO),$(CLOSING_ECO) flow/eco_steps.tcl flow/clock_balance.tcl flow/hold_repair.tcl \
+  flow/port_buffers.tcl flow/channels.tcl)
+FINISH_FILES = flow/finish.tcl $(FINISH_REPAIR) $(CLOSING_ECO_FILES) $(POST_PLACE_FILES)
 ABSTRACT_FILES = flow/abstract.tcl flow/libraries.tcl $(SDC_FILES)
 
 $(foreach stage,synth floorplan pdn global_place resize detail_place cts global_route detail_route_start detail_route finish abstract,\
@@ -96,13 +98,20 @@ $(BUILD_DIR)/detail_route.odb: $(BUILD_DIR)/$(DETAIL_ROUTE_INPUT).odb $(call inp
 	$(OPENROAD) -log $(LOGS)/detail_route.log flow/detail_route.tcl
 	cat $(BUILD_DIR)/detail_route_summary.txt
 
-# A level that sets FINISH_REPAIR mends the finished level on its extracted wires with that script.
+# A level that sets FINISH_REPAIR mends the finished level on its extracted wires with that script, and one that
+# sets CLOSING_ECO then mends what is left with that script and repairs again.
 $(BUILD_DIR)/final.odb: $(BUILD_DIR)/detail_route.odb $(call inputs,FINISH,finish)
 	$(OPENROAD) -log $(LOGS)/finish.log flow/finish.tcl
 	cat $(BUILD_DIR)/finish_summary.txt
 ifneq ($(FINISH_REPAIR),)
 	$(OPENROAD) -log $(LOGS)/finish_repair.log $(FINISH_REPAIR)
 	cat $(BUILD_DIR)/finish_repair_summary.txt
+endif
+ifneq ($(CLOSING_ECO),)
+	$(OPENROAD) -log $(LOGS)/closing_eco.log $(CLOSING_ECO)
+	cat $(BUILD_DIR)/closing_eco_summary.txt
+	REPAIR_STAGE=closing_repair $(OPENROAD) -log $(LOGS)/closing_repair.log $(FINISH_REPAIR)
+	cat $(BUILD_DIR)/closing_repair_summary.txt
 endif
 
 # the cells streamed from the kit's GDS, and a slice's GDS read at the top (flow/platform.mk)

@@ -129,6 +129,20 @@ export ROUTE_END_ITERATION = 10
 # finish, with the routed slice's layout merged in, then setup and hold mended on the extracted wires by threshold
 # voltage swaps, which change no wire (trial T4 met R32's setup mostly by such swaps)
 export FINISH_REPAIR = flow/finish_repair.tcl
+export FINISH_SETUP_MARGIN = 5
+# Then the closing ECO mends what swaps cannot on the extracted wires (flow/closing_eco.tcl), and the swaps run
+# once more on its wires. Clock pins are held 5 ps under sign-off's 60 ps at the typical corner, port registers
+# 8 ps inside its clock window, and hold gets 5 ps, since this stage's extraction read R42's worst hold path
+# 5.0 ps slower than sign-off's.
+export CLOSING_ECO = flow/closing_eco.tcl
+export CLOSING_CLOCK_SLEW = 55
+export CLOSING_PORT_MARGIN = 8
+export CLOSING_PORT_PASSES = 4
+export CLOSING_PORT_EXCLUDED = core_clk reg_clk core_rst_n reg_rst_n scan_en
+export CLOSING_SLEW_MARGIN = 5
+export CLOSING_HOLD_MARGIN = 5
+export CLOSING_SETUP_MARGIN = 5
+export ECO_ROUTE_ATTEMPTS = 4
 export FILL_CELLS = $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 export GDS_ALLOW_EMPTY = fake.*
 export CELL_GDS = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(SLICE_DIR)/final.gds
