@@ -30,7 +30,7 @@ CTS_FILES = flow/cts.tcl flow/hold_repair.tcl flow/channels.tcl flow/port_buffer
 GLOBAL_ROUTE_FILES = flow/global_route.tcl flow/hold_repair.tcl flow/channels.tcl flow/port_buffers.tcl $(POST_PLACE_FILES)
 DETAIL_ROUTE_FILES = flow/detail_route.tcl
 DETAIL_ROUTE_START_FILES = flow/detail_route_start.tcl
-CLOSING_ECO_FILES = $(if $(CLOSING_ECO),$(CLOSING_ECO) flow/eco_steps.tcl flow/clock_balance.tcl flow/hold_repair.tcl \
+CLOSING_ECO_FILES = $(if $(CLOSING_ECO),$(CLOSING_ECO) flow/closing_reroute.tcl flow/eco_steps.tcl flow/clock_balance.tcl flow/hold_repair.tcl \
   flow/port_buffers.tcl flow/channels.tcl)
 FINISH_FILES = flow/finish.tcl $(FINISH_REPAIR) $(CLOSING_ECO_FILES) $(POST_PLACE_FILES)
 ABSTRACT_FILES = flow/abstract.tcl flow/libraries.tcl $(SDC_FILES)
@@ -99,7 +99,8 @@ $(BUILD_DIR)/detail_route.odb: $(BUILD_DIR)/$(DETAIL_ROUTE_INPUT).odb $(call inp
 	cat $(BUILD_DIR)/detail_route_summary.txt
 
 # A level that sets FINISH_REPAIR mends the finished level on its extracted wires with that script, and one that
-# sets CLOSING_ECO then mends what is left with that script and repairs again.
+# sets CLOSING_ECO then mends what is left with that script, routes again the nets of any violations that its
+# route left (flow/closing_reroute.tcl), and repairs again.
 $(BUILD_DIR)/final.odb: $(BUILD_DIR)/detail_route.odb $(call inputs,FINISH,finish)
 	$(OPENROAD) -log $(LOGS)/finish.log flow/finish.tcl
 	cat $(BUILD_DIR)/finish_summary.txt
@@ -112,6 +113,10 @@ ifneq ($(CLOSING_ECO),)
 	cat $(BUILD_DIR)/closing_eco_summary.txt
 	REPAIR_STAGE=closing_repair $(OPENROAD) -log $(LOGS)/closing_repair.log $(FINISH_REPAIR)
 	cat $(BUILD_DIR)/closing_repair_summary.txt
+	$(OPENROAD) -log $(LOGS)/closing_reroute.log flow/closing_reroute.tcl
+	cat $(BUILD_DIR)/closing_reroute_summary.txt
+	REPAIR_STAGE=reroute_repair $(OPENROAD) -log $(LOGS)/reroute_repair.log $(FINISH_REPAIR)
+	cat $(BUILD_DIR)/reroute_repair_summary.txt
 endif
 
 # the cells streamed from the kit's GDS, and a slice's GDS read at the top (flow/platform.mk)

@@ -143,6 +143,7 @@ export CLOSING_SLEW_MARGIN = 5
 export CLOSING_HOLD_MARGIN = 5
 export CLOSING_SETUP_MARGIN = 5
 export ECO_ROUTE_ATTEMPTS = 4
+export CLOSING_REROUTE_ROUNDS = 2
 export FILL_CELLS = $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 export GDS_ALLOW_EMPTY = fake.*
 export CELL_GDS = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(SLICE_DIR)/final.gds
