@@ -11,19 +11,19 @@ rqc,bench_single_port_lines_per_cycle,0.65
 rqc,bench_single_port_records_per_cycle,2.599
 rqc,bench_single_tag_lines_per_cycle,1
 rqc,bench_single_tag_records_per_cycle,4
-rqc,cell_area_um2,13410.4
+rqc,cell_area_um2,13424
 rqc,core_area_um2,108697
 rqc,die_area_um2,110140
 rqc,excepted_endpoints,324
 rqc,exceptions,16
-rqc,hold_slack_ns,-0.016106
+rqc,hold_slack_ns,-0.002565
 rqc,max_delays_ns,15.943
 rqc,period_ns,0.943
-rqc,power_mw,337.196
-rqc,setup_slack_ns,-0.004025
+rqc,power_mw,77.505
+rqc,setup_slack_ns,0.006654
 rqc,synth_cells,53975
 rqc,timed_endpoints,73836
-rqc,wire_length_um,1.13063e+06
+rqc,wire_length_um,1.13136e+06
 rqc_slice,bench_lines_per_cycle,1
 rqc_slice,bench_random_lanes_tag37_lines_per_cycle,1
 rqc_slice,bench_random_lanes_tag37_records_per_cycle,4

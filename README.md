@@ -15,8 +15,8 @@ the east edge. The scan pins stand at the south end of the west edge.
 
 ## Status
 
-Neither revision is signed off. The slice's R39 and R41, its B0 E17, and the top's R40 and R42 and its B0
-attempts E18 and E19 are of the current RTL.
+Neither revision is signed off. The slice's R39 and R41, its B0 E17, and the top's R40, R42 and R43 and its
+B0 attempts E18 and E19 are of the current RTL.
 
 On the current RTL the slice is signed off. Run R41, built again from an empty build folder, repeats R39, and
 its sign-off run S26 on the GDS with its pins drawn on their metal layers gives SIGNOFF PASS with 28 checks and
@@ -29,49 +29,40 @@ buffers (2.07% of cell area, 1 of them the ECO's own), 9 of 39,842 instances mov
 wires equal to A0's and the netlist proved equivalent to A0's. The router's own report on E17 lists 37
 violations that sign-off's routing and LVS checks do not find (Known weaknesses).
 
-The top was last built in run R42 (commit e1f7845, 53,994 cells with the slices as blocks), from an empty build
-folder together with the slice's run R41, which repeats R39. Global routing ended with no overflow, detailed
-routing clean after iteration 9, and the finish repair's 1,221 threshold-voltage swaps took setup from -47.4 ps
-to +0.1 ps at SS. Its sign-off run S27 (recorded) gives SIGNOFF FAIL with 23 checks passed. Routing, DRC and LVS
-find nothing, and routing and LVS fail only because their pending rows, now removed, had nothing under them.
-Open are setup -4.0 ps at SS on one endpoint (`axi_wready` into a clock gate's enable), hold -16.1 ps at FF on
-42 scan inputs of u_slice3, 27 data pins over 120 ps, 388 port registers beyond the window at SS, 103 register
-clock pins over 60 ps at TT, and IR drop read at 1.73% and 1.93% (a `tool:` row, since sign-off joins each
-slice's current to the middle of its stripes; the project's own check gives 1.03% and 1.24%). The project's
-floorplan and scan shift checks pass on it, its clock report gives flops at 670.5 to 787.6 ps at SS with a skew
-of 117.1 ps against 90 ps (fails), and flat timing misses setup by 29.3 ps at SS on `axi_wready`, hold by 3.1 ps
-at FF and, in the shift mode, hold by 66.1 ps on `scan_en`. R42 replaces R40 in the targets table. Against R40's
-sign-off run S25 it clears the routing, DRC and LVS faults and more than halves the slew misses (60 pins), and it
-loses 6.5 ps of setup and 11.7 ps of hold at FF.
+The top was last built in run R43 (commits e8485c5 and e8fba71): R42's detailed routing of commit e1f7845,
+then the finish stage, the closing ECO and the routing again of the nets that its violations named (record
+Closing ECO on the routed top). Its sign-off run S28 (recorded) gives SIGNOFF FAIL with 23 checks passed. Setup
+is met (+6.7 ps at SS), the port registers are all inside the clock window, DRC passes in the windows that it
+reads, and the whole-GDS spacing search passes. It fails on one short and one corner spacing in routing, the
+same short in LVS (a wire of a net that the ECO held fixed runs through a clock gate that the ECO sized up and
+moved), and on levels, because the slice's GDS had been streamed again since its sign-off run S26. Open are
+hold -2.6 ps at FF on 11 scan paths between write-data entries, 10 data pins over 120 ps and one register clock
+pin at 67.1 ps at TT. IR drop read 1.24% in S28, but only because the failed levels check left out the slices'
+own power, so IR stays a `tool:` row at S27's 1.73% and 1.93% (the project's own check: 1.03% and 1.24%). The
+project's floorplan and scan shift checks and the whole-GDS spacing search pass on R43, its clock report gives
+661.0 to 788.0 ps at SS with a skew of 127.0 ps against 90 ps (fails), and flat timing misses functional setup
+by 0.1 ps at SS (on the register port's held write data), hold by 2.6 ps at FF and, in the shift mode, hold by
+66.1 ps on `scan_en`. Against R42's S27, R43 clears the setup miss, the 388 port registers outside the window
+and 102 of the 103 clock pins over 60 ps, cuts the hold miss from 16.1 to 2.6 ps and the slew misses from 27 to
+10, and adds the short and the corner spacing.
 
-Two causes were found on R40 (record Rebuild on the repaired RTL, section Causes found on R40). The tree
-builder gave each of the 64 write-data entries' clock gates, of 6 flops each, a tree of three `BUFx12` of its
-own, and these crowded the violation spot. The placement estimate on which the tree is balanced holds the east
-strip's registers about 47 ps late against the west strip's, so on the routed wires the AXI port registers come
-early. The flow now mends the first (commit e1f7845), and the second stands.
-
-The top's B0 has no result on the current RTL and has not run on R42. Its round on R40 (runs E18 and E19)
-added 576 slew and 202 hold buffers and routed 2,546 nets again with the clock nets' wires held fixed, but the
-router works over the whole die, so each iteration takes about as long as in the A0 routing, and it stopped twice on a data pin without access point
-(DRT-1231), once among the write-data entries beside R40's violation spot and once above a buffer that the round
-had sized up, after which the retry starts it again from iteration 0. The third attempt could not end within the
-working session and was stopped. A trial of two clock-stage changes at global routing (T15) took the clock cells
-around the violation spot from 132 to 61, with no `BUFx12` left there, and put the strips' mean arrivals where
-R40's offsets would balance them, at the cost of 300 hold buffers that the estimate asked for. The first of them
-is now in the flow, and the east strip's balancing is not. `make signoff` has not run on a full build.
+The top's B0 has no result on the current RTL and has not run on R42 or R43. Its round on R40 (runs E18 and
+E19) held only the clock nets' wires, so the router worked over the whole die in every iteration and stopped
+twice on a pin without access point (DRT-1231). The closing ECO's way of routing, with every other wire held
+fixed, has not been tried in the B0 round. `make signoff` has not run on a full build.
 
 Sign-off's drc stands as a `tool:` row, because it reads only a sample of a large die's windows and its M1 to
 M3 spacing rules miss gaps between wires of the smallest width. The project's search of the whole GDS
 (`scripts/metal_spacing.py`) stands in. It finds every gap below each metal layer's smallest spacing, is run by
-`make signoff` on every level, is seen to fail on its case in `make ci`, and passes on R41 and R42 (record Metal
+`make signoff` on every level, is seen to fail on its case in `make ci`, and passes on R41, R42 and R43 (record Metal
 gaps outside sign-off's windows). Every pin is drawn on its metal layer as well as on the pin layer (Integration
 Notes, section Hand-off views).
 
-![routed top](runs/images/rqc_routed_R42.png)
+![routed top](runs/images/rqc_routed_R43.png)
 
-The routed top (run R42, commit e1f7845; cells drawn from its database, wires not drawn): the four slices
-stand in a column between the west strip on the ingress side and the east strip on the AXI side, beside the
-column of nine write-data macros. Flops are dark blue, other cells light blue and clock gates red.
+The routed top (run R43, commits e8485c5 and e8fba71; cells drawn from its database, wires not drawn): the
+four slices stand in a column between the west strip on the ingress side and the east strip on the AXI side,
+beside the column of nine write-data macros. Flops are dark blue, other cells light blue and clock gates red.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -99,17 +90,18 @@ column of nine write-data macros. Flops are dark blue, other cells light blue an
 | top clock tree stage | 0 ps or better | setup -11.3 ps SS, hold -38.5 ps SS, -30.2 ps FF | R42 |
 | top global routing | no overflow | 0 after every route; setup -14.7 ps SS, hold +18.3 ps SS, -2.1 ps FF, 2 pins over the slew limit | R42 |
 | top detailed routing | no violations | 0 after iterations 0 to 9 | R42 |
-| top setup and hold, finish stage's extraction | 0 ps or better | +0.1 ps SS, hold -21.1 ps FF, after 1,221 threshold-voltage swaps; 27 pins over the slew limit | R42 |
-| top setup and hold, sign-off | 0 ps or better | -4.0 ps SS on 1 endpoint, hold -16.1 ps FF on 42 scan inputs of u_slice3 | S27 |
-| top transition on data nets | at most 120 ps | 27 pins over, worst 140.1 ps SS | S27 |
-| top port registers' clock window, SS | within 47.2 ps of the mean | 388 of 1,777 beyond, 67.7 ps | S27 |
-| top routing, DRC and LVS in sign-off | none | none (DRC read on 227 of 1,131 windows) | S27 |
-| metal gaps below the layers' smallest spacing, whole GDS, own search | none | none in the slice and the top | R41, R42 |
-| top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 23 checks pass; routing and LVS fail only on their stale pending rows, since removed | S27 |
+| top setup and hold, finish stage's extraction | 0 ps or better | +5.5 ps SS, hold -2.6 ps FF, after the closing ECO and its reroute; 10 pins over the slew limit | R43 |
+| top setup and hold, sign-off | 0 ps or better | +6.7 ps SS, hold -2.6 ps FF on 11 scan paths between write-data entries | S28 |
+| top transition on data nets | at most 120 ps | 10 pins over, worst 140.5 ps SS | S28 |
+| top port registers' clock window | within 47.2 ps of the mean | all 1,777 inside at SS, TT and FF | S28 |
+| top register clock pins at TT | at most 60 ps | 1 over, 67.1 ps at u_arbiter/boundary_data[1970] | S28 |
+| top routing, DRC and LVS in sign-off | none | routing 2 (a short and a corner spacing on M2), LVS 1 short; DRC none in 227 of 1,131 windows | S28 |
+| metal gaps below the layers' smallest spacing, whole GDS, own search | none | none in the slice and the top | R41, R43 |
+| top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 23 checks pass; routing, LVS and levels fail | S28 |
 | top IR drop, sign-off and own check | at most 1.5% | 1.73% and 1.93% in sign-off (a `tool:` row), 1.03% and 1.24% in the own check | S27 |
-| top clock tree, own report | at most 700 ps, skew 90 ps | 670.5 to 787.6 ps, skew 117.1 ps at SS | R42 |
-| top flat timing | 0 ps or better | setup -29.3 ps SS, hold -3.1 ps FF, shift hold -66.1 ps SS | R42 on S27 and S26 |
-| scan shift through every top chain, slices included | pass | 83 chains pass | R42 |
+| top clock tree, own report | at most 700 ps, skew 90 ps | 661.0 to 788.0 ps, skew 127.0 ps at SS | R43 |
+| top flat timing | 0 ps or better | setup -0.1 ps SS, hold -2.6 ps FF, shift hold -66.1 ps SS | R43 on S28 and S26 |
+| scan shift through every top chain, slices included | pass | 83 chains pass | R43 |
 | B0 top sign-off | SIGNOFF PASS | not run: the top's B0 has no result on the current RTL | E19 |
 
 The run names refer to `runs/runs.rst`, which gives each run's commit and record.
@@ -199,8 +191,8 @@ under `build/LEVEL/stamps/` and `build/LEVEL_b0/stamps/` hold the checksums and 
 - The SRAM wrappers rely on the macros holding their read data between reads, which the macros' abstract views
   do not state. Timing at every macro rests on a typical-only Liberty view and is an estimate.
 - With 8 queues a slice, half of each staging macro and of the descriptor table is unused.
-- The top's clock tree is longer than the specification's 700 ps (670.5 to 787.6 ps at SS in run R42, skew
-  117.1 ps against the project's 90 ps), because the east strip's gated subtrees and the write-data macros set
+- The top's clock tree is longer than the specification's 700 ps (661.0 to 788.0 ps at SS in run R43, skew
+  127.0 ps against the project's 90 ps), because the east strip's gated subtrees and the write-data macros set
   the balancing target (design review DR21), and it is balanced on placement estimates only (DR23), which hold
   the east strip's registers about 47 ps late against the west strip's on R40's extracted wires. A tree this
   long also asks for hold delay on every ingress input, which crowds the west edge (run R27).
@@ -249,12 +241,19 @@ under `build/LEVEL/stamps/` and `build/LEVEL_b0/stamps/` hold the checksums and 
 - A router started on a routed database kept its violations unchanged through two iterations (run R18), so a
   top route cannot be split over sessions, and it needs about 30 GB: beside a sign-off run on the 47 GB
   machine it was killed for memory (runs R19 and E18).
-- On R42 the scan inputs `scan_in[70]` to `scan_in[80]` miss hold into u_slice3 by up to 16.1 ps at FF in
-  sign-off (S27). Their input delay counts from the register at the mean clock arrival, and their wires from the
-  south edge to the nearest slice are short. On R40 flat timing had one of them at -1.3 ps. The cause of the
-  change was not traced.
-- Sign-off run S27 counts 103 register clock pins over 60 ps at TT on R42, against 10 on R40, and the pins over
-  were not listed or traced.
+- The closing ECO holds every wire that it does not change FIXED, and the router does not check a held wire
+  against a cell that the ECO moved or sized up. On R43 a held wire of `u_axi_write/net34879` runs through
+  `u_axi_write/g_entry[60].u_gate.u_cell`, which the ECO sized up from `ICGx1` to `ICGx2` and legalization moved
+  about 1 um, and sign-off reports it as a short in routing and LVS (S28). The nets whose held wires cross a
+  changed cell's outline need to lose their wires too, which the flow does not do yet. The corner spacing on
+  M2 between `candidate_record[506]` and `u_distributor/net53775` at (41.153, 215.361) um, in the west strip,
+  was not traced.
+- A detailed route of the closing ECO's few hundred nets on the held wires still works over the whole die:
+  about 13 minutes an iteration on 14 threads (R43).
+- The closing ECO's hold repair runs before its clock changes are routed, and the upsized clock gates of the
+  write-data entries leave 11 scan paths between those entries 2.6 ps short of hold at FF (S28).
+- One register clock pin, `u_arbiter/boundary_data[1970]`, reads 67.1 ps at TT in S28, and its cause was not
+  traced.
 - The metal spacing search measures only each layer's smallest spacing (18 nm on M1 to M3). The kit's larger
   spacings for short edges and line ends (25 to 31 nm on M1 to M3) are measured neither by the search nor by
   sign-off's deck.
@@ -263,6 +262,7 @@ under `build/LEVEL/stamps/` and `build/LEVEL_b0/stamps/` hold the checksums and 
 - The finish stage's threshold-voltage repair can cost setup with its hold swaps, since two cells of one path may
   take a slower threshold voltage in the same pass (R34: -1.4 ps on one endpoint), and it cannot mend the
   ingress hold paths whose hold and port buffers already have the slowest threshold voltage (S25 on R40: -4.4 ps
-  at FF on 35 of them). It mends no slew, and R42's routed wires left 27 pins over 120 ps (S27).
+  at FF on 35 of them). It mends no slew. The closing ECO mends slew on its own estimates, and R43's routed wires left 10 pins over
+  120 ps (S28).
 - The flow marks `scan_en`'s own paths false, so their hold is never repaired, and flat timing in the shift mode
-  misses hold on them (-66.1 ps at SS on R42, into u_distributor/rec_data[1543]).
+  misses hold on them (-66.1 ps at SS on R43, into u_distributor/rec_data[1543]).
