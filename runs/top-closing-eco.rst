@@ -102,8 +102,8 @@ took it to 1,686 violations, and after its iteration 10 it stopped at 137::
 Of the 137, 49 lie against the supply rails and stripes (39 on VSS, 10 on VDD, such as ``net56331`` along the
 M3 rail at x = 2.03 um) and 22 against ``clknet_0_clkbuf_trunk_east_clk``, a trunk net that the ECO had
 changed. The router cannot move a held wire, and a violation between a new wire and a held one or a rail
-stays unless the new wire finds another way, which 10 iterations did not give it. The two routes took 74
-minutes on 14 threads in all.
+stays unless the new wire finds another way, which 10 iterations did not give it. The two routes took about 65
+minutes on 14 threads in all (28 and 32 minutes of their iterations).
 
 After extraction the stage read setup -17.8 ps and hold -9.4 ps with 9 slew violations, and the second
 swaps (78 cells) took these to setup +4.6 ps at SS and hold -2.3 ps at FF on the new wires, with 9 pins over
@@ -117,8 +117,8 @@ last violation report names, held nets among them, routes them on the other wire
 the violations that are left, up to two rounds. The swaps then run a third time (stage ``reroute_repair``).
 
 On R43 one round took the wires off the 95 signal nets of the 137 violations and routed them again on the
-other 84,993 held wires: 1,548 violations after iteration 0, 115 after iteration 1, and 0 after iteration 11,
-in 45 minutes on 14 threads. The third swaps changed 22 cells, and the finish stage's extraction then read
+other 84,993 held wires: 1,548 violations after iteration 0, 115 after iteration 1, and 0 after iteration 9,
+in 35 minutes of detailed routing on 14 threads. The third swaps changed 22 cells, and the finish stage's extraction then read
 setup +5.5 ps at SS, hold -2.6 ps at FF and 10 pins over the slew limit. The reroute stage was run by hand on
 the database of the first two stages with the recipe's own commands, as commit e8fba71 adds them.
 
@@ -142,8 +142,8 @@ that the ECO held fixed. The router does not check a held wire against a cell, s
 The ECO needs to take the wires off every held net that crosses a changed cell's outline, which it does not do
 yet. The levels check failed because the slice's GDS was streamed again at commit c89adbc after S26. The
 slice's sign-off run S29 on that GDS gives SIGNOFF PASS with 28 checks, and the levels check then passes. The
-IR check read 1.24%, with the slices' own power left out by the failed levels check, so that figure does not
-stand. A run of power and ir after S29 was started and stopped unfinished.
+IR check read 1.24% and the power check 77.5 mW, with the slices' own power left out by the failed levels
+check, so neither figure stands, though ``--record`` wrote the power to ``runs/signoff.csv`` (S27: 337.2 mW). A run of power and ir after S29 was started and stopped unfinished.
 
 =======================================  ============================  ============================
 Figure                                   R42, S27                      R43, S28

@@ -35,10 +35,11 @@ Closing ECO on the routed top). Its sign-off run S28 (recorded) gives SIGNOFF FA
 is met (+6.7 ps at SS), the port registers are all inside the clock window, DRC passes in the windows that it
 reads, and the whole-GDS spacing search passes. It fails on one short and one corner spacing in routing, the
 same short in LVS (a wire of a net that the ECO held fixed runs through a clock gate that the ECO sized up and
-moved), and on levels, because the slice's GDS had been streamed again since its sign-off run S26. Open are
+moved), and on levels, because the slice's GDS had been streamed again since its sign-off run S26 (the slice's S29
+on that GDS gives SIGNOFF PASS, and levels then passes). Open are
 hold -2.6 ps at FF on 11 scan paths between write-data entries, 10 data pins over 120 ps and one register clock
-pin at 67.1 ps at TT. IR drop read 1.24% in S28, but only because the failed levels check left out the slices'
-own power, so IR stays a `tool:` row at S27's 1.73% and 1.93% (the project's own check: 1.03% and 1.24%). The
+pin at 67.1 ps at TT. IR drop read 1.24% and power 77.5 mW in S28 (the power also in `runs/signoff.csv`), but only because
+the failed levels check left out the slices' own power, so IR stays a `tool:` row at S27's 1.73% and 1.93% (the project's own check: 1.03% and 1.24%). The
 project's floorplan and scan shift checks and the whole-GDS spacing search pass on R43, its clock report gives
 661.0 to 788.0 ps at SS with a skew of 127.0 ps against 90 ps (fails), and flat timing misses functional setup
 by 0.1 ps at SS (on the register port's held write data), hold by 2.6 ps at FF and, in the shift mode, hold by
